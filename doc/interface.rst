@@ -1,0 +1,339 @@
+Portolan-PRA interface
+======================
+
+This page gives everything that is seen at the ports and registers of
+``portolan_pra``. It is written so that a testbench can be built from it
+alone. The allocation rules themselves are in the specification
+(:doc:`specification`, section "Allocation").
+
+Clocks and resets
+-----------------
+
+=============  ====  ===========================================================
+port           dir   use
+=============  ====  ===========================================================
+``clk``        in    core clock, 805.66 MHz (period 1241.2 ps)
+``rst_n``      in    core reset, active low, asynchronous at the pin
+``apb_clk``    in    APB clock, 100 MHz, asynchronous to ``clk``
+``apb_rst_n``  in    APB reset, active low, asynchronous at the pin
+=============  ====  ===========================================================
+
+Each reset is synchronized in its own domain by two flip-flops and then acts
+synchronously. You must hold each reset low for at least the time given in
+section "Resets".
+
+Ports
+-----
+
+Every input goes straight into a flip-flop and every output comes straight
+from one.
+
+Aggressor input (west edge):
+
+================  ====  =====  ==============================================
+port              dir   width  meaning
+================  ====  =====  ==============================================
+``agg_valid``     in    1      an aggressor is offered
+``agg_ready``     out   1      the engine takes the aggressor at this edge
+``agg_data``      in    128    the aggressor, below
+================  ====  =====  ==============================================
+
+Book update input (west edge):
+
+================  ====  =====  ==============================================
+port              dir   width  meaning
+================  ====  =====  ==============================================
+``upd_valid``     in    1      an add or cancel is offered
+``upd_ready``     out   1      the engine takes the update at this edge
+``upd_data``      in    96     the update, below
+================  ====  =====  ==============================================
+
+Fill output (the notch's inner edges):
+
+================  ====  =====  ==============================================
+port              dir   width  meaning
+================  ====  =====  ==============================================
+``fill_valid``    out   1      a beat is offered
+``fill_ready``    in    1      the trade publisher takes the beat at this edge
+``fill_data``     out   256    eight fill entries, or a summary
+``fill_level``    out   7      level of the fills in this beat
+``fill_last``     out   1      this beat is an aggressor's summary
+================  ====  =====  ==============================================
+
+APB slave (south edge), AMBA APB with ``pready`` and ``pslverr``:
+
+===================  ====  =====  ===========================================
+port                 dir   width  meaning
+===================  ====  =====  ===========================================
+``apb_psel``         in    1      select
+``apb_penable``      in    1      access phase
+``apb_pwrite``       in    1      write
+``apb_paddr``        in    12     byte address; bits 1:0 are ignored
+``apb_pwdata``       in    32     write data
+``apb_prdata``       out   32     read data, valid with ``apb_pready``
+``apb_pready``       out   1      transfer ends
+``apb_pslverr``      out   1      transfer refused, valid with ``apb_pready``
+===================  ====  =====  ===========================================
+
+Test (south edge):
+
+================  ====  =====  ==============================================
+port              dir   width  meaning
+================  ====  =====  ==============================================
+``scan_en``       in    1      scan shift enable; also the clock gates' test
+                                enable
+``test_mode``     in    1      test mode: the reset pins act without their
+                                synchronizers
+``scan_in``       in    8      scan chain inputs
+``scan_out``      out   8      scan chain outputs
+================  ====  =====  ==============================================
+
+In functional use you tie ``scan_en`` and ``test_mode`` low. The chains are
+stitched during layout, so in the RTL ``scan_out`` is driven low and
+``scan_in`` is not read.
+
+Handshakes
+----------
+
+A transfer takes place at a rising edge of ``clk`` where valid and ready are
+both high. Once a sender raises a valid it must hold it, with its data
+unchanged, until the transfer.
+
+The engine runs one operation at a time. It raises ``agg_ready`` or
+``upd_ready`` for exactly one cycle, never both, and only when it can start
+that operation at once. It decides from the valids that it registered in the
+cycle before, and an update wins over an aggressor that waits beside it. So
+after a valid rises, ready comes at the earliest two cycles later, and an
+accepted aggressor always starts at once.
+
+``fill_valid`` and the beat stay stable until the transfer. ``fill_ready``
+may change in any cycle. It loads the output register directly, so with
+``fill_ready`` held high the port moves one beat every cycle.
+
+Aggressor
+---------
+
+=========  ======  ============================================================
+bits       field   meaning
+=========  ======  ============================================================
+31:0       id      the aggressor's identifier, echoed in its summary
+55:32      qty     quantity to fill, in lots
+62:56      first   first level to visit
+69:63      last    last level to visit
+70         dir     0: levels ascend from first to last; 1: they descend
+74:71      prof    allocation profile, 0 to 15
+127:75     --      ignored
+=========  ======  ============================================================
+
+The engine visits the occupied levels from ``first`` to ``last`` in the order
+that ``dir`` gives, and allocates at each until the quantity is used up or the
+range ends. The range is empty when ``first`` > ``last`` with ``dir`` = 0, or
+``first`` < ``last`` with ``dir`` = 1. An aggressor of quantity 0, or one whose
+range holds no order, gets only its summary.
+
+The profile is read once, at acceptance. A profile write that ends (its
+``apb_pready``) before an aggressor is accepted applies to that aggressor. One
+that starts (``apb_psel`` rises) after the aggressor is accepted does not. For
+a write that overlaps the acceptance, either is correct.
+
+Book update
+-----------
+
+=========  ======  ============================================================
+bits       field   meaning
+=========  ======  ============================================================
+0          op      0: add; 1: cancel
+7:1        --      ignored
+14:8       level   the order's level
+15         --      ignored
+16         lmm     the order is a lead market maker's (add only)
+31:17      --      ignored
+47:32      handle  the order's handle
+63:48      qty     the order's quantity, in lots (add only)
+95:64      --      ignored
+=========  ======  ============================================================
+
+An add appends the order at the end of its level, after every order that
+rests there. It is refused, and changes nothing, in these cases, each counted
+in its own status register:
+
+- ``qty`` is 0 (``ADD_ZERO``);
+- the level total would pass 2\ :sup:`24` − 1 (``ADD_OVERFLOW``);
+- the order needs a new row and none is free (``ADD_NO_ROW``).
+
+The checks are made in this order, and only the first that fails is counted.
+An order needs a new row when its level is empty or the level's last row
+holds ``LANES`` orders.
+
+A cancel removes the oldest order at ``level`` whose handle equals ``handle``.
+If there is none it changes nothing and is counted in ``CANCEL_MISS``.
+Handles need not be unique, and the engine never compares them across levels.
+
+Rows
+~~~~
+
+Each level keeps its orders in rows of ``LANES`` slots, in time order, and
+the rows of a level form a list. The fill beats follow the rows, so the
+layout is specified exactly:
+
+- An add goes into the level's last row when that row holds fewer than
+  ``LANES`` orders. Otherwise, and for an empty level, it starts a new row at
+  the end of the list.
+- A cancel takes its order out of the row, and the later orders of the row
+  move up. A row left empty is dropped. Otherwise, if the row and the one
+  before it hold ``LANES`` orders or fewer together, the row's orders are
+  appended to that one and the row is dropped. Otherwise, if the row and the
+  one after it fit together, the next row's orders are appended to this row
+  and the next row is dropped.
+- A pass keeps each order's rest (quantity less allocation) where it is
+  above 0. It then builds the level's new rows in time order: it appends the
+  surviving orders of each old row to the row that it is building when they
+  fit there, and otherwise starts a new row with them. Old rows with no
+  survivor add nothing.
+
+``FREE_ROWS`` is 128 less the number of rows in use over all levels. It
+follows from these rules that every row holds at least one order and that two
+consecutive rows of a level hold more than ``LANES`` orders together. A level
+of *n* orders therefore uses at most 2\ *n* / (``LANES`` + 1) + 1 rows, and
+an add is refused for lack of a row only when all 128 rows are in use.
+
+Fills
+-----
+
+A fill beat carries the nonzero allocations of one row of one pass, in time
+order, in its low entries. Entry *i* is ``fill_data[32*i+31 : 32*i]``:
+
+=========  ======  ============================================================
+bits       field   meaning
+=========  ======  ============================================================
+15:0       handle  the order's handle
+31:16      qty     quantity allocated to it; 0 marks an unused entry
+=========  ======  ============================================================
+
+``fill_level`` gives the level and ``fill_last`` is 0. Entries from
+``LANES`` up are always unused. A row with no allocation sends no beat. One
+order can appear twice for one aggressor: once in the first pass and once in
+the sweep.
+
+After its last fill beat, every aggressor sends exactly one summary beat, with
+``fill_last`` = 1 and ``fill_level`` = 0:
+
+=========  ========  ==========================================================
+bits       field     meaning
+=========  ========  ==========================================================
+31:0       id        the aggressor's identifier
+55:32      filled    lots allocated over all levels
+79:56      unfilled  ``qty`` − ``filled``
+255:80     --        0
+=========  ========  ==========================================================
+
+Beats leave in the order that the engine makes them: levels in visiting
+order, at each level the first pass then the sweep, and within a pass rows in
+time order.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+Count the edge at which an aggressor is accepted as cycle 0. With
+``fill_ready`` high, its first fill beat is valid in cycle 24 or earlier,
+whenever the first row that the engine walks receives an allocation. When the
+first pass gives that row nothing (a pro-rata share under the minimum, with
+no top or FIFO slice reaching it), the first beat can come from a later row
+of the first pass or from the sweep. The first beat then comes no later than
+cycle 40 + *N*, where *N* is the number of rows of the first level.
+
+With ``fill_ready`` high, a pass walks one row per cycle. Where every row of
+a pass receives an allocation, its beats therefore leave in consecutive
+cycles.
+
+Registers
+---------
+
+The registers are 32 bits wide and sit in the core clock domain. An access
+crosses from ``apb_clk`` to ``clk`` and back, so it takes wait states.
+
+==========  ===============  ====  ============================================
+address     name             type  content
+==========  ===============  ====  ============================================
+0x000+8*p   ``PROF_TOP[p]``  rw    profile *p*: 15:0 top cap, 16 top enable
+0x004+8*p   ``PROF_MIX[p]``  rw    profile *p*: 6:0 LMM percent, 14:8 FIFO
+                                   percent, 31:16 minimum allocation
+0x100       ``ADD_NO_ROW``   ro    adds refused for lack of a free row
+0x104       ``ADD_OVERFLOW`` ro    adds refused because of the level total
+0x108       ``CANCEL_MISS``  ro    cancels that found no order
+0x10C       ``ADD_ZERO``     ro    adds refused for quantity 0
+0x110       ``CONFIG``       ro    3:0 ``LANES``
+0x114       ``FREE_ROWS``    ro    8:0 rows not in use, 0 to 128
+==========  ===============  ====  ============================================
+
+Bits that the table does not name read 0 and are ignored on writes. The
+counters count up by one for each event and wrap at 2\ :sup:`32`.
+
+A profile takes effect when its ``PROF_MIX`` word is written. A write to
+``PROF_TOP[p]`` is held aside, and the next accepted write to ``PROF_MIX[p]``
+applies both words at once, so an aggressor never sees half a profile. A
+read of either word returns the profile in effect, not a held ``PROF_TOP``.
+
+After a core reset every profile is: top disabled, cap 0, LMM 0%, FIFO 100%,
+minimum 1.
+
+A transfer ends with ``apb_pslverr`` = 1, and changes nothing, when:
+
+- the address is not in the table;
+- it writes a read-only register;
+- it writes ``PROF_MIX`` with LMM percent plus FIFO percent over 100;
+- the core is in reset, or left it in the last three ``apb_clk`` cycles.
+
+Refused transfers end in their first access cycle. Others take the
+crossing's wait states, normally four to six ``apb_clk`` cycles.
+
+Resets
+------
+
+=================  ============================================================
+reset              effect
+=================  ============================================================
+``rst_n``          empties the book, clears every pipeline and the fill
+                   output, restores the default profiles and clears the
+                   counters. ``agg_ready``, ``upd_ready`` and ``fill_valid``
+                   are low from the third ``clk`` edge after ``rst_n`` falls
+                   until at least the third edge after it rises. A beat in flight is
+                   withdrawn.
+``apb_rst_n``      returns the APB slave to idle, with ``apb_pready`` and
+                   ``apb_pslverr`` low. The book, the profiles and the
+                   counters keep their state. A write in flight takes effect
+                   completely or not at all.
+=================  ============================================================
+
+Minimum lengths:
+
+- ``rst_n`` low for 40 ns. That covers the two-stage synchronizer in
+  ``clk``, and three ``apb_clk`` periods for the APB side to see the core's
+  reset state through its own synchronizer and end a transfer in flight.
+- ``apb_rst_n`` low for 40 ns, which covers its synchronizer, and lets the
+  core side see the request drop and finish the handshake.
+- Both together: 40 ns.
+
+A transfer that starts in the first ``clk`` cycle after the engine's ready
+rises again is taken normally. An APB transfer that starts in the first
+``apb_clk`` cycle after ``apb_rst_n`` rises is taken normally, with extra
+wait states while the previous crossing ends. An APB transfer that starts
+within three ``apb_clk`` cycles after ``rst_n`` rises may end with
+``apb_pslverr``; from the fourth cycle on it is taken normally.
+
+Where requests meet
+-------------------
+
+=======================================  ======================================
+case                                     outcome
+=======================================  ======================================
+update and aggressor valid together      the update is taken first
+cancel of an order while an aggressor    cannot happen: one operation runs at
+fills it                                 a time, so the cancel sees the book
+                                         after the aggressor
+profile write during an aggressor        the aggressor keeps the profile of
+                                         its acceptance (see "Aggressor")
+two writes to one profile                the later ``PROF_MIX`` wins whole
+add to a full book                       refused, ``ADD_NO_ROW``
+add past the level total                 refused, ``ADD_OVERFLOW``
+=======================================  ======================================

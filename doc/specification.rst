@@ -1,0 +1,218 @@
+Portolan-PRA specification
+==========================
+
+Portolan-PRA holds the resting orders of one product group and cuts each
+incoming aggressor into fills, level by level, under a split FIFO and
+pro-rata rule. The chip carries twelve copies. The block is built flat as
+``portolan_pra`` in ASAP7, with ten SRAM macros, and runs at 805.66 MHz at
+the aged slow corner. The ports, registers and reset behaviour are in
+:doc:`interface`. This page gives the allocation rules, the design that
+carries them out, and the floorplan, clocking and timing plan.
+
+Allocation
+----------
+
+Book
+~~~~
+
+The book has 128 levels. A level holds up to 1,024 orders in time order,
+each with a handle (16 bits), a quantity (16 bits, never 0) and a lead market
+maker (LMM) flag. A level keeps its total quantity *T* (24 bits) and the total
+of its LMM orders *T*\ :sub:`lmm`. The rows that hold a level's orders are
+described in :doc:`interface`, section "Rows".
+
+Aggressor
+~~~~~~~~~
+
+The aggressor's remaining quantity *A* starts at its ``qty``. The engine
+visits the occupied levels of the range in order. At each level it runs the
+first pass and, where anything is left over, the sweep. It stops after the
+level at which *A* reaches 0, or after the last level of the range, and then
+sends the summary.
+
+At a level, the pass quantity is *Q* = min(*A*, *T*), and *A* falls by *Q*
+once the level is done. Every lot of *Q* goes to some order at the level.
+
+Slices
+~~~~~~
+
+When *A* ≥ *T* the first pass is a plain FIFO pass with *R* = *Q*, which fills
+every order whole, and nothing below applies. Otherwise the profile splits
+*Q* into four slices:
+
+#. The top slice goes to the level's oldest order, with quantity *q*\
+   :sub:`0`. *S*\ :sub:`top` = min(*Q*, cap, *q*\ :sub:`0`) when the profile's
+   top is enabled, else 0.
+#. *B* = *Q* − *S*\ :sub:`top`.
+   *S*\ :sub:`lmm` = ⌊*B* × lmm% / 100⌋ and
+   *S*\ :sub:`fifo` = ⌊*B* × fifo% / 100⌋.
+#. *S*\ :sub:`pr` = *B* − *S*\ :sub:`lmm` − *S*\ :sub:`fifo`.
+
+The dividing totals leave out what the top slice took:
+*T*' = *T* − *S*\ :sub:`top`, and *T*'\ :sub:`lmm` = *T*\ :sub:`lmm` −
+*S*\ :sub:`top` if the oldest order is an LMM order, else *T*\ :sub:`lmm`.
+Then:
+
+- if *T*'\ :sub:`lmm` = 0, *S*\ :sub:`lmm` is added to *S*\ :sub:`pr` and
+  becomes 0;
+- else if *S*\ :sub:`lmm` ≥ *T*'\ :sub:`lmm`, the excess *S*\ :sub:`lmm` −
+  *T*'\ :sub:`lmm` is added to *S*\ :sub:`pr` and *S*\ :sub:`lmm` becomes
+  *T*'\ :sub:`lmm`.
+
+The ratios are ceilings, held in 17 bits so that 2\ :sup:`16` means the whole
+quantity:
+
+- *r*\ :sub:`pr` = ⌈*S*\ :sub:`pr` × 2\ :sup:`16` / *T*'⌉;
+- *r*\ :sub:`lmm` = ⌈*S*\ :sub:`lmm` × 2\ :sup:`16` / *T*'\ :sub:`lmm`⌉, or 0
+  when *T*'\ :sub:`lmm` = 0.
+
+Because *S*\ :sub:`pr` < *T*' and *S*\ :sub:`lmm` ≤ *T*'\ :sub:`lmm`, neither
+passes 2\ :sup:`16`.
+
+First pass
+~~~~~~~~~~
+
+The pass walks the level's rows in order and, within a row, the orders in
+time order. It carries three running amounts:
+
+- the FIFO remainder *R*, which starts at *S*\ :sub:`fifo`;
+- the common pro-rata budget *U*, which starts at *S*\ :sub:`pr` + *S*\
+  :sub:`lmm`;
+- the ordinary pro-rata budget *V*, which starts at *S*\ :sub:`pr`.
+
+For each order of quantity *q*, in walking order:
+
+#. *t* = *S*\ :sub:`top` for the level's oldest order, else 0, and
+   *q*' = *q* − *t*.
+#. *r* = min(2\ :sup:`16`, *r*\ :sub:`pr` + *r*\ :sub:`lmm`) for an LMM
+   order, else *r*\ :sub:`pr`. *p* = ⌊*q*' × *r* / 2\ :sup:`16`⌋, and *p* = 0
+   when it is under the profile's minimum.
+#. *p* is cut to *U*, and for an ordinary order also to *V*. If the cut
+   takes it under the minimum it becomes 0. *U* falls by *p*, and for an
+   ordinary order *V* falls by *p*.
+#. *f* = min(*R*, *q*'). *R* falls by *f*.
+#. The allocation is *a* = *t* + min(*q*', *f* + *p*).
+
+So the FIFO slice goes to the oldest orders by their whole *q*', whatever
+their pro-rata share, and an order's allocation never exceeds its quantity.
+The ordinary budget keeps the LMM slice for the LMM orders, however the
+ceilings round.
+
+Sweep
+~~~~~
+
+The leftover is *L* = *Q* − Σ\ *a* over the first pass. When *L* > 0 the
+sweep walks the level again, over the quantities that the first pass left,
+with *R* = *L*, no top slice and no pro-rata share. Since *Q* < *T* whenever
+there is a sweep, the sweep always places all of *L*. A level therefore
+takes at most two passes.
+
+After a pass each order rests with *q* − *a*, and an order that reaches 0
+leaves the book. *T* falls by the pass's allocations and *T*\ :sub:`lmm` by
+those of the LMM orders. A level whose total reaches 0 is empty.
+
+Worked cases
+~~~~~~~~~~~~
+
+These cases are in the testbench's directed run.
+
+========================================  ===================================
+book and profile                          fills
+========================================  ===================================
+10, 10, 10; pure pro-rata; aggressor 9    3, 3, 3
+3, 3; pure pro-rata; aggressor 2          1, 1
+10, 500, 500; top on, cap 1,000, pure     10, 295, 295
+pro-rata; aggressor 600
+one LMM order of 10 among 990 lots;       the LMM order fills whole, and the
+LMM 40%; aggressor 100                    excess joins the pro-rata slice
+240 ordinary orders of 35,000, then an    the LMM order gets 86; 129
+LMM order of 35,000; LMM 40%, FIFO 0%,    ordinary orders get 1 each
+minimum 1; aggressor 215
+========================================  ===================================
+
+Design
+------
+
+Memories
+~~~~~~~~
+
+Row *r* of every order bank together is one row of the book. Each macro sits
+behind a wrapper, and its clocks are gated off while it is idle.
+
+============  ======================  =====  =================================
+memory        macro                   count  word
+============  ======================  =====  =================================
+order bank    ``fakeregfile_128x64``  LANES  15:0 handle, 31:16 quantity,
+                                             32 LMM flag, 63:33 zero
+row header    ``fakeregfile_128x64``  1      6:0 level, 13:7 link, 14 last
+                                             row, 22:15 valid mask, 41:23 row
+                                             sum, 63:42 zero
+level table   ``fakeram7_128x64``     1      23:0 total, 47:24 LMM total,
+                                             54:48 head row, 61:55 tail row,
+                                             63:62 zero
+============  ======================  =====  =================================
+
+A slot that holds no order reads 0, since every write of a row writes all of
+its banks. The valid mask is always a run of ones from bit 0, and the row sum
+is the sum of the row's quantities. The link of a level's last row is 0.
+The macros are not cleared at reset, so the engine never reads a row or
+level that it has not written since: a level is read only when its bit in
+the occupancy bitmap is set, and a row only when it is linked into such a
+level. Reads see the data of every write made at an earlier edge. No design
+path reads and writes one address at the same edge.
+
+Two bitmaps are flip-flops: the occupancy bitmap of the 128 levels and the
+free bitmap of the 128 rows, with a count of free rows. A new row is the
+lowest-numbered free row.
+
+Pipeline
+~~~~~~~~
+
+Cycle 0 is the edge at which the aggressor is accepted. The first level
+follows this schedule:
+
+=====  ======================================================================
+cycle  step
+=====  ======================================================================
+1      range-masked priority search over the occupancy bitmap, which drives
+       the level table's read address
+2      level entry; *Q* and the full-level test; read of the head row's
+       header and bank 0
+3      *S*\ :sub:`top`, *B*, *T*' and *T*'\ :sub:`lmm`
+4      *B* × lmm% and *B* × fifo%
+5      exact division by 100
+6      *S*\ :sub:`pr` and the LMM excess
+7–14   divider, two quotient bits a stage; *r*\ :sub:`pr` enters at 7 and
+       *r*\ :sub:`lmm` at 8
+15     ceiling and the LMM order's ratio; first row issued to the banks,
+       header read one row ahead
+16     bank data register; *q*' = *q* − *t*
+17     multiply, first stage
+18     multiply, second stage; rounding and threshold; prefix sums of *q*'
+19     prefix sums of *p*
+20     clip, first stage: FIFO remainder and ordinary budget
+21     clip, second stage: common budget; allocations
+22     packing of fills and survivors; fill output register loads
+23     first fill beat valid
+=====  ======================================================================
+
+That leaves one cycle under the bound of 24. Later rows follow one a cycle.
+The write-back holds the row that it is building until it knows the next
+survivor row, since that row's header link needs the next address. A pass
+starts only after the last bank and header writes of the previous pass have
+landed.
+
+The clip stages use closed forms of the running amounts over one row. With
+*P*\ :sub:`i` the sum of *q*' over the row's earlier orders, the FIFO share is
+*f*\ :sub:`i` = clamp(*R* − *P*\ :sub:`i`, 0, *q*'\ :sub:`i`). With *O*\
+:sub:`i` the sum of the ordinary orders' *p* before order *i*, an ordinary
+order's share after the ordinary budget is *d*\ :sub:`i` = clamp(*V* − *O*\
+:sub:`i`, 0, *p*\ :sub:`i`), and an LMM order's is *d*\ :sub:`i` = *p*\
+:sub:`i`. With *X*\ :sub:`i` the sum of *d* over the earlier orders, the
+share after the common budget is clamp(*U* − *X*\ :sub:`i`, 0, *d*\ :sub:`i`).
+A share under the minimum becomes 0 after each cut. Only the order at which a
+budget runs out is cut, and every later order then gets 0, so the closed
+forms equal the running rule of section "First pass".
+
+The walk issues a row only while the fill buffer has room for every row in
+flight, so ``fill_ready`` never stalls the lane pipeline.
