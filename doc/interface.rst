@@ -275,7 +275,7 @@ applies both words at once, so an aggressor never sees half a profile. A
 read of either word returns the profile in effect, not a held ``PROF_TOP``.
 
 After a core reset every profile is: top disabled, cap 0, LMM 0%, FIFO 100%,
-minimum 1.
+minimum 1, and every held ``PROF_TOP`` word is 0.
 
 A transfer ends with ``apb_pslverr`` = 1, and changes nothing, when:
 

@@ -34,4 +34,17 @@ package pra_pkg;
   localparam int PROF_FIFO_LSB = 24;
   localparam int PROF_MIN_LSB = 31;
 
+  // Status registers, word index above 0x100
+  localparam int REG_ADD_NO_ROW = 0;
+  localparam int REG_ADD_OVERFLOW = 1;
+  localparam int REG_CANCEL_MISS = 2;
+  localparam int REG_ADD_ZERO = 3;
+  localparam int REG_CONFIG = 4;
+  localparam int REG_FREE_ROWS = 5;
+
+  // Profile after a core reset
+  localparam int PROF_RESET_FIFO = 100;
+  localparam int PROF_RESET_MIN = 1;
+  localparam int PROF_PCT_MAX = 100;
+
 endpackage
