@@ -57,10 +57,22 @@
     "files": [
       "tb/portolan_pra_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "."
+    ],
     "data": [],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=churn",
+      "+test=backpressure",
+      "+test=profiles",
+      "+test=resets",
+      "+test=crossing",
+      "+test=limits",
+      "+test=directed"
     ],
     "timescale": "1ns/1ps"
   },
