@@ -177,26 +177,30 @@ cycle  step
 1      range-masked priority search over the occupancy bitmap, which drives
        the level table's read address
 2      level entry; *Q* and the full-level test; read of the head row's
-       header and bank 0
-3      *S*\ :sub:`top`, *B*, *T*' and *T*'\ :sub:`lmm`
-4      *B* × lmm% and *B* × fifo%
-5      exact division by 100
-6      *S*\ :sub:`pr` and the LMM excess
-7–14   divider, two quotient bits a stage; *r*\ :sub:`pr` enters at 7 and
-       *r*\ :sub:`lmm` at 8
-15     ceiling and the LMM order's ratio; first row issued to the banks,
-       header read one row ahead
-16     bank data register; *q*' = *q* − *t*
-17     multiply, first stage
+       bank 0
+3      *S*\ :sub:`top`
+4      *B*, *T*' and *T*'\ :sub:`lmm`; *B* × lmm% and *B* × fifo%
+5      exact division by 100, a constant multiply of the product
+6      *S*\ :sub:`pr` and *S*\ :sub:`lmm`; the LMM pair enters the divider
+7      the pro-rata pair enters the divider
+6–14   divider, two quotient bits a stage; the last stage forms the
+       ceilings, returns 2\ :sup:`16` when the numerator reaches the
+       denominator, and forms min(2\ :sup:`16`, *r*\ :sub:`pr` + *r*\
+       :sub:`lmm`); the head row's header is read in cycle 14
+15     pass parameters valid; first row issued to the banks, header read one
+       row ahead
+16     bank data register
+17     *q*' = *q* − *t*; multiply, first stage
 18     multiply, second stage; rounding and threshold; prefix sums of *q*'
 19     prefix sums of *p*
 20     clip, first stage: FIFO remainder and ordinary budget
 21     clip, second stage: common budget; allocations
 22     packing of fills and survivors; fill output register loads
-23     first fill beat valid
+23     first fill beat valid at the latest
 =====  ======================================================================
 
-That leaves one cycle under the bound of 24. Later rows follow one a cycle.
+That leaves at least one cycle under the bound of 24 (the testbench
+measures 22, since the fill port register loads straight from packing). Later rows follow one a cycle.
 The write-back holds the row that it is building until it knows the next
 survivor row, since that row's header link needs the next address. A pass
 starts only after the last bank and header writes of the previous pass have
@@ -216,3 +220,87 @@ forms equal the running rule of section "First pass".
 
 The walk issues a row only while the fill buffer has room for every row in
 flight, so ``fill_ready`` never stalls the lane pipeline.
+
+Units
+~~~~~
+
+=====================  =======================================================
+module                 job
+=====================  =======================================================
+``pra_agg_ctrl``       aggressor port register, profile snapshot, pass and
+                       level sequencing, summary
+``pra_level_search``   range-masked priority search in either direction
+``pra_planner``        slices, the exact division by 100, the LMM excess
+``pra_divider``        shared ratio divider, two quotient bits a stage
+``pra_walk``           row issue with the header read one row ahead
+``pra_row_pipe``       lanes, prefixes, clip, write-back and fill output
+``pra_lane``           *q*', the 16 × 16 multiply, floor and threshold
+``pra_prefix``         prefix sums of *q*' and *p*
+``pra_clip``           FIFO remainder and both budgets, allocations
+``pra_writeback``      survivor packing, greedy row rebuild, header words
+``pra_fill_*``         fill compactor, fill buffer, fill port register
+``pra_book_update``    adds, cancels, row merges and refusals
+``pra_book_map``       occupancy and free-row bitmaps
+``pra_arbiter``        ready generation, update first
+``pra_regs``           profiles and counters, core half of the APB crossing
+``pra_apb_slave``      APB protocol and refusals, APB half of the crossing
+``pra_*_mem``          macro wrappers with their clock gates
+``pra_clock_gate``     ICG cell wrapper
+``pra_sync``           two-flop synchronizer
+``pra_reset_sync``     reset synchronizer with the test-mode bypass
+=====================  =======================================================
+
+Clocks, resets and test
+-----------------------
+
+The core clock ``clk`` runs the whole datapath. The APB slave runs on
+``apb_clk`` and reaches the registers through a four-phase request and
+acknowledge handshake with two-flop synchronizers both ways. Address, write
+flag and data are held in APB-side registers while the request is high, and
+read data in a core register while the acknowledge is high, so only the two
+handshake bits cross unsynchronized paths. A synchronized copy of the core's
+reset state lets the APB side refuse an access while the core is in reset.
+
+Each reset is synchronized by two flip-flops in its own domain and acts
+synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. In
+test mode the reset pin acts directly. Every clock-gate enable includes its
+domain's reset, so gated registers see the reset.
+
+The minimum reset lengths of :doc:`interface` follow from these depths:
+
+==============================  ==========  ===================================
+what the reset must clear       depth       time
+==============================  ==========  ===================================
+core synchronizer               2 ``clk``   2.5 ns
+core pipeline and fill output   1 ``clk``   1.2 ns (every register resets in
+                                            the same cycle)
+APB view of the core's reset    3 ``apb``   30 ns (two-flop synchronizer and
+                                            one cycle to end a transfer)
+APB synchronizer                3 ``apb``   30 ns
+core side of the handshake      4 ``clk``   5 ns after the request drops
+==============================  ==========  ===================================
+
+40 ns covers each row with margin for the phase of the asynchronous pin
+against either clock.
+
+Clock gates are ASAP7 ICG cells behind ``pra_clock_gate``, with the test
+enable on ``scan_en``. Each macro's read and write clocks are gated by their
+port's enable, since the macro's Liberty charges clock energy on every edge.
+Synthesis infers further gates on wide register enables. Scan is muxed-D and
+full, with eight chains stitched by location after placement: seven in the
+``clk`` domain and one in the ``apb_clk`` domain, so no chain crosses clocks.
+In mode ``shift`` both clocks run at 100 MHz with ``scan_en`` and
+``test_mode`` at 1.
+
+Limitations
+-----------
+
+- The first fill beat is bounded by 24 cycles only for aggressors whose first
+  walked row receives an allocation (finding R1 of the design review). The
+  others are bounded by 40 + *N* cycles.
+- Levels are not overlapped: the next level's first row issues 16 cycles
+  after the current level's last pass has landed, so each level costs about
+  24 cycles beyond its rows. The throughput figure is per pass (finding S3).
+- A level of *n* orders can use up to 2\ *n* / (``LANES`` + 1) + 1 rows, so
+  the book can refuse an add for lack of rows with slots free in partly
+  filled rows.

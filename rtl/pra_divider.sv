@@ -74,11 +74,7 @@ module pra_divider (
   // Keep two more quotient bits a stage. A numerator at or above its
   // divisor is marked whole and a zero divisor zero, so that the LMM ratio
   // needs no excess test ahead of the divider.
-  logic [7:1]  stage_valid;
-  logic [7:1]  stage_second;
-  logic [7:1]  stage_whole;
-  logic [7:1]  stage_zero;
-  logic [23:0] stage_rem [1:7];
+  logic [7:1] stage_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -88,42 +84,39 @@ module pra_divider (
     end
   end
 
-  always_ff @(posedge clk) begin
-    stage_second[1] <= !start;
-    stage_whole[1] <= entry_num >= entry_den;
-    stage_zero[1] <= entry_den == '0;
-    stage_rem[1] <= entry_step[23:0];
-    for (int stage = 2; stage <= 7; stage++) begin
-      stage_second[stage] <= stage_second[stage-1];
-      stage_whole[stage] <= stage_whole[stage-1];
-      stage_zero[stage] <= stage_zero[stage-1];
-    end
-  end
-
-  logic [1:0] stage1_quot;
-
-  always_ff @(posedge clk) begin
-    stage1_quot <= entry_step[25:24];
-  end
-
-  for (genvar stage = 2; stage <= 7; stage++) begin : g_stage
+  for (genvar stage = 1; stage <= 7; stage++) begin : g_stage
+    logic               second;
+    logic               whole;
+    logic               zero;
+    logic [23:0]        rem;
     logic [2*stage-1:0] quot;
-    logic [25:0] step;
-    logic [2*stage-3:0] quot_before;
 
-    if (stage == 2) begin : g_from_first
-      assign quot_before = stage1_quot;
-    end else begin : g_from_previous
-      assign quot_before = g_stage[stage-1].quot;
-    end
+    if (stage == 1) begin : g_entry
+      always_ff @(posedge clk) begin
+        if (entry_valid) begin
+          second <= !start;
+          whole <= entry_num >= entry_den;
+          zero <= entry_den == '0;
+          rem <= entry_step[23:0];
+          quot <= entry_step[25:24];
+        end
+      end
+    end else begin : g_step
+      logic [25:0] step;
 
-    assign step = divide_step(stage_rem[stage-1],
-                              stage_second[stage-1] ? den_second : den_first,
-                              stage_second[stage-1] ? den3_second : den3_first);
+      assign step = divide_step(g_stage[stage-1].rem,
+                                g_stage[stage-1].second ? den_second : den_first,
+                                g_stage[stage-1].second ? den3_second : den3_first);
 
-    always_ff @(posedge clk) begin
-      stage_rem[stage] <= step[23:0];
-      quot <= {quot_before, step[25:24]};
+      always_ff @(posedge clk) begin
+        if (stage_valid[stage-1]) begin
+          second <= g_stage[stage-1].second;
+          whole <= g_stage[stage-1].whole;
+          zero <= g_stage[stage-1].zero;
+          rem <= step[23:0];
+          quot <= {g_stage[stage-1].quot, step[25:24]};
+        end
+      end
     end
   end
 
@@ -140,9 +133,9 @@ module pra_divider (
   logic [16:0] ratio_last;
   logic [16:0] ratio_first;
 
-  assign last_step = divide_step(stage_rem[7],
-                                 stage_second[7] ? den_second : den_first,
-                                 stage_second[7] ? den3_second : den3_first);
+  assign last_step = divide_step(g_stage[7].rem,
+                                 g_stage[7].second ? den_second : den_first,
+                                 g_stage[7].second ? den3_second : den3_first);
   assign digit = last_step[25:24];
   assign inexact = last_step[23:0] != '0;
   assign upper = g_stage[7].quot;
@@ -162,9 +155,9 @@ module pra_divider (
   assign pick = 3'(digit) + 3'(inexact);
 
   always_comb begin
-    if (stage_zero[7]) begin
+    if (g_stage[7].zero) begin
       ratio_last = '0;
-    end else if (stage_whole[7]) begin
+    end else if (g_stage[7].whole) begin
       ratio_last = WHOLE;
     end else begin
       ratio_last = choice[pick];
@@ -173,19 +166,19 @@ module pra_divider (
 
   // Hold the first ratio for the sum
   always_ff @(posedge clk) begin
-    if (stage_valid[7] && !stage_second[7]) begin
+    if (stage_valid[7] && !g_stage[7].second) begin
       ratio_first <= ratio_last;
     end
   end
 
   // Present the second ratio and the sum
-  assign done = stage_valid[7] && stage_second[7];
+  assign done = stage_valid[7] && g_stage[7].second;
   assign ratio_second = ratio_last;
 
   always_comb begin
-    if (stage_zero[7]) begin
+    if (g_stage[7].zero) begin
       ratio_sum = ratio_first;
-    end else if (stage_whole[7]) begin
+    end else if (g_stage[7].whole) begin
       ratio_sum = WHOLE;
     end else begin
       ratio_sum = choice_sum[pick];

@@ -33,9 +33,9 @@ module pra_planner (
   // next integer.
   localparam logic [25:0] RECIPROCAL_25 = 26'd42949673;
 
-  function automatic logic [23:0] div100(input logic [30:0] value);
+  function automatic logic [23:0] div100(input logic [28:0] quarter);
     logic [54:0] scaled;
-    scaled = 55'(value[30:2]) * 55'(RECIPROCAL_25);
+    scaled = 55'(quarter) * 55'(RECIPROCAL_25);
     return scaled[53:30];
   endfunction
 
@@ -91,14 +91,18 @@ module pra_planner (
   logic [23:0] rest_now;
   logic [30:0] lmm_product;
   logic [30:0] fifo_product;
+  logic [28:0] lmm_quarter;
+  logic [28:0] fifo_quarter;
 
   assign rest_now = pass_qty - 24'(top);
+  assign lmm_product = 31'(rest_now) * 31'(lmm_pct);
+  assign fifo_product = 31'(rest_now) * 31'(fifo_pct);
 
   always_ff @(posedge clk) begin
     if (valid[2]) begin
       rest <= rest_now;
-      lmm_product <= 31'(rest_now) * 31'(lmm_pct);
-      fifo_product <= 31'(rest_now) * 31'(fifo_pct);
+      lmm_quarter <= lmm_product[30:2];
+      fifo_quarter <= fifo_product[30:2];
       pr_den <= level_total - 24'(top);
       lmm_den <= oldest_is_lmm ? level_lmm - 24'(top) : level_lmm;
     end
@@ -107,22 +111,17 @@ module pra_planner (
   // Divide by 100
   always_ff @(posedge clk) begin
     if (valid[3]) begin
-      lmm_num <= div100(lmm_product);
-      fifo <= div100(fifo_product);
+      lmm_num <= div100(lmm_quarter);
+      fifo <= div100(fifo_quarter);
     end
   end
 
-  // Fold the LMM excess into the pro-rata slice
-  logic [23:0] shared;
-
-  assign shared = rest - fifo;
-
+  // Fold the LMM excess into the pro-rata slice. The LMM slice is
+  // min(S_lmm, T'_lmm), which is also right for a level without LMM orders.
   always_ff @(posedge clk) begin
     if (valid[4]) begin
-      budget_all <= shared;
-      if (lmm_den == '0) begin
-        pr_num <= shared;
-      end else if (lmm_num >= lmm_den) begin
+      budget_all <= rest - fifo;
+      if (lmm_num >= lmm_den) begin
         pr_num <= rest - fifo - lmm_den;
       end else begin
         pr_num <= rest - fifo - lmm_num;
