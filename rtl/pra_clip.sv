@@ -74,7 +74,8 @@ module pra_clip #(
   logic [LANES-1:0]       common_all;
   logic [25:0]            common_next;
 
-  // Load the pass amounts
+  // Load the minimum. The zero test of a cut uses at least 1, because a cut
+  // to nothing is no share even when the minimum is 0.
   always_ff @(posedge clk) begin
     if (pass_start) begin
       minimum <= pass_min;
@@ -172,7 +173,9 @@ module pra_clip #(
     end
   end
 
-  // Step the FIFO remainder and the ordinary budget
+  // Step the FIFO remainder and the ordinary budget. Clear the budget when
+  // the row cuts it, since what a cut leaves is under the minimum and every
+  // later share would be cut to 0 anyway.
   always_ff @(posedge clk) begin
     if (pass_start) begin
       fifo_left <= pass_fifo;
@@ -201,7 +204,8 @@ module pra_clip #(
     row_lmm <= prefix_lmm[LANES];
   end
 
-  // Cut each lane by the common budget
+  // Cut each lane by the common budget. Ahead of a lane the budget has paid
+  // the LMM shares and what the ordinary orders really used.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       room[lane] = 26'(common_left) - 26'(lmm_before[lane]) - 26'(used[lane]);
@@ -213,7 +217,7 @@ module pra_clip #(
     common_next = 26'(common_left) - 26'(row_lmm) - 26'(row_used);
   end
 
-  // Step the common budget
+  // Step the common budget, cleared after a cut as the ordinary one
   always_ff @(posedge clk) begin
     if (pass_start) begin
       common_left <= pass_budget_all;

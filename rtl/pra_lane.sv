@@ -24,8 +24,10 @@ module pra_lane
   output logic        order_lmm,
   output logic [15:0] quantity_net,
 
-  // Pro-rata share, registered at the end of I+3
-  output logic [15:0] share
+  // Pro-rata share, registered at the end of I+3 apart for ordinary and
+  // LMM orders
+  output logic [15:0] share_ordinary,
+  output logic [15:0] share_lmm
 );
 
   logic [15:0] bank_handle;
@@ -83,10 +85,15 @@ module pra_lane
 
   // Drop a share under the minimum
   always_ff @(posedge clk) begin
-    if (share_raw < pass_min) begin
-      share <= 16'd0;
+    if (share_raw < pass_min || order_lmm) begin
+      share_ordinary <= 16'd0;
     end else begin
-      share <= share_raw;
+      share_ordinary <= share_raw;
+    end
+    if (share_raw < pass_min || !order_lmm) begin
+      share_lmm <= 16'd0;
+    end else begin
+      share_lmm <= share_raw;
     end
   end
 

@@ -8,7 +8,8 @@ module pra_prefix #(
   // Lane results, registered at the end of I+2 and I+3
   input  logic [LANES-1:0][15:0]  quantity_net,
   input  logic [LANES-1:0]        order_lmm,
-  input  logic [LANES-1:0][15:0]  share,
+  input  logic [LANES-1:0][15:0]  share_ordinary,
+  input  logic [LANES-1:0][15:0]  share_lmm,
 
   // Registered at the end of I+4
   output logic [LANES-1:0][15:0]  quantity_net_out,
@@ -18,6 +19,8 @@ module pra_prefix #(
   output logic [LANES:0][18:0]    prefix_ordinary,
   output logic [LANES:0][18:0]    prefix_lmm
 );
+
+  localparam int HALF = LANES / 2;
 
   // Sum the first count rows through carry-save levels and one carry network.
   // The sums are written out because the synthesis tree shares each prefix
@@ -61,8 +64,6 @@ module pra_prefix #(
     end
     return level[0] + level[1];
   endfunction
-
-  localparam int HALF = LANES / 2;
 
   logic [LANES-1:0][15:0] quantity_net_held;
   logic [LANES-1:0]       order_lmm_held;
@@ -114,8 +115,8 @@ module pra_prefix #(
   // Sum the shares of ordinary and LMM orders apart
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      ordinary_rows[lane] = order_lmm_held[lane] ? 19'd0 : 19'(share[lane]);
-      lmm_rows[lane] = order_lmm_held[lane] ? 19'(share[lane]) : 19'd0;
+      ordinary_rows[lane] = 19'(share_ordinary[lane]);
+      lmm_rows[lane] = 19'(share_lmm[lane]);
     end
     for (int lane = 1; lane <= LANES; lane++) begin
       ordinary_sums[lane] = total(ordinary_rows, lane);
@@ -125,7 +126,7 @@ module pra_prefix #(
 
   always_ff @(posedge clk) begin
     quantity_net_out <= quantity_net_held;
-    share_out <= share;
+    share_out <= share_ordinary | share_lmm;
     order_lmm_out <= order_lmm_held;
     prefix_quantity_reg <= quantity_prefix;
     prefix_ordinary_reg <= ordinary_sums;

@@ -60,9 +60,10 @@ module pra_row_pipe
   output logic                    fill_last
 );
 
-  // A row's beat reaches the buffer seven cycles after its issue. With one
-  // slot for each row between issue and packing, the walk keeps one row a
-  // cycle while fill_ready is high.
+  // A row's beat enters the fill path at the end of cycle I+7, so up to
+  // eight rows lie between issue and packing. A slot for each keeps the walk
+  // at one row a cycle while fill_ready is high, and the buffer cannot
+  // overflow while it is low.
   localparam int FILL_DEPTH = 8;
   localparam int BEAT_W = LANES * 32;
   localparam int ENTRY_W = BEAT_W + 8;
@@ -79,7 +80,8 @@ module pra_row_pipe
   logic [LANES-1:0][15:0]       lane_handle;
   logic [LANES-1:0]             lane_lmm;
   logic [LANES-1:0][15:0]       lane_quantity_net;
-  logic [LANES-1:0][15:0]       lane_share;
+  logic [LANES-1:0][15:0]       lane_share_ordinary;
+  logic [LANES-1:0][15:0]       lane_share_lmm;
   logic [LANES-1:0][15:0]       handle_stage [4:7];
   logic [LANES-1:0]             lmm_stage [6:7];
 
@@ -117,7 +119,6 @@ module pra_row_pipe
   // Slot reservations
   logic [RESERVE_W-1:0]         reserved;
   logic [RESERVE_W:0]           reserved_next;
-  logic                         rows_in_flight_next;
 
   // Move the row through the stages
   always_ff @(posedge clk) begin
@@ -146,19 +147,20 @@ module pra_row_pipe
   // Evaluate each order
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     pra_lane u_lane (
-      .clk          (clk),
-      .bank_rdata   (bank_rdata[lane]),
-      .slot_valid   (stage_mask[2][lane]),
-      .slot_top     (lane == 0 && stage_top[2]),
-      .pass_sweep   (pass_sweep),
-      .pass_top     (pass_top),
-      .pass_r_ord   (pass_r_ord),
-      .pass_r_lmm   (pass_r_lmm),
-      .pass_min     (pass_min),
-      .order_handle (lane_handle[lane]),
-      .order_lmm    (lane_lmm[lane]),
-      .quantity_net (lane_quantity_net[lane]),
-      .share        (lane_share[lane])
+      .clk            (clk),
+      .bank_rdata     (bank_rdata[lane]),
+      .slot_valid     (stage_mask[2][lane]),
+      .slot_top       (lane == 0 && stage_top[2]),
+      .pass_sweep     (pass_sweep),
+      .pass_top       (pass_top),
+      .pass_r_ord     (pass_r_ord),
+      .pass_r_lmm     (pass_r_lmm),
+      .pass_min       (pass_min),
+      .order_handle   (lane_handle[lane]),
+      .order_lmm      (lane_lmm[lane]),
+      .quantity_net   (lane_quantity_net[lane]),
+      .share_ordinary (lane_share_ordinary[lane]),
+      .share_lmm      (lane_share_lmm[lane])
     );
   end
 
@@ -178,7 +180,8 @@ module pra_row_pipe
     .clk              (clk),
     .quantity_net     (lane_quantity_net),
     .order_lmm        (lane_lmm),
-    .share            (lane_share),
+    .share_ordinary   (lane_share_ordinary),
+    .share_lmm        (lane_share_lmm),
     .quantity_net_out (prefix_quantity_net),
     .share_out        (prefix_share),
     .order_lmm_out    (prefix_order_lmm),
@@ -315,18 +318,21 @@ module pra_row_pipe
     reserved_next = reserved_next - (RESERVE_W+1)'(buffer_pop);
   end
 
-  assign rows_in_flight_next = row_issue || (|stage_valid[6:1]);
-
   always_ff @(posedge clk) begin
     if (rst) begin
       reserved <= '0;
       row_credit <= 1'b0;
-      sum_ready <= 1'b0;
     end else begin
       reserved <= reserved_next[RESERVE_W-1:0];
       row_credit <= reserved_next < (RESERVE_W+1)'(FILL_DEPTH);
-      sum_ready <= reserved_next < (RESERVE_W+1)'(FILL_DEPTH) && !rows_in_flight_next && !summary_take;
     end
   end
+
+  // Take the summary on the same room as a row, since the aggressor control
+  // offers it only after the last pass is done
+  assign sum_ready = row_credit;
+
+  // Check that a summary never meets a row beat
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(summary_take && beat_valid));
 
 endmodule

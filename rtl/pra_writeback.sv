@@ -65,20 +65,24 @@ module pra_writeback
   logic [COUNT_W-1:0]               offset;
   logic [LANES-1:0][WORD_W-1:0]     placed_word;
   logic [LANES-1:0][WORD_W-1:0]     merged_word;
+
+  // Writes
+  logic                             flush;
   logic                             write_pending;
   logic                             write_last;
   logic [6:0]                       write_link;
-  logic                             flush;
-  logic                             done_after_write;
-  logic [HEADER_W-1:0]              header_word;
   logic [18:0]                      pending_sum;
-  logic [23:0]                      row_alloc;
-  logic [23:0]                      row_alloc_lmm;
-  logic                             row_alloc_valid;
+  logic [HEADER_W-1:0]              header_word;
   logic [LANES-1:0][WORD_W-1:0]     write_word;
   logic [HEADER_W-1:0]              write_header;
+  logic                             done_after_write;
+
+  // Pass sums
   logic [23:0]                      alloc_total;
   logic [23:0]                      alloc_lmm_total;
+  logic                             row_alloc_valid;
+  logic [23:0]                      row_alloc;
+  logic [23:0]                      row_alloc_lmm;
 
   // Work out what is left of each order
   always_ff @(posedge clk) begin
