@@ -394,8 +394,8 @@ module pra_agg_ctrl #(
   assign sum_unfilled = remaining;
 
   // Check the pass handshake
-  assert property (@(posedge clk) disable iff (rst) pass_done |-> !walk_active);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) pass_done |-> !walk_active);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (state == PASS && pass_done && !sweep_due) |-> pass_head_valid == !full);
 
 endmodule

@@ -26,7 +26,17 @@ module pra_fill_port #(
 
   always_ff @(posedge clk) begin
     if (port_free && load_valid) begin
-      fill_beat <= load_data;
+      fill_beat[WIDTH-2:0] <= load_data[WIDTH-2:0];
+    end
+  end
+
+  // Reset the top bit, which carries fill_last, so that no control output
+  // is unknown after reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_beat[WIDTH-1] <= 1'b0;
+    end else if (port_free && load_valid) begin
+      fill_beat[WIDTH-1] <= load_data[WIDTH-1];
     end
   end
 
