@@ -1,0 +1,104 @@
+# Portolan-PRA build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+# Design and kit
+FLOW_HOME ?= /opt/orfs/flow
+DESIGN := portolan_pra
+THREADS := 8
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+VT_LIST := LVT RVT SLVT
+MACROS := fakeregfile_128x64 fakeram7_128x64
+RTL_LIST := rtl/files.f
+RTL_FILES := $(shell sed -e 's@//.*@@' -e '/^\s*+/d' $(RTL_LIST) 2>/dev/null)
+SDC_FILE := constraints/portolan_pra.sdc
+SDC_FILES := $(wildcard constraints/*)
+export DESIGN THREADS PLATFORM_DIR VT_LIST MACROS RTL_LIST SDC_FILE
+
+.PHONY: all synth floorplan pdn stitch global_place place picture ci ci-flow signoff-ci equivalence early \
+        check_floorplan check_floorplan_fails clean_pnr
+
+all: place
+
+# Synthesis
+SYN_DIR := build/syn
+NETLIST := $(SYN_DIR)/$(DESIGN).v
+export SYN_DIR NETLIST
+synth: $(NETLIST)
+
+# Layout stages, each from the database of the stage before
+PNR_DIR := build/pnr
+PLACE_DENSITY := 0.65
+FLOW_LIBRARY := flow/setup.tcl flow/reports.tcl flow/scan.tcl
+export PNR_DIR PLACE_DENSITY
+
+floorplan: $(PNR_DIR)/1_floorplan.odb
+pdn: $(PNR_DIR)/2_pdn.odb
+stitch: $(PNR_DIR)/3_1_stitch.odb
+global_place: $(PNR_DIR)/3_2_global.odb
+place: $(PNR_DIR)/3_3_place.odb
+
+# Tool commands and their recipes
+include $(sort $(wildcard tools/*.mk))
+include scripts/checks.mk
+
+$(PNR_DIR)/%.def $(PNR_DIR)/%.v: $(PNR_DIR)/%.odb ;
+
+$(PNR_DIR)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(FLOW_LIBRARY) $(SDC_FILES)
+	@mkdir -p $(PNR_DIR)
+	$(PNR) flow/floorplan.tcl 2>&1 | tee $(PNR_DIR)/1_floorplan.log
+
+$(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/1_floorplan.odb flow/pdn.tcl
+	$(PNR) flow/pdn.tcl 2>&1 | tee $(PNR_DIR)/2_pdn.log
+
+$(PNR_DIR)/3_1_stitch.odb: $(PNR_DIR)/2_pdn.odb flow/stitch.tcl
+	$(PNR) flow/stitch.tcl 2>&1 | tee $(PNR_DIR)/3_1_stitch.log
+
+$(PNR_DIR)/3_2_global.odb: $(PNR_DIR)/3_1_stitch.odb flow/global_place.tcl
+	$(PNR) flow/global_place.tcl 2>&1 | tee $(PNR_DIR)/3_2_global.log
+
+$(PNR_DIR)/3_3_place.odb: $(PNR_DIR)/3_2_global.odb flow/place.tcl
+	$(PNR) flow/place.tcl 2>&1 | tee $(PNR_DIR)/3_3_place.log
+
+# Picture of the placed design, drawn large and scaled down so that the cells show as shading
+PICTURE_DEF ?= $(PNR_DIR)/3_3_place.def
+PICTURE_PNG ?= doc/$(DESIGN)_placed.png
+picture: $(PICTURE_DEF)
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PNR_DIR)/picture.png PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/picture.tcl 2>&1 | tail -1
+	convert $(PNR_DIR)/picture.png -resize 480x -colors 32 $(PICTURE_PNG)
+
+# Floorplan and scan targets on a placed design
+CHECK_DEF ?= $(PNR_DIR)/3_3_place.def
+check_floorplan: $(CHECK_DEF)
+	CHECK_DEF=$(CHECK_DEF) openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# The check must reject a bank turned away from its channel and a fill pin off the notch
+BAD_DEF := build/tests/floorplan_flipped_bank.def
+check_floorplan_fails: $(CHECK_DEF)
+	@mkdir -p build/tests
+	GOOD_DEF=$(CHECK_DEF) BAD_DEF=$(BAD_DEF) openroad -no_splash -exit tests/cases/floorplan_flipped_bank.tcl
+	CHECK_DEF=$(BAD_DEF) openroad -no_splash -exit scripts/check_floorplan.tcl > build/tests/floorplan_flipped_bank.log; \
+	    status=$$?; grep '^FAIL' build/tests/floorplan_flipped_bank.log; test $$status -ne 0
+	grep -qF 'g_bank\[1\].u_bank.u_macro faces no clear channel' build/tests/floorplan_flipped_bank.log
+	grep -q 'pins on the wrong side: fill_valid' build/tests/floorplan_flipped_bank.log
+	@echo "check_floorplan_fails: the bad floorplan was rejected"
+
+# CI: sign-off's quick groups, the flow through global placement with its checks, equivalence and the early sign-off
+ci: signoff-ci ci-flow equivalence early
+	$(MAKE) check_floorplan_fails CHECK_DEF=$(PNR_DIR)/3_2_global.def
+
+signoff-ci:
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci
+
+ci-flow: global_place
+	$(MAKE) check_floorplan CHECK_DEF=$(PNR_DIR)/3_2_global.def
+
+EARLY_DEF ?= $(PNR_DIR)/3_2_global.def
+early: $(EARLY_DEF)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(EARLY_DEF) --out build/signoff-early
+
+clean_pnr:
+	rm -rf $(PNR_DIR)

@@ -1,0 +1,235 @@
+# Portolan-PRA floorplan
+
+source flow/setup.tcl
+source flow/scan.tcl
+
+# Read the synthesized netlist
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $vt_list {
+    read_lef $platform/lef/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
+}
+foreach macro $macros {
+    read_lef $platform/lef/$macro.lef
+}
+read_verilog $::env(NETLIST)
+link_design $design
+read_constraints
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Measure the netlist area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+
+# Size the L outline for the target utilization
+set utilization 0.53
+set row_height 0.27
+set site_width 0.054
+set margin 2.16
+set l_area [expr {($cell_area + $macro_area) / $utilization}]
+
+# Solve 1.23 H^2 - 5 m H + 4 m^2 = A, the core L area for W = 1.5 H and a notch of 0.4 W by 0.45 H.
+set linear [expr {5.0 * $margin}]
+set constant [expr {4.0 * $margin * $margin - $l_area}]
+set height [expr {($linear + sqrt($linear * $linear - 4.0 * 1.23 * $constant)) / (2.0 * 1.23)}]
+set height [expr {ceil($height / (2 * $row_height)) * 2 * $row_height}]
+set width [expr {1.5 * $height}]
+set notch_x [expr {0.6 * $width}]
+set notch_y [expr {$margin + round((0.55 * $height - $margin) / $row_height) * $row_height}]
+puts [format "floorplan: die %.3f x %.3f um, notch from (%.3f, %.3f)" $width $height $notch_x $notch_y]
+
+initialize_floorplan -die_area [list 0 0 $width $height] \
+    -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]] \
+    -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# Cut the rows out of the notch and its margin
+set cut_x [expr {round(($notch_x - $margin) * $dbu)}]
+set cut_y [expr {round(($notch_y - $margin) * $dbu)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $cut_y} continue
+    set site [$row getSite]
+    set name [$row getName]
+    set origin [$row getOrigin]
+    set orient [$row getOrient]
+    set sites [expr {($cut_x - [lindex $origin 0]) / [$site getWidth]}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
+}
+
+# Block the notch on every layer
+set notch [list [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
+    [expr {round($width * $dbu)}] [expr {round($height * $dbu)}]]
+odb::dbBlockage_create $block $cut_x $cut_y [lindex $notch 2] [lindex $notch 3]
+
+# Pull the notch's obstruction back by two tracks on the fill pins' layers, or the pins lose their access.
+set pullback [expr {round(0.096 * $dbu)}]
+foreach layer [[$block getTech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set box $notch
+    if {[$layer getName] eq "M4"} {
+        lset box 0 [expr {[lindex $notch 0] + $pullback}]
+    } elseif {[$layer getName] eq "M5"} {
+        lset box 1 [expr {[lindex $notch 1] + $pullback}]
+    }
+    odb::dbObstruction_create $block $layer {*}$box
+}
+
+# Find the macros by their masters
+set banks {}
+set header ""
+set level_table ""
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "fakeram7_128x64"} {
+        set level_table $inst
+    } elseif {$master eq "fakeregfile_128x64"} {
+        if {[regexp {header|hdr} [$inst getName]]} {
+            set header $inst
+        } else {
+            lappend banks $inst
+        }
+    }
+}
+set banks [lmap name [lsort -dictionary [lmap bank $banks {$bank getName}]] {$block findInst $name}]
+if {[llength $banks] != 8 || $header eq "" || $level_table eq ""} {
+    error "floorplan: expected 8 banks, a header and a level table"
+}
+
+# Size the macro grid: two rows of mirrored bank pairs around the lane street
+set bank_master [[lindex $banks 0] getMaster]
+set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+set level_width [expr {[[$level_table getMaster] getWidth] / double($dbu)}]
+set level_height [expr {[[$level_table getMaster] getHeight] / double($dbu)}]
+set halo 0.54
+set channel 15.12
+set pair_gap [expr {2 * $halo}]
+set pair_width [expr {2 * $bank_width + $channel}]
+
+proc snap {value pitch} {
+    expr {round($value / $pitch) * $pitch}
+}
+
+# Put the north row flush with the core edge, and the south row too where the strip below it would get no taps.
+set top_y [expr {$height - $margin - $bank_height}]
+set street [expr {2.0 * ($top_y - $notch_y)}]
+set bottom_y [snap [expr {$top_y - $street - $bank_height}] $row_height]
+if {$bottom_y - $margin < 20.0} {
+    set bottom_y $margin
+}
+set street [expr {$top_y - $bottom_y - $bank_height}]
+set west_x $margin
+set first_pair_x [snap [expr {$west_x + $level_width + $channel}] $site_width]
+set leg_east [expr {$notch_x - $margin}]
+set grid_east [expr {$first_pair_x + 2 * $pair_width + $pair_gap}]
+puts [format "floorplan: lane street %.2f um, macro grid ends at x %.2f of %.2f" $street $grid_east $leg_east]
+if {$grid_east > $leg_east || $street < 12.0} {
+    error "floorplan: the macro grid does not fit the western leg"
+}
+
+# Place the banks, a lane pair on each channel
+# Keep one M4 track inside the core, because place_macro moves the pins onto tracks.
+set track 0.048
+set row_y [lrepeat 4 [expr {$top_y - $track}]]
+lappend row_y {*}[lrepeat 4 [expr {$bottom_y + $track}]]
+set orients {MY R0 MY R0 R180 MX R180 MX}
+foreach bank $banks y $row_y orient $orients lane {0 1 2 3 4 5 6 7} {
+    set pair [expr {($lane / 2) % 2}]
+    set x [expr {$first_pair_x + $pair * ($pair_width + $pair_gap) + ($lane % 2) * ($bank_width + $channel)}]
+    place_macro -macro_name [$bank getName] -location [list $x $y] -orientation $orient
+    $bank setPlacementStatus FIRM
+}
+
+# Place the header and the level table at the west edge, pins east
+place_macro -macro_name [$header getName] -location [list $west_x [expr {$top_y - $track}]] -orientation MY
+$header setPlacementStatus FIRM
+place_macro -macro_name [$level_table getName] \
+    -location [list $west_x [expr {$bottom_y + $bank_height - $level_height + $track}]] -orientation R180
+$level_table setPlacementStatus FIRM
+
+# Find ports by name patterns
+proc ports_matching {patterns} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend names [$bterm getName]
+                break
+            }
+        }
+    }
+    lsort -dictionary $names
+}
+
+# Place pins in a row from a start point, each on a track of its layer
+proc place_pin_row {ports layer x y dx dy} {
+    set offset 0.012
+    set pitch 0.048
+    set size [expr {$dx == 0 ? {0.084 0.024} : {0.024 0.084}}]
+    foreach port $ports {
+        if {$dx == 0} {
+            set y [expr {$offset + round(($y - $offset) / $pitch) * $pitch}]
+        } else {
+            set x [expr {$offset + round(($x - $offset) / $pitch) * $pitch}]
+        }
+        place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size $size
+        set x [expr {$x + $dx}]
+        set y [expr {$y + $dy}]
+    }
+}
+
+# Put the aggressor and update pins on the west edge, centred on the lane street
+set pin_pitch 0.192
+set pin_depth 0.042
+set west_ports [concat [ports_matching agg_*] [ports_matching upd_*]]
+set street_middle [expr {$bottom_y + $bank_height + $street / 2.0}]
+set west_start [expr {$street_middle - $pin_pitch * [llength $west_ports] / 2.0}]
+place_pin_row $west_ports M4 $pin_depth $west_start 0 $pin_pitch
+
+# Put the fill pins on the notch's inner edges, from its corner outwards
+set fill_ports [concat [ports_matching {fill_valid fill_ready fill_last fill_level*}] [ports_matching fill_data*]]
+set vertical_count [expr {[llength $fill_ports] / 2}]
+place_pin_row [lrange $fill_ports 0 [expr {$vertical_count - 1}]] M4 \
+    [expr {$notch_x - $pin_depth}] [expr {$notch_y + 2 * $pin_pitch}] 0 $pin_pitch
+place_pin_row [lrange $fill_ports $vertical_count end] M5 \
+    [expr {$notch_x + 2 * $pin_pitch}] [expr {$notch_y - $pin_depth}] $pin_pitch 0
+
+# Put the clock and core reset under the banks, the test pins beside them
+set grid_middle [expr {$first_pair_x + $pair_width + $pair_gap / 2.0}]
+place_pin_row {clk rst_n} M5 $grid_middle $pin_depth $pin_pitch 0
+set test_ports [concat {scan_en test_mode} [ports_matching scan_in*] [ports_matching scan_out*]]
+place_pin_row $test_ports M5 [expr {$grid_middle + 10.0}] $pin_depth $pin_pitch 0
+
+# Put the APB pins under the eastern block
+set apb_ports [concat {apb_clk apb_rst_n} [ports_matching apb_p*]]
+set east_middle [expr {($notch_x + $width) / 2.0}]
+place_pin_row $apb_ports M5 [expr {$east_middle - $pin_pitch * [llength $apb_ports] / 2.0}] $pin_depth $pin_pitch 0
+
+# Check that every port has a pin
+foreach bterm [$block getBTerms] {
+    if {[llength [$bterm getBPins]] == 0} {
+        error "floorplan: port [$bterm getName] has no pin"
+    }
+}
+
+# Insert taps and end caps
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x $halo -halo_width_y $halo
+
+# Swap in the scan flops
+scan_swap
+
+write_stage 1_floorplan

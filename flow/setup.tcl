@@ -1,0 +1,80 @@
+# Portolan-PRA block setup
+
+set design portolan_pra
+set platform $::env(PLATFORM_DIR)
+set pnr_dir $::env(PNR_DIR)
+set sdc_file $::env(SDC_FILE)
+set vt_list $::env(VT_LIST)
+set macros $::env(MACROS)
+
+# Read the slow corner libraries
+foreach vt $vt_list {
+    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_SS_nldm_*.lib.gz] {
+        read_liberty $lib
+    }
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach macro $macros {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# Take the taps of the first flavour, and keep them out of the netlists
+set tap_cell TAPCELL_ASAP7_75t_[string map {VT ""} [lindex $vt_list 0]]
+
+# Bar the cells that synthesis bars, scan flops aside
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1* DFFHQx4* DFFLQx4* DFFASRHQN* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+
+# Keep the messages of the constraints for the stage checks
+proc read_constraints {} {
+    utl::teeStringBegin
+    read_sdc $::sdc_file
+    set ::sdc_messages [utl::teeStringEnd]
+}
+
+# Load a stage with its constraints and wire values
+proc read_stage {stage} {
+    read_db $::pnr_dir/$stage.odb
+    read_constraints
+    source $::platform/setRC.tcl
+    set_routing_layers -signal M2-M7 -clock M6-M7
+}
+
+# Source the tool's own additions to a step, if any
+proc run_hook {step} {
+    set hook $::env(HOOK_DIR)/$step.tcl
+    if {[file exists $hook]} {
+        uplevel #0 [list source $hook]
+    }
+}
+
+# Move the cells that global placement leaves in a placement blockage to its nearest edge
+proc clear_blockages {} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        foreach inst [$block getInsts] {
+            if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+            set cell [$inst getBBox]
+            if {[$cell xMax] <= [$box xMin] || [$cell xMin] >= [$box xMax]
+                    || [$cell yMax] <= [$box yMin] || [$cell yMin] >= [$box yMax]} continue
+            set to_west [expr {[$cell xMax] - [$box xMin]}]
+            set to_south [expr {[$cell yMax] - [$box yMin]}]
+            lassign [$inst getLocation] x y
+            if {$to_west < $to_south} {
+                $inst setLocation [expr {$x - $to_west}] $y
+            } else {
+                $inst setLocation $x [expr {$y - $to_south}]
+            }
+            incr moved
+        }
+    }
+    puts "placement: $moved cells moved out of blockages"
+}
+
+# Save a stage as database, DEF and netlist
+proc write_stage {stage} {
+    write_db $::pnr_dir/$stage.odb
+    write_def $::pnr_dir/$stage.def
+    write_verilog -remove_cells $::tap_cell $::pnr_dir/$stage.v
+}
