@@ -15,7 +15,8 @@ Allocation
 Book
 ~~~~
 
-The book has 128 levels. A level holds up to 1,024 orders in time order,
+The book has 128 levels and 128 rows of ``LANES`` orders (768 orders with
+six lanes). A level holds its orders in time order,
 each with a handle (16 bits), a quantity (16 bits, never 0) and a lead market
 maker (LMM) flag. A level keeps its total quantity *T* (24 bits) and the total
 of its LMM orders *T*\ :sub:`lmm`. The rows that hold a level's orders are
@@ -249,6 +250,31 @@ module                 job
 ``pra_sync``           two-flop synchronizer
 ``pra_reset_sync``     reset synchronizer with the test-mode bypass
 =====================  =======================================================
+
+Size and lane count
+-------------------
+
+The requirements put the routed block at about 50,000 instances (standard
+cells less physical-only cells) and accept six to eight lanes, one order bank
+each. ``LANES`` is set to the count that comes nearest, without padding or
+cutting function. Synthesis of the full RTL at each count gave:
+
+=====  ==============  =========  =========  ======
+LANES  synthesis cells  registers  cell area  macros
+=====  ==============  =========  =========  ======
+6      46,227          9,094      9,070 um²  8
+7      50,994          10,036     10,038 um²  9
+8      56,496          11,106     11,099 um²  10
+=====  ==============  =========  =========  ======
+
+The layout adds clock-tree, hold and repair buffers to the synthesized count,
+about 8% on ASAP7 with a clean flow and more where timing is missed, so only
+``LANES`` = 6 can land near 50,000. The block therefore has six lanes and
+eight macros (six order banks, the row header and the level table), and a
+row holds six orders, so 128 rows hold 768 orders. The fill beat keeps its
+eight entries, of which entries 6 and 7 are always unused. The throughput
+target is per lane, so it does not change. The RTL keeps ``LANES`` as a
+parameter from 6 to 8, and the testbench reads it from ``CONFIG``.
 
 Clocks, resets and test
 -----------------------

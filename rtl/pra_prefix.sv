@@ -1,7 +1,7 @@
 // Row prefix sums
 
 module pra_prefix #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic                    clk,
 

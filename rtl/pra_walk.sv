@@ -1,7 +1,7 @@
 // Row walk
 
 module pra_walk #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic             clk,
   input  logic             rst,
