@@ -318,6 +318,21 @@ full, with eight chains stitched by location after placement: seven in the
 In mode ``shift`` both clocks run at 100 MHz with ``scan_en`` and
 ``test_mode`` at 1.
 
+Floorplan, power and timing
+---------------------------
+
+The outline, macro placement, channels, pins and power grid are derived in
+:doc:`floorplan`. The outline is an L, a 3:2 box less the trade publisher's
+northeast notch of 40% of the width by 45% of the height, sized for 53%
+utilization of the L area at the netlist of RTL freeze. Signals route on M1
+to M7, and M8 and M9 carry only power.
+
+The constraints, the ten-year grade and every exception are in
+:doc:`constraints`. The block is built and signed off flat, as one level, so
+its timing at sign-off is already flat timing, and no budget is shared out
+between levels. The IR-drop limit of 2% is likewise the block's alone, and
+:doc:`integration` states what the chip's supply bumps must give for it.
+
 Limitations
 -----------
 
