@@ -345,3 +345,6 @@ Limitations
 - A level of *n* orders can use up to 2\ *n* / (``LANES`` + 1) + 1 rows, so
   the book can refuse an add for lack of rows with slots free in partly
   filled rows.
+- The row sum in the header is kept up to date by every write, but only the
+  update unit reads it, to form later row sums. No output depends on it, so
+  the mutants that break it survive (see the testbench guide).
