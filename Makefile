@@ -17,7 +17,7 @@ SDC_FILE := constraints/portolan_pra.sdc
 SDC_FILES := $(wildcard constraints/*)
 export DESIGN THREADS PLATFORM_DIR VT_LIST MACROS RTL_LIST SDC_FILE
 
-.PHONY: all synth floorplan pdn stitch global_place place picture ci ci-flow signoff-ci equivalence early \
+.PHONY: all synth floorplan pdn stitch global_place place cts global_route route eco final gds picture ci ci-flow signoff signoff-ci equivalence early \
         check_floorplan check_floorplan_fails clean_pnr
 
 all: place
@@ -39,6 +39,11 @@ pdn: $(PNR_DIR)/2_pdn.odb
 stitch: $(PNR_DIR)/3_1_stitch.odb
 global_place: $(PNR_DIR)/3_2_global.odb
 place: $(PNR_DIR)/3_3_place.odb
+cts: $(PNR_DIR)/4_cts.odb
+global_route: $(PNR_DIR)/5_1_grt.odb
+route: $(PNR_DIR)/5_2_route.odb
+eco: $(PNR_DIR)/5_3_eco.odb
+final: $(PNR_DIR)/final.odb
 
 # Tool commands and their recipes
 include $(sort $(wildcard tools/*.mk))
@@ -61,6 +66,26 @@ $(PNR_DIR)/3_2_global.odb: $(PNR_DIR)/3_1_stitch.odb flow/global_place.tcl
 
 $(PNR_DIR)/3_3_place.odb: $(PNR_DIR)/3_2_global.odb flow/place.tcl
 	$(PNR) flow/place.tcl 2>&1 | tee $(PNR_DIR)/3_3_place.log
+
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_3_place.odb flow/cts.tcl
+	$(PNR) flow/cts.tcl 2>&1 | tee $(PNR_DIR)/4_cts.log
+
+$(PNR_DIR)/5_1_grt.odb: $(PNR_DIR)/4_cts.odb flow/global_route.tcl
+	$(PNR) flow/global_route.tcl 2>&1 | tee $(PNR_DIR)/5_1_grt.log
+
+$(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/5_1_grt.odb flow/route.tcl
+	$(PNR) flow/route.tcl 2>&1 | tee $(PNR_DIR)/5_2_route.log
+
+$(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/5_2_route.odb flow/eco.tcl
+	$(PNR) flow/eco.tcl 2>&1 | tee $(PNR_DIR)/5_3_eco.log
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/5_3_eco.odb flow/finish.tcl
+	$(PNR) flow/finish.tcl 2>&1 | tee $(PNR_DIR)/6_final.log
+
+# GDS of the routed design, with the kit's cell layouts merged in by KLayout
+gds: $(PNR_DIR)/final.gds
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/stream_gds.py
+	STREAM_DEF=$(PNR_DIR)/final.def STREAM_GDS=$@ QT_QPA_PLATFORM=offscreen klayout -zz -r flow/stream_gds.py
 
 # Picture of the placed design, drawn large and scaled down so that the cells show as shading
 PICTURE_DEF ?= $(PNR_DIR)/3_3_place.def
@@ -89,6 +114,12 @@ check_floorplan_fails: $(CHECK_DEF)
 # CI: sign-off's quick groups, the flow through global placement with its checks, equivalence and the early sign-off
 ci: signoff-ci ci-flow equivalence early
 	$(MAKE) check_floorplan_fails CHECK_DEF=$(PNR_DIR)/3_2_global.def
+
+# Sign-off: every level from the RTL to GDS, the sign-off command, then the project's own checks
+SIGNOFF_JOBS := 4
+signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(PNR_DIR)/final.v
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS); status=$$?; \
+	    $(MAKE) -k checks || status=1; exit $$status
 
 signoff-ci:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci

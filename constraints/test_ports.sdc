@@ -16,6 +16,17 @@ set_input_delay {*}$apb_edge -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$apb_edge -max $apb_scan_delay [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[7]}]
 
-# Budget the scan enable, which reaches the APB registers through the crossing bound
-set_input_delay {*}$core_edge -max $core_scan_delay [get_ports scan_en]
-set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+# Budget the scan enable in the sign-off modes, which hold it by case analysis
+if {$sdc_mode ne "flow"} {
+    set_input_delay {*}$core_edge -max $core_scan_delay [get_ports scan_en]
+    set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+}
+
+# Bound the scan enable in the flow, where no mode holds it
+if {$sdc_mode eq "flow"} {
+    set_input_delay -clock clk 0 [get_ports scan_en]
+    # Bound scan_en to 5 ns and drop its hold check, because it is held at 0 in func and changes only between
+    # shift cycles of 100 MHz, whose 10 ns leave 6 ns inside the block after the tester's 40%.
+    set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
+}

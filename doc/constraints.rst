@@ -30,12 +30,14 @@ mode        ``scan_en``  ``test_mode``  what is timed
 ``shift``   1            1              the chains at 100 MHz, with the reset
                                         pins reaching their registers
                                         directly
-flow        free         free           both at the ``func`` clocks
+flow        bounded      bounded        both at the ``func`` clocks
 ==========  ===========  =============  =====================================
 
 Synthesis and layout read the SDC without ``SIGNOFF_MODE``, so the test pins
 stay free and one set of constraints closes both modes. The scan paths are
-then timed at 805.66 MHz, which covers the shift mode's 100 MHz.
+then timed at 805.66 MHz, which covers the shift mode's 100 MHz. The test
+pins themselves are static in both modes, so the flow bounds them as such
+(section "Exceptions") rather than timing them at the core clock.
 
 Before the clock tree is built the clocks are ideal. After it, set
 ``clock_tree_built`` to 1 and source the SDC again ahead of timing repair.
@@ -119,9 +121,12 @@ their clock's period as APB does (4.0 ns of 10 ns). Chains 0 to 6 are in the
 core domain and chain 7 in the APB domain, so ``scan_in[7]`` and
 ``scan_out[7]`` count from ``apb_clk``. In ``func`` the core chains' share is
 496 ps, which keeps the first and last flop of each chain near its pins.
-``scan_en`` takes the same share of ``clk`` and is timed only in the flow,
-since both sign-off modes hold it. Its paths into the APB registers fall
-under the crossing bound below.
+``scan_en`` takes the same share of ``clk`` in the sign-off modes, which both
+hold it by case analysis. In the flow it is bounded to 5 ns instead. It is
+held at 0 in ``func`` and changes only between shift cycles of 100 MHz, whose
+10 ns leave 6 ns inside the block after the tester's 40%. Timed at 805.66 MHz,
+its tree of some 10,000 scan and gate enables drew setup buffering that no mode
+needs.
 
 ``rst_n``, ``apb_rst_n`` and ``test_mode`` have no budget. The reset pins are
 asynchronous, and ``test_mode`` is static through a test. Their input delay
@@ -162,11 +167,14 @@ does not measure the clock limit at every pin of the tree, so the project's
 own script does that on the final layout.
 
 The clock trunk, from the root through the last cluster buffer, is routed on
-M6 and M7 with a non-default rule of double width and double spacing. On
-ASAP7 that is 0.064 um of width and 0.064 um of spacing, against the
-default 0.032 um of both. Leaf nets stay below M6. At least 95% of the
-trunk's wire length must lie on M6 and M7. The layout's clock script applies
-the rule.
+M6 and M7 with a non-default rule of double width and double spacing. The
+technology LEF allows only the widths 0.032, 0.16, 0.288, 0.416 and
+0.544 um on M6 and M7, so the rule takes 0.16 um, the least legal width of at
+least double, and 0.072 um of spacing, which the spacing table asks beside a
+wire wider than 0.033 um and which is more than double the default 0.032 um.
+Leaf nets stay below M6. At least 95% of the trunk's wire length must lie on
+M6 and M7. The layout's clock script applies the rule, and the floorplan guide
+describes the tree.
 
 Crossings
 ---------
@@ -249,6 +257,10 @@ command                 objects                           modes      reason
                                                                      the reset bypass
 ``set_false_path``      ``-hold`` from ``test_mode``      flow       static pin that selects
                                                                      the reset bypass
+``set_max_delay``       5000 ps from ``scan_en``          flow       static in ``func``, changes
+                                                                     only between 100 MHz
+                                                                     shift cycles
+``set_false_path``      ``-hold`` from ``scan_en``        flow       static in both modes
 ======================  ================================  =========  ==========================
 
 The configuration holds the longest ``set_max_delay`` to 1.2412 ns

@@ -2,14 +2,17 @@ Floorplan
 =========
 
 Portolan-PRA is laid out flat as an L: a 3:2 box whose northeast corner
-belongs to the trade publisher. The ten macros stand in the western leg in two
-rows around a lane street, and the clip and compactor sit at the notch's inner
-corner. The banks fill the leg's full height, so the leg has no southern
-strip. The planner and divider sit beside the level table, and the APB slave
-and the profile registers take the south of the eastern block, under their
-pins. The scripts in ``flow/`` find every object by query and derive every
-coordinate from the outline, so the floorplan follows the netlist until RTL
-freeze. The figures below are those of run 05 in the run records.
+belongs to the trade publisher. The eight macros stand in the western leg,
+three mirrored bank pairs and the row header in a north row and a south row
+around a lane street, and the level table at the west edge beside the header.
+The clip, the prefix sums and the lanes gather at the south pair's channel
+mouth and east of it, and the fill buffer and fill port sit at the notch's
+inner corner. The planner and divider take the open south strip between the
+level table and the south pair, and the APB slave and the profile registers
+take the south of the eastern block, under their pins. The scripts in
+``flow/`` find every object by query and derive every coordinate from the
+outline, so the floorplan follows the netlist until RTL freeze. The figures
+below are those of run 09 in the run records.
 
 .. image:: portolan_pra_placed.png
 
@@ -28,37 +31,38 @@ every edge, the notch's edges included. The L core area is then
 ========================  ==============
 quantity                  value
 ========================  ==============
-standard cells            8,291 um²
-macros (10)               2,889 um²
-L core area at 53%        21,095 um²
-*H*, rounded up to 0.54   135.54 um
-*W*                       203.31 um
-notch corner              (121.99, 74.52)
+standard cells            6,834 um²
+macros (8)                2,327 um²
+L core area at 53%        17,286 um²
+*H*, rounded up to 0.54   123.12 um
+*W*                       184.68 um
+notch corner              (110.81, 67.77)
 utilization at synthesis  52.9%
 ========================  ==============
 
 *H* is rounded up to two rows, so *W* falls on the site grid, and the notch's
-lower edge is moved to the nearest row (74.52 um against 0.55 *H* =
-74.55 um). The rows that reach into the notch or its margin are cut off
+lower edge is moved to the nearest row (67.77 um against 0.55 *H* =
+67.72 um). The rows that reach into the notch or its margin are cut off
 before the taps go in. The notch carries a placement blockage and a routing
 obstruction on every layer from M1 to Pad, and the power grid stops at it.
 
 Macros
 ------
 
-The eight order banks (``fakeregfile_128x64``, 8.36 by 33.6 um) stand in
+The six order banks (``fakeregfile_128x64``, 8.36 by 33.6 um) stand in
 mirrored pairs. Each pair turns its pin edges towards a shared channel, so a
 lane's read and write buses leave its bank into the channel and come out on
-the lane street at the channel's mouth. Two pairs stand in a row flush with
-the north edge of the core, and two in a row flush with the south edge. The
-street between the rows leads east straight to the notch's inner corner,
-where the clip, the compactor and the fill registers gather all eight lanes.
+the lane street at the channel's mouth. Two pairs stand in the north row,
+flush with the core's north edge, and the third stands in the south row under
+the eastern north pair, flush with the south edge. That puts both channel
+mouths of the eastern column face to face across the street, nearest the
+notch's inner corner, and leaves the south strip west of the south pair open
+for the planner and the divider.
 
-Placement puts the lane pipelines at the street's east end, beside the clip,
-and the read buses run along the street to them. The read from a macro has
-no logic, so it is the cheapest stage to stretch. Fencing the lanes at their
-mouths moved the long hop onto the prefix sums and cost 13 ps of worst slack
-(run 05 of the run records), so the lanes are left free.
+Placement puts the clip and the prefix sums at the south pair's channel mouth
+and east of it, with the lane pipelines spread between the mouths and the
+clip. The read from a macro has no logic, so it is the cheapest stage to
+stretch, and the lanes are not fenced (run 05 of the run records).
 
 The row header (``fakeregfile_128x64``) and the level table
 (``fakeram7_128x64``, 16.72 by 21.6 um) stand at the west edge, the header in
@@ -66,65 +70,97 @@ the north row and the level table in the south row with its top on the
 street. Both turn their pins east, towards the walk controller and the intake
 at the street's west end, which also faces the aggressor and update pins.
 
-=========  ========================  ===========  ============
-lanes      macro                     x (um)       orientation
-=========  ========================  ===========  ============
-0, 4       ``g_bank[0]``, ``[4]``    34.02        MY, R180
-1, 5       ``g_bank[1]``, ``[5]``    57.50        R0, MX
-2, 6       ``g_bank[2]``, ``[6]``    66.94        MY, R180
-3, 7       ``g_bank[3]``, ``[7]``    90.42        R0, MX
-header     ``u_header``              2.16         MY
-level      ``u_level``               2.16         R180
-=========  ========================  ===========  ============
+=========  ====================  ===========  ===========  ============
+lanes      macro                 x (um)       y (um)       orientation
+=========  ====================  ===========  ===========  ============
+0, 1       ``g_bank[0]``, ``[1]``  34.02, 57.50  87.31        MY, R0
+2, 3       ``g_bank[2]``, ``[3]``  66.94, 90.42  87.31        MY, R0
+4, 5       ``g_bank[4]``, ``[5]``  66.94, 90.42  2.23         R180, MX
+header     ``u_header``          2.16         87.31        MY
+level      ``u_level``           2.16         14.23        R180
+=========  ====================  ===========  ===========  ============
 
-The north row starts at y = 99.74 um and the south row at y = 2.23 um. Each
-is one M4 track inside the core, because ``place_macro`` puts the macros'
-pins on M4 tracks. The south-row banks are flipped top to bottom (R180, MX),
-so that in both rows the read data pins lie nearest the street.
+Each row is one M4 track inside the core, because ``place_macro`` puts the
+macros' pins on M4 tracks. The south pair is flipped top to bottom (R180,
+MX), so that in both rows the read data pins lie nearest the street.
 
 Channels and street
 -------------------
 
 A channel must be at least 12 um wide to hold the pin escapes and the hold
-buffers of two banks. Each bank has about 80 timed inputs (write data,
-addresses, enables), and with up to five hold buffers each a channel holds
-some 800 buffers, or about 60 um² of its 508 um². The binding figure is the
-tap rule instead. Rows next to a macro are cut back by a halo of 0.54 um, and
-rows shorter than 14 um get no tap cell, so the channel is 14.04 + 2 × 0.54 =
-15.12 um. The channel in front of the header and the level table has the same
+cells of two banks. Each bank has about 80 timed inputs (write data,
+addresses, enables), and hold repair put 531 cells into the whole block in
+run 09, so the cells take little of a channel's 508 um². The binding figure is
+the tap rule instead. Rows next to a macro are cut back by a halo of 0.54 um,
+and rows shorter than 14 um get no tap cell, so the channel is
+14.04 + 2 × 0.54 = 15.12 um. The channel in front of the header has the same
 width. Back to back, two banks keep 1.08 um between them, which the halos
 leave free of rows.
 
-A bank pair is therefore 31.84 um wide, and the macro grid ends at
-x = 98.78 um, 21 um short of the leg's east edge. The street is centred on
+A bank pair is therefore 31.84 um wide, and the two north pairs end at
+x = 98.78 um, 9.9 um short of the leg's east edge. The street is centred on
 the notch's inner corner when the rows allow it. Here the south row would
-leave a strip of 13.5 um below it, too narrow for taps, so the row moves onto
-the core's south edge and the street grows to 64.0 um.
+leave a strip of 12.4 um below it, too narrow for taps, so the row moves onto
+the core's south edge and the street grows to 51.6 um.
+
+The south pair's east bank (``g_bank[5]``) has logic on both sides, and no
+horizontal track below M6 crosses a macro. Global routing therefore keeps a
+tenth of M6 and M7 in reserve against a quarter below them (run 09 of the run
+records).
 
 Pins
 ----
 
 Every pin sits on a track of its layer, four tracks (0.192 um) from the next.
 
-=============================  ===========================  =====  ================
-ports                          edge                         layer  span
-=============================  ===========================  =====  ================
-``agg_*``, ``upd_*`` (228)     west, on the street          M4     y 70.7 to 89.1
-``fill_*``, first half (133)   notch, vertical edge         M4     y 74.9 to 100.2
-``fill_*``, second half (133)  notch, horizontal edge       M5     x 122.4 to 147.7
-``clk``, ``rst_n``             south, under the banks       M5     x 66.4 and 66.6
-``scan_*``, ``test_mode``      south                        M5     x 76.4 to 79.6
-APB, its clock and reset (83)  south, under the east block  M5     x 154.7 to 170.2
-=============================  ===========================  =====  ================
+=============================  ================================  =====  ================
+ports                          edge                              layer  span
+=============================  ================================  =====  ================
+``agg_*``, ``upd_*`` (228)     west, on the street               M4     y 39.7 to 83.2
+``fill_*``, first half (133)   notch, vertical edge              M4     y 67.8 to 93.5
+``fill_*``, second half (133)  notch, horizontal edge            M5     x 110.8 to 136.5
+``clk``, ``rst_n``             south, under the western leg      M5     x 30.0 and 30.2
+``scan_*``, ``test_mode``      south, west of the clock          M5     x 20.6 to 23.8
+APB, its clock and reset (83)  south, under the east block       M5     x 139.8 to 155.5
+=============================  ================================  =====  ================
 
 The fill pins lie inside the die's rectangle, on the notch boundary.
 ``place_pin`` takes any location, so the script places each one with its outer
 end on the boundary (its centre 0.042 um inside) and fixes it. The notch's
-obstruction would then touch the pins and leave them no access, so
-on the pin's own layer the obstruction starts two tracks (0.096 um) beyond the
-boundary: on M4 beyond the vertical edge, on M5 beyond the horizontal one.
-The fills start at the inner corner, next to the compactor. The control bits
-(``fill_last``, ``fill_level``, ``fill_ready``, ``fill_valid``) come first.
+obstruction would then touch the pins and leave no room for their wires and
+vias, so the obstruction starts two tracks (0.096 um) beyond the vertical edge
+on M3 to M5 and beyond the horizontal edge on M4 to M6. With the pullback on
+the pin layers alone, the router left eleven spacing markers on the vias above
+the M5 fill pins (run 09). The fills start at the inner corner, next to the
+compactor. The control bits (``fill_last``, ``fill_level``, ``fill_ready``,
+``fill_valid``) come first.
+
+Clock tree
+----------
+
+The clock enters on the south edge under the western leg. ``flow/cts.tcl``
+builds the register tree for both clocks and lets the builder size the clock
+gates, which synthesis leaves at ``ICGx1``. The macros' clock pins stay on
+their own gates, and the gates are sinks of the register tree, so the macros
+are clocked with the registers and not by a tree of their own. A macro clock
+pin takes 25 fF, which an ``ICGx1`` drives with about 290 ps of slew. Sized
+gates drive them in 23 to 26 ps, and their latency lies within 20 ps of the
+registers' mean.
+
+The trunk, each net that drives a clock buffer or inverter, is routed on M6
+and M7 under the rule ``clock_trunk``. M6 and M7 allow only the widths 0.032,
+0.16, 0.288, 0.416 and 0.544 um (``LEF58_WIDTHTABLE`` of the technology
+LEF), so double width is not a legal width there. The rule takes 0.16 um, the
+least legal width of at least double, and 0.072 um of spacing, which the
+spacing table asks beside any wire wider than 0.033 um and which is more than
+twice the default 0.032 um. The router's check leaves no marker on the routed
+trunk. Leaf nets, which drive only flops, gates and macros, route on M2 to
+M5.
+
+The tree aims at 32 ps on the sinks. On global routes the leaves carry about
+half as much load again as the placement estimate, and a tree built for 40 ps
+reached 60 ps there. After global routing the tree is evened out once more on
+the routed estimates.
 
 Power grid
 ----------
@@ -149,8 +185,10 @@ wants 45 nm between V6 cuts, more than the technology LEF says, and the M9
 vias need the wider pitch for the GDS. M8 and M9 are spaced 1.0 um, the
 spacing that the LEF asks of wires as long as the die.
 
-The grid is fed through its M9 pins. The static drop is judged on a routed
-design with the bump pitch of the integration notes. It has not been run yet.
+The grid is fed at the chip's supply bumps on M9, 24 um apart on each rail,
+as the integration notes derive. The sign-off configuration lists the bumps
+as the supplies' sources, so the static drop is judged with the feed that the
+chip will give.
 
 Scan
 ----
@@ -159,16 +197,17 @@ After the floorplan, ``scan_swap`` in ``flow/scan.tcl`` replaces every flop
 by its ``SDFH`` twin of the same drive and Vt, under the same name, and ties
 every clock gate's test enable to ``scan_en``. After a first placement
 without timing, ``scan_stitch`` cuts the core flops into seven stripes of
-equal count by x and runs each chain up the west half of its stripe and down
-the east half. The APB flops form the eighth chain. A synchronizer's first
-stage is never left at the end of a chain. ``SDFH`` has only ``QN``, so every
-link inverts.
+equal count by x. Each chain runs up the west half of its stripe and down the
+east half, and within a half it runs in bands four rows high, east and west in
+turn. A plain sort by y zigzagged across the half stripe, 3.9 um a link against
+1.4 um, and every link loads a ``QN`` that also drives logic. The APB flops form
+the eighth chain. A synchronizer's first stage is never left at the end of a
+chain. ``SDFH`` has only ``QN``, so every link inverts.
 
 ======  =======  ==========
 chain   clock    flops
 ======  =======  ==========
-0 to 5  clk      1,575 each
-6       clk      1,574
+0 to 6  clk      1,301 each
 7       apb_clk  82
 ======  =======  ==========
 
@@ -187,11 +226,12 @@ floorplan check on that stage.
   row, cell or grid wire in it;
 - the utilization at synthesis is 53% ± 1. The tolerance covers the rounding
   of *H* to two rows, which is worth 0.4%. As placed, scan, repair and timing
-  buffers add about 12 points, so the check also fails above 72%, where
+  buffers add about 9 points (62.0% in run 09), so the check also fails above 72%, where
   routing on M2 to M7 becomes doubtful;
 - every pin is on its edge, and ``clk`` lies under the western leg;
-- every macro turns its pin edge to a clear channel of 12 um or more, and
-  every bank faces a mirrored partner across its channel;
+- every macro turns its pin edge to a clear channel of 12 um or more, every
+  bank faces a mirrored partner across its channel, the banks form pairs, and
+  the header and the level table stand at the west edge;
 - eight chains run from ``scan_in`` to ``scan_out``, seven on ``clk`` and one
   on ``apb_clk``, with every scan flop on one of them and none ending on a
   synchronizer's first stage;

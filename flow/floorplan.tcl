@@ -75,14 +75,16 @@ set notch [list [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] 
     [expr {round($width * $dbu)}] [expr {round($height * $dbu)}]]
 odb::dbBlockage_create $block $cut_x $cut_y [lindex $notch 2] [lindex $notch 3]
 
-# Pull the notch's obstruction back by two tracks on the fill pins' layers, or the pins lose their access.
+# Pull the notch's obstruction back by two tracks on the fill pins' layers and the layers next to them, or the pins
+# and the vias above and below them lose their access.
 set pullback [expr {round(0.096 * $dbu)}]
 foreach layer [[$block getTech] getLayers] {
     if {[$layer getType] ne "ROUTING"} continue
     set box $notch
-    if {[$layer getName] eq "M4"} {
+    if {[$layer getName] in {M3 M4 M5}} {
         lset box 0 [expr {[lindex $notch 0] + $pullback}]
-    } elseif {[$layer getName] eq "M5"} {
+    }
+    if {[$layer getName] in {M4 M5 M6}} {
         lset box 1 [expr {[lindex $notch 1] + $pullback}]
     }
     odb::dbObstruction_create $block $layer {*}$box
@@ -105,11 +107,11 @@ foreach inst [$block getInsts] {
     }
 }
 set banks [lmap name [lsort -dictionary [lmap bank $banks {$bank getName}]] {$block findInst $name}]
-if {[llength $banks] != 8 || $header eq "" || $level_table eq ""} {
-    error "floorplan: expected 8 banks, a header and a level table"
+if {[llength $banks] % 2 || [llength $banks] < 6 || $header eq "" || $level_table eq ""} {
+    error "floorplan: expected six to eight banks, a header and a level table"
 }
 
-# Size the macro grid: two rows of mirrored bank pairs around the lane street
+# Size the macro grid: mirrored bank pairs in two rows around the lane street
 set bank_master [[lindex $banks 0] getMaster]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
@@ -119,6 +121,8 @@ set halo 0.54
 set channel 15.12
 set pair_gap [expr {2 * $halo}]
 set pair_width [expr {2 * $bank_width + $channel}]
+set pair_count [expr {[llength $banks] / 2}]
+set north_pairs [expr {($pair_count + 1) / 2}]
 
 proc snap {value pitch} {
     expr {round($value / $pitch) * $pitch}
@@ -135,23 +139,33 @@ set street [expr {$top_y - $bottom_y - $bank_height}]
 set west_x $margin
 set first_pair_x [snap [expr {$west_x + $level_width + $channel}] $site_width]
 set leg_east [expr {$notch_x - $margin}]
-set grid_east [expr {$first_pair_x + 2 * $pair_width + $pair_gap}]
+set grid_east [expr {$first_pair_x + $north_pairs * $pair_width + ($north_pairs - 1) * $pair_gap}]
 puts [format "floorplan: lane street %.2f um, macro grid ends at x %.2f of %.2f" $street $grid_east $leg_east]
 if {$grid_east > $leg_east || $street < 12.0} {
     error "floorplan: the macro grid does not fit the western leg"
 }
 
-# Place the banks, a lane pair on each channel
+# Fill the north row from the west, and the south row under the north row's eastern pairs, nearest the clip.
+# South pairs are flipped top to bottom, so that both rows have their read data pins on the street.
 # Keep one M4 track inside the core, because place_macro moves the pins onto tracks.
 set track 0.048
-set row_y [lrepeat 4 [expr {$top_y - $track}]]
-lappend row_y {*}[lrepeat 4 [expr {$bottom_y + $track}]]
-set orients {MY R0 MY R0 R180 MX R180 MX}
-foreach bank $banks y $row_y orient $orients lane {0 1 2 3 4 5 6 7} {
-    set pair [expr {($lane / 2) % 2}]
-    set x [expr {$first_pair_x + $pair * ($pair_width + $pair_gap) + ($lane % 2) * ($bank_width + $channel)}]
-    place_macro -macro_name [$bank getName] -location [list $x $y] -orientation $orient
-    $bank setPlacementStatus FIRM
+set pair_slots {}
+for {set pair 0} {$pair < $north_pairs} {incr pair} {
+    lappend pair_slots [list $pair [expr {$top_y - $track}] MY R0]
+}
+for {set pair [expr {2 * $north_pairs - $pair_count}]} {$pair < $north_pairs} {incr pair} {
+    lappend pair_slots [list $pair [expr {$bottom_y + $track}] R180 MX]
+}
+
+# Place the banks, a lane pair on each channel
+foreach {west_bank east_bank} $banks slot $pair_slots {
+    lassign $slot pair y west_orient east_orient
+    set x [expr {$first_pair_x + $pair * ($pair_width + $pair_gap)}]
+    foreach bank [list $west_bank $east_bank] orient [list $west_orient $east_orient] {
+        place_macro -macro_name [$bank getName] -location [list $x $y] -orientation $orient
+        $bank setPlacementStatus FIRM
+        set x [expr {$x + $bank_width + $channel}]
+    }
 }
 
 # Place the header and the level table at the west edge, pins east
@@ -208,11 +222,13 @@ place_pin_row [lrange $fill_ports 0 [expr {$vertical_count - 1}]] M4 \
 place_pin_row [lrange $fill_ports $vertical_count end] M5 \
     [expr {$notch_x + 2 * $pin_pitch}] [expr {$notch_y - $pin_depth}] $pin_pitch 0
 
-# Put the clock and core reset under the banks, the test pins beside them
-set grid_middle [expr {$first_pair_x + $pair_width + $pair_gap / 2.0}]
-place_pin_row {clk rst_n} M5 $grid_middle $pin_depth $pin_pitch 0
+# Put the clock and core reset under the western leg, 4 um west of the first bank column, where the south row is
+# open between the level table and the south pair, and the test pins west of them
+set clock_x [expr {$first_pair_x - 4.0}]
+place_pin_row {clk rst_n} M5 $clock_x $pin_depth $pin_pitch 0
 set test_ports [concat {scan_en test_mode} [ports_matching scan_in*] [ports_matching scan_out*]]
-place_pin_row $test_ports M5 [expr {$grid_middle + 10.0}] $pin_depth $pin_pitch 0
+set test_x [expr {$clock_x - 6.0 - $pin_pitch * [llength $test_ports]}]
+place_pin_row $test_ports M5 $test_x $pin_depth $pin_pitch 0
 
 # Put the APB pins under the eastern block
 set apb_ports [concat {apb_clk apb_rst_n} [ports_matching apb_p*]]

@@ -37,7 +37,7 @@ proc report_cell_mix {file} {
     set total 0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+        if {[$master isBlock] || [regexp {^(TAPCELL|FILLER)} [$master getName]]} continue
         if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
             dict incr counts $vt
             incr total

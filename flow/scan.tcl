@@ -105,6 +105,32 @@ proc sync_first_stage {flop domain} {
     return 0
 }
 
+# Sort flops into bands of y, up or down, with x running back and forth from band to band
+proc serpentine {entries band downward} {
+    set banded {}
+    foreach entry $entries {
+        lappend banded [list [expr {[lindex $entry 2] / $band}] {*}$entry]
+    }
+    set order [expr {$downward ? "-decreasing" : "-increasing"}]
+    set result {}
+    set eastward 1
+    set current ""
+    set members {}
+    foreach entry [concat [lsort -integer $order -index 0 $banded] [list {end}]] {
+        if {[lindex $entry 0] ne $current} {
+            if {[llength $members]} {
+                set direction [expr {$eastward ? "-increasing" : "-decreasing"}]
+                lappend result {*}[lmap item [lsort -integer $direction -index 2 $members] {lrange $item 1 end}]
+                set eastward [expr {!$eastward}]
+            }
+            set current [lindex $entry 0]
+            set members {}
+        }
+        lappend members $entry
+    }
+    return $result
+}
+
 # Stitch seven clk chains and one apb_clk chain, each through a vertical stripe
 proc scan_stitch {} {
     set block [ord::get_db_block]
@@ -138,7 +164,9 @@ proc scan_stitch {} {
     }
     lappend chains $apb_flops
 
-    # Order each chain up the stripe's west half and down its east half
+    # Order each chain up the stripe's west half and down its east half, in a serpentine of bands four rows high.
+    # A plain sort by y zigzags across the half-stripe, 3.9 um a link against 1.4 um, and every link loads a QN.
+    set band [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
     set ordered {}
     foreach chain $chains {
         set xs [lsort -integer [lmap entry $chain {lindex $entry 1}]]
@@ -152,7 +180,7 @@ proc scan_stitch {} {
                 lappend down $entry
             }
         }
-        set flops [lmap entry [concat [lsort -integer -index 2 $up] [lsort -integer -decreasing -index 2 $down]] {lindex $entry 0}]
+        set flops [lmap entry [concat [serpentine $up $band 0] [serpentine $down $band 1]] {lindex $entry 0}]
 
         # Move a synchronizer's first stage off the end of the chain
         while {[llength $flops] > 1 && [lindex $flops end] in $first_stages} {
@@ -170,7 +198,15 @@ proc scan_stitch {} {
             set net [odb::dbNet_create $block "scan_in\[$index\]"]
             $in_term connect $net
         }
+        set link_length 0
+        set previous ""
         foreach flop $flops {
+            if {$previous ne ""} {
+                lassign [$previous getLocation] x0 y0
+                lassign [$flop getLocation] x1 y1
+                incr link_length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+            }
+            set previous $flop
             set si [$flop findITerm SI]
             $si disconnect
             $si connect $net
@@ -181,7 +217,8 @@ proc scan_stitch {} {
             }
         }
         drive_scan_out $index $net
-        puts "scan: chain $index, [llength $flops] flops, from [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
+        puts [format "scan: chain %d, %d flops, %.1f um a link, from %s to %s" $index [llength $flops] \
+            [expr {$link_length / double($dbu) / max(1, [llength $flops] - 1)}] [[lindex $flops 0] getName] [[lindex $flops end] getName]]
         incr index
     }
     remove_unloaded_ties

@@ -7,19 +7,25 @@ set sdc_file $::env(SDC_FILE)
 set vt_list $::env(VT_LIST)
 set macros $::env(MACROS)
 
-# Read the slow corner libraries
+# Read the slow and fast corners, each macro's typical view in both
+# Hold is repaired at the fast corner and setup at the slow one, so every stage loads both.
+define_corners slow fast
 foreach vt $vt_list {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_SS_nldm_*.lib.gz] {
-        read_liberty $lib
+    set slow_libs [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_SS_nldm_*.lib.gz]
+    lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    foreach lib $slow_libs {
+        read_liberty -corner slow $lib
+        read_liberty -corner fast [string map {_SS_ _FF_} $lib]
     }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 foreach macro $macros {
-    read_liberty $platform/lib/NLDM/$macro.lib
+    read_liberty -corner slow $platform/lib/NLDM/$macro.lib
+    read_liberty -corner fast $platform/lib/NLDM/$macro.lib
 }
 
 # Take the taps of the first flavour, and keep them out of the netlists
-set tap_cell TAPCELL_ASAP7_75t_[string map {VT ""} [lindex $vt_list 0]]
+set tap_flavour [string map {VT ""} [lindex $vt_list 0]]
+set tap_cell TAPCELL_ASAP7_75t_$tap_flavour
 
 # Bar the cells that synthesis bars, scan flops aside
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1* DFFHQx4* DFFLQx4* DFFASRHQN* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
@@ -39,12 +45,14 @@ proc read_stage {stage} {
     set_routing_layers -signal M2-M7 -clock M6-M7
 }
 
-# Source the tool's own additions to a step, if any
+# Source the tool's own version of a step, if there is one, and tell whether there was
 proc run_hook {step} {
     set hook $::env(HOOK_DIR)/$step.tcl
-    if {[file exists $hook]} {
-        uplevel #0 [list source $hook]
+    if {![file exists $hook]} {
+        return 0
     }
+    uplevel #0 [list source $hook]
+    return 1
 }
 
 # Move the cells that global placement leaves in a placement blockage to its nearest edge

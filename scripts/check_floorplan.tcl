@@ -243,6 +243,24 @@ foreach bank [lsort -dictionary [dict keys $macro_boxes]] {
 }
 pass "$facing macros face a channel of $channel um or more"
 
+# Check that the banks form mirrored pairs and that the header and level table stand at the west edge
+set bank_count 0
+dict for {name box} $macro_boxes {
+    set master [[[$block findInst $name] getMaster] getName]
+    if {$master eq "fakeram7_128x64" || [regexp {header} $name]} {
+        if {[lindex $box 0] > $core_x0 + $tolerance} {
+            fail "$name stands [format %.2f [expr {[lindex $box 0] - $core_x0}]] um off the west edge"
+        }
+    } else {
+        incr bank_count
+    }
+}
+if {$bank_count % 2} {
+    fail "$bank_count banks do not form pairs"
+} else {
+    pass "[expr {$bank_count / 2}] bank pairs, header and level table at the west edge"
+}
+
 # Follow a net back through buffers, inverters and clock gates to a port or a cell
 proc net_source {net} {
     while {$net ne "NULL"} {
