@@ -44,11 +44,30 @@ figure                                       first route     final
 router markers after detailed routing        52              73
 router markers after the repair stage        0               6
 nets with markers                            0               2 (``g_bank[1]``)
-setup slack, sign-off, slow corner           +40.4 ps        see below
-hold slack, sign-off, fast corner            +5.8 ps         see below
+setup slack, sign-off, slow corner           +40.4 ps        +16.9 ps
+hold slack, sign-off, fast corner            +5.8 ps         +3.8 ps
 ports meeting logic                          59              0
 instances, standard cells less physical      53,260          53,543
 ===========================================  ==============  ==============
 
-The two nets left open on ``g_bank[1]`` are the ones that sign-off's trace
-reports, and they are the first thing to mend before the next sign-off.
+The whole sign-off of the final layout (excerpt in ``09_signoff.txt``) passed
+slack, clocks, electrical, power, drop, DRC and the router's rule check, and
+failed on the two nets left open at ``g_bank[1]`` (routing, LVS and
+parasitics) and on items of the configuration (structure, crossings, record).
+The project's own checks all passed:
+
+=========================  ==================================================
+check                      result
+=========================  ==================================================
+clock slew                 worst 49.2 ps at the slow corner, 35.8 ps at the
+                           fast one, over 11,582 tree pins
+trunk layers               98.2% of 3,797 um on M6 and M7
+cells                      53,543, SLVT 9.1%
+static drop                VDD 1.17%, VSS 1.58%
+scan shift                 eight chains shift through
+four-state reset check     no unknown control output in 408 cycles
+=========================  ==================================================
+
+The two open nets are the first thing to mend before the next sign-off. The
+clock slew has 0.8 ps in hand at a clock gate's input, so a change to the tree
+needs that check again.

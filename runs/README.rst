@@ -2,10 +2,13 @@ Runs
 ====
 
 Each row is one run of the flow on the full design, at the slow corner with
-the aged derates and the 37 ps setup uncertainty. Slack is in picoseconds, on
-estimated wires and ideal clocks, so hold is only indicative before the clock
-tree. Area is the design area with the macros. Overflow and DRC count come
-from global and detailed routing, which these runs did not reach.
+the aged derates and the 37 ps setup uncertainty, and hold at the fast corner
+from run 07 on. Slack is in picoseconds, on estimated wires and ideal clocks
+before the clock tree, so hold is only indicative there, and from sign-off's
+extracted timing where the stage is sign-off. Area is the design area with the
+macros. Overflow is in tracks over the global router's reserve, and the DRC
+count is the router's markers after the last routing stage. Runs 01 to 05
+had eight lanes, and the later ones six.
 
 ===  ====================  =============  =====  ======  ====  ========  =========  ==========
 run  change                stage reached  WNS    TNS     hold  overflow  DRC count  area (um²)
@@ -16,6 +19,10 @@ run  change                stage reached  WNS    TNS     hold  overflow  DRC cou
 04   RTL updates only      placement      −34.9  −145.7  −8.3  not run   not run    13,683
 05   RTL updates only      placement      −41.5  −183.2  −8.5  not run   not run    13,623
 05a  lanes fenced (trial)  placement      −54.2  −429.6  −8.6  not run   not run    13,765
+06   six lanes             placement      −21.0  −37.4   −6.3  not run   not run    11,107
+07   placement buffers     placement      +14.8  0       −7.3  not run   not run    not kept
+08   clock tree            global route   −62.3  −719.4  −9.5  80        not run    not kept
+09   routed, repaired      sign-off       +16.9  0       +3.8  1         0          10,840
 ===  ====================  =============  =====  ======  ====  ========  =========  ==========
 
 The bar at placement is −62 ps (5% of the period). Runs 04 and 05 took in
@@ -30,3 +37,13 @@ describes. Each run that decided something has a record beside this table:
   the flow now moves stray cells out of the blockage.
 - Run 05, lanes at the channel mouths: fencing the lanes there moved the
   long hop onto the prefix sums, so the lanes stay free.
+- Runs 06 and 07, buffers at placement: the placer's own repair, buffering
+  setup repair, flops that were never upsized and zigzag chains had put
+  16,428 buffers into the six-lane design. Placement now holds 52,020
+  instances.
+- Run 08, clock tree and global routes: sized clock gates halve the tree, the
+  tree is evened out on routed estimates, and hold pads only the ends that
+  miss.
+- Run 09, routing and the first sign-off: the notch's pullback, rerouting of
+  marked nets, input buffers and repair on extracted routes, and the two nets
+  left open at ``g_bank[1]``.

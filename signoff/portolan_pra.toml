@@ -95,7 +95,7 @@ reason = "each reset pin meets a two-flop synchronizer of its own domain"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "apb_rst_n"]
+from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the synchronizers, and the tester holds both resets steady while the chains shift"
 
@@ -110,3 +110,49 @@ reason = "registers are 32-bit words, so the interface ignores the address's two
 [power]
 sources.VDD = [["M9", 12.16, 12.0], ["M9", 12.16, 36.0], ["M9", 12.16, 60.0], ["M9", 12.16, 84.0], ["M9", 12.16, 108.0], ["M9", 37.76, 12.0], ["M9", 37.76, 36.0], ["M9", 37.76, 60.0], ["M9", 37.76, 84.0], ["M9", 37.76, 108.0], ["M9", 56.96, 12.0], ["M9", 56.96, 36.0], ["M9", 56.96, 60.0], ["M9", 56.96, 84.0], ["M9", 56.96, 108.0], ["M9", 82.56, 12.0], ["M9", 82.56, 36.0], ["M9", 82.56, 60.0], ["M9", 82.56, 84.0], ["M9", 82.56, 108.0], ["M9", 108.16, 12.0], ["M9", 108.16, 36.0], ["M9", 108.16, 60.0], ["M9", 108.16, 84.0], ["M9", 108.16, 108.0], ["M9", 133.76, 12.0], ["M9", 133.76, 36.0], ["M9", 133.76, 60.0], ["M9", 152.96, 12.0], ["M9", 152.96, 36.0], ["M9", 152.96, 60.0], ["M9", 178.56, 12.0], ["M9", 178.56, 36.0], ["M9", 178.56, 60.0]]
 sources.VSS = [["M9", 22.36, 24.0], ["M9", 22.36, 48.0], ["M9", 22.36, 72.0], ["M9", 22.36, 96.0], ["M9", 47.96, 24.0], ["M9", 47.96, 48.0], ["M9", 47.96, 72.0], ["M9", 47.96, 96.0], ["M9", 73.56, 24.0], ["M9", 73.56, 48.0], ["M9", 73.56, 72.0], ["M9", 73.56, 96.0], ["M9", 99.16, 24.0], ["M9", 99.16, 48.0], ["M9", 99.16, 72.0], ["M9", 99.16, 96.0], ["M9", 118.36, 24.0], ["M9", 118.36, 48.0], ["M9", 143.96, 24.0], ["M9", 143.96, 48.0], ["M9", 169.56, 24.0], ["M9", 169.56, 48.0]]
+
+# Reserved fields of the input words
+[[allow]]
+what = "unread_input"
+names = [
+  "agg_data[75]", "agg_data[76]", "agg_data[77]", "agg_data[78]", "agg_data[79]", "agg_data[80]",
+  "agg_data[81]", "agg_data[82]", "agg_data[83]", "agg_data[84]", "agg_data[85]", "agg_data[86]",
+  "agg_data[87]", "agg_data[88]", "agg_data[89]", "agg_data[90]", "agg_data[91]", "agg_data[92]",
+  "agg_data[93]", "agg_data[94]", "agg_data[95]", "agg_data[96]", "agg_data[97]", "agg_data[98]",
+  "agg_data[99]", "agg_data[100]", "agg_data[101]", "agg_data[102]", "agg_data[103]",
+  "agg_data[104]", "agg_data[105]", "agg_data[106]", "agg_data[107]", "agg_data[108]",
+  "agg_data[109]", "agg_data[110]", "agg_data[111]", "agg_data[112]", "agg_data[113]",
+  "agg_data[114]", "agg_data[115]", "agg_data[116]", "agg_data[117]", "agg_data[118]",
+  "agg_data[119]", "agg_data[120]", "agg_data[121]", "agg_data[122]", "agg_data[123]",
+  "agg_data[124]", "agg_data[125]", "agg_data[126]", "agg_data[127]", "upd_data[1]", "upd_data[2]",
+  "upd_data[3]", "upd_data[4]", "upd_data[5]", "upd_data[6]", "upd_data[7]", "upd_data[15]",
+  "upd_data[17]", "upd_data[18]", "upd_data[19]", "upd_data[20]", "upd_data[21]", "upd_data[22]",
+  "upd_data[23]", "upd_data[24]", "upd_data[25]", "upd_data[26]", "upd_data[27]", "upd_data[28]",
+  "upd_data[29]", "upd_data[30]", "upd_data[31]", "upd_data[64]", "upd_data[65]", "upd_data[66]",
+  "upd_data[67]", "upd_data[68]", "upd_data[69]", "upd_data[70]", "upd_data[71]", "upd_data[72]",
+  "upd_data[73]", "upd_data[74]", "upd_data[75]", "upd_data[76]", "upd_data[77]", "upd_data[78]",
+  "upd_data[79]", "upd_data[80]", "upd_data[81]", "upd_data[82]", "upd_data[83]", "upd_data[84]",
+  "upd_data[85]", "upd_data[86]", "upd_data[87]", "upd_data[88]", "upd_data[89]", "upd_data[90]",
+  "upd_data[91]", "upd_data[92]", "upd_data[93]", "upd_data[94]", "upd_data[95]"
+]
+reason = "the interface leaves these bits of agg_data and upd_data unused and says that they are ignored"
+
+# Fill entries beyond the lane count
+[[allow]]
+what = "constant_output"
+names = [
+  "fill_data[192]", "fill_data[193]", "fill_data[194]", "fill_data[195]", "fill_data[196]",
+  "fill_data[197]", "fill_data[198]", "fill_data[199]", "fill_data[200]", "fill_data[201]",
+  "fill_data[202]", "fill_data[203]", "fill_data[204]", "fill_data[205]", "fill_data[206]",
+  "fill_data[207]", "fill_data[208]", "fill_data[209]", "fill_data[210]", "fill_data[211]",
+  "fill_data[212]", "fill_data[213]", "fill_data[214]", "fill_data[215]", "fill_data[216]",
+  "fill_data[217]", "fill_data[218]", "fill_data[219]", "fill_data[220]", "fill_data[221]",
+  "fill_data[222]", "fill_data[223]", "fill_data[224]", "fill_data[225]", "fill_data[226]",
+  "fill_data[227]", "fill_data[228]", "fill_data[229]", "fill_data[230]", "fill_data[231]",
+  "fill_data[232]", "fill_data[233]", "fill_data[234]", "fill_data[235]", "fill_data[236]",
+  "fill_data[237]", "fill_data[238]", "fill_data[239]", "fill_data[240]", "fill_data[241]",
+  "fill_data[242]", "fill_data[243]", "fill_data[244]", "fill_data[245]", "fill_data[246]",
+  "fill_data[247]", "fill_data[248]", "fill_data[249]", "fill_data[250]", "fill_data[251]",
+  "fill_data[252]", "fill_data[253]", "fill_data[254]", "fill_data[255]"
+]
+reason = "with six lanes a row has six orders, so fill entries 6 and 7 of every beat are always 0, as the interface states"
