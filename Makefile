@@ -122,7 +122,7 @@ signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(PNR_DIR)/final.v
 	    $(MAKE) -k checks || status=1; exit $$status
 
 signoff-ci:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
 ci-flow: global_place
 	$(MAKE) check_floorplan CHECK_DEF=$(PNR_DIR)/3_2_global.def

@@ -276,6 +276,17 @@ eight entries, of which entries 6 and 7 are always unused. The throughput
 target is per lane, so it does not change. The RTL keeps ``LANES`` as a
 parameter from 6 to 8, and the testbench reads it from ``CONFIG``.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 3207550 (six lanes). The first whole sign-off
+run on the routed layout called for no RTL change, so the RTL of that
+commit is the one that every later layout is built from. At its netlist,
+53% utilization of the L area gives a die of 184.68 by 123.12 um (22,738
+um²), with the notch from (110.81, 67.77) to the northeast corner. Any later
+RTL change needs a reason from a report, a review or a failing test, written
+in its commit.
+
 Clocks, resets and test
 -----------------------
 
