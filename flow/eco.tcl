@@ -26,9 +26,10 @@ proc marked_nets {report} {
 }
 
 # Check the routes, and reroute the marked nets from fresh guides, a round at a time
+# Every round ends with a detailed route, because a round that only tore up the marked nets would leave them open.
+set report $pnr_dir/reports/5_3_eco.drc.0.rpt
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $report -verbose 1
 for {set round 1} {$round <= 4} {incr round} {
-    set report $pnr_dir/reports/5_3_eco.drc.$round.rpt
-    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $report -verbose 1
     set nets [marked_nets $report]
     puts "eco: round $round, [llength $nets] nets marked"
     if {![llength $nets]} break
@@ -40,6 +41,8 @@ for {set round 1} {$round <= 4} {incr round} {
         }
     }
     global_route -end_incremental
+    set report $pnr_dir/reports/5_3_eco.drc.$round.rpt
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $report -verbose 1
 }
 file copy -force $report $pnr_dir/reports/5_3_eco.drc.rpt
 

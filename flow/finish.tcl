@@ -17,8 +17,12 @@ write_def $pnr_dir/final.def
 write_verilog -remove_cells [list $tap_cell FILLER*] $pnr_dir/final.v
 
 # Time the extracted layout, or the global routes' estimate where extraction refuses a short
+# The extraction is read back from SPEF, because some extractors hand their result to timing only that way.
 if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
     puts "finish: extraction refused ($message), timing on estimates"
     estimate_parasitics -global_routing
+} else {
+    write_spef $pnr_dir/final.spef
+    read_spef $pnr_dir/final.spef
 }
 report_stage 6_final

@@ -158,9 +158,15 @@ for {set pair [expr {2 * $north_pairs - $pair_count}]} {$pair < $north_pairs} {i
 }
 
 # Place the banks, a lane pair on each channel
+# Each pair is moved onto the M5 grid so that its pin edges lie on an M5 track. A via dropped there onto a pin ends
+# its M4 25 nm short of the bank's supply bars, while one 16 nm inside the edge ended 9 nm short and shorted two nets.
+# The channel is a whole number of M5 pitches, so the east bank's pin edge follows the west bank's.
+set m5_pitch 0.048
+set m5_offset 0.012
 foreach {west_bank east_bank} $banks slot $pair_slots {
     lassign $slot pair y west_orient east_orient
     set x [expr {$first_pair_x + $pair * ($pair_width + $pair_gap)}]
+    set x [expr {[snap [expr {$x + $bank_width - $m5_offset}] $m5_pitch] + $m5_offset - $bank_width}]
     foreach bank [list $west_bank $east_bank] orient [list $west_orient $east_orient] {
         place_macro -macro_name [$bank getName] -location [list $x $y] -orientation $orient
         $bank setPlacementStatus FIRM

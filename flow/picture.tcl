@@ -11,11 +11,10 @@ foreach macro $::env(MACROS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Show cells, macros and the notch alone
+# Show cells, macros and the notch alone, or the routes on the layers that PICTURE_LAYERS names
 set options {}
 foreach {control visible} {
     "Layers/*" false
-    "Layers/M1" true
     "Instances/Physical/*" false
     "Misc/Instances/Names" false
     "Misc/Instances/Pins" false
@@ -25,5 +24,12 @@ foreach {control visible} {
     "Blockages/Placement" true
 } {
     lappend options -display_option [list $control $visible]
+}
+set layers M1
+if {[info exists ::env(PICTURE_LAYERS)]} {
+    set layers $::env(PICTURE_LAYERS)
+}
+foreach layer $layers {
+    lappend options -display_option [list Layers/$layer true]
 }
 save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_PNG)

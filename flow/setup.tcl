@@ -7,20 +7,27 @@ set sdc_file $::env(SDC_FILE)
 set vt_list $::env(VT_LIST)
 set macros $::env(MACROS)
 
-# Read the slow and fast corners, each macro's typical view in both
+# Read the slow and fast corners, or the one that CORNERS names, each macro's typical view in both
 # Hold is repaired at the fast corner and setup at the slow one, so every stage loads both.
-define_corners slow fast
+set corners {slow fast}
+if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
+}
+define_corners {*}$corners
+set corner_tags {slow _SS_ fast _FF_}
 foreach vt $vt_list {
     set slow_libs [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_SS_nldm_*.lib.gz]
     lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
     foreach lib $slow_libs {
-        read_liberty -corner slow $lib
-        read_liberty -corner fast [string map {_SS_ _FF_} $lib]
+        foreach corner $corners {
+            read_liberty -corner $corner [string map [list _SS_ [dict get $corner_tags $corner]] $lib]
+        }
     }
 }
 foreach macro $macros {
-    read_liberty -corner slow $platform/lib/NLDM/$macro.lib
-    read_liberty -corner fast $platform/lib/NLDM/$macro.lib
+    foreach corner $corners {
+        read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+    }
 }
 
 # Take the taps of the first flavour, and keep them out of the netlists
