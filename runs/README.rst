@@ -23,6 +23,8 @@ run  change                stage reached  WNS    TNS     hold  overflow  DRC cou
 07   placement buffers     placement      +14.8  0       −7.3  not run   not run    not kept
 08   clock tree            global route   −62.3  −719.4  −9.5  80        not run    not kept
 09   routed, repaired      sign-off       +16.9  0       +3.8  1         0          10,840
+10   pin edges on M5 grid  sign-off       +34.8  0       +3.6  3         0          11,183
+11   clock gates sized     sign-off       RUN11S 0       RUN11H 3         0          RUN11A
 ===  ====================  =============  =====  ======  ====  ========  =========  ==========
 
 The bar at placement is −62 ps (5% of the period). Runs 04 and 05 took in
@@ -47,3 +49,9 @@ describes. Each run that decided something has a record beside this table:
 - Run 09, routing and the first sign-off: the notch's pullback, rerouting of
   marked nets, input buffers and repair on extracted routes, and the two nets
   left open at ``g_bank[1]``.
+- Run 10, bank pin edges: vias dropped onto the pins of ``g_bank[1]`` ended
+  9 nm from the bank's supply bars, so every bank pair now stands with its pin
+  edges on an M5 track, and the repair stage no longer leaves a net unrouted.
+- Run 11, clock gate inputs: one clock buffer drove two far clock gates at
+  52 ps, and global routing now sizes up such buffers. Its whole sign-off is
+  excerpted in ``11_signoff.txt``.
