@@ -12,7 +12,8 @@ level table and the south pair, and the APB slave and the profile registers
 take the south of the eastern block, under their pins. The scripts in
 ``flow/`` find every object by query and derive every coordinate from the
 outline, so the floorplan follows the netlist until RTL freeze. The figures
-below are those of run 09 in the run records.
+below are those of run 10 in the run records, unless
+another run is named.
 
 .. image:: portolan_pra_placed.png
 
@@ -70,19 +71,29 @@ the north row and the level table in the south row with its top on the
 street. Both turn their pins east, towards the walk controller and the intake
 at the street's west end, which also faces the aggressor and update pins.
 
-=========  ====================  ===========  ===========  ============
-lanes      macro                 x (um)       y (um)       orientation
-=========  ====================  ===========  ===========  ============
-0, 1       ``g_bank[0]``, ``[1]``  34.02, 57.50  87.31        MY, R0
-2, 3       ``g_bank[2]``, ``[3]``  66.94, 90.42  87.31        MY, R0
-4, 5       ``g_bank[4]``, ``[5]``  66.94, 90.42  2.23         R180, MX
-header     ``u_header``          2.16         87.31        MY
-level      ``u_level``           2.16         14.23        R180
-=========  ====================  ===========  ===========  ============
+======  ======================  ============  ======  ===========
+lanes   macro                   x (um)        y (um)  orientation
+======  ======================  ============  ======  ===========
+0, 1    ``g_bank[0]``, ``[1]``  34.04, 57.52  87.31   MY, R0
+2, 3    ``g_bank[2]``, ``[3]``  66.96, 90.44  87.31   MY, R0
+4, 5    ``g_bank[4]``, ``[5]``  66.96, 90.44  2.23    R180, MX
+header  ``u_header``            2.16          87.31   MY
+level   ``u_level``             2.16          14.23   R180
+======  ======================  ============  ======  ===========
 
 Each row is one M4 track inside the core, because ``place_macro`` puts the
 macros' pins on M4 tracks. The south pair is flipped top to bottom (R180,
 MX), so that in both rows the read data pins lie nearest the street.
+
+Each pair is also moved by at most half an M5 pitch (24 nm), so that its pin
+edges lie on an M5 track. A bank's M4 supply bars start 48 nm inside its
+pin edge, and 52 of its 210 pins lie level with a bar. The router reaches
+such a pin with a via from M5, whose M4 end reaches 23 nm past the track. On
+the edge that leaves 25 nm to the bar, where the spacing rule asks 24 nm. A
+track 16 nm inside the edge left 9 nm, and two nets of ``g_bank[1]`` were
+shorted and then left open (runs 09 and 10 of the run records). The channel
+is 315 M5 pitches wide, so one move puts both pin edges of a pair on
+tracks.
 
 Channels and street
 -------------------
@@ -160,7 +171,10 @@ M5.
 The tree aims at 32 ps on the sinks. On global routes the leaves carry about
 half as much load again as the placement estimate, and a tree built for 40 ps
 reached 60 ps there. After global routing the tree is evened out once more on
-the routed estimates.
+the routed estimates. That repair aims at the flops' clock pins, so the flow
+then sizes up every clock buffer that drives any pin over the 50 ps limit on
+those estimates, until its pins are 5 ps under it (run 11 of the run
+records).
 
 Power grid
 ----------
@@ -210,6 +224,14 @@ chain   clock    flops
 0 to 6  clk      1,301 each
 7       apb_clk  82
 ======  =======  ==========
+
+Routing
+-------
+
+Signals route on M2 to M7, and the first detailed route leaves no marker.
+The routed block looks like this, with the supply nets, M8 and M9 left out:
+
+.. image:: portolan_pra.png
 
 Checks
 ------

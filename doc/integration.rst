@@ -45,3 +45,60 @@ charge state.
 The 2% is the block's own share. The drop from the package to the bumps comes
 on top of it and must be budgeted at the chip level, since the drops of the
 levels add.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the routed block into ``build/handoff/``.
+Each comes from the final database of the layout flow, so you get views that
+match the GDS that sign-off judged.
+
+==========================  ====================================================
+file                        content
+==========================  ====================================================
+``portolan_pra.gds``        the layout, with the kit's cell layouts merged in
+``portolan_pra.lef``        the abstract: outline, pins and obstructions
+``portolan_pra.v``          the routed netlist, without taps and fill cells
+``portolan_pra_slow.lib``   timing model at the slow corner
+``portolan_pra_fast.lib``   timing model at the fast corner
+``portolan_pra_slow.spef``  parasitics of the routed wires, slow corner
+``portolan_pra_fast.spef``  parasitics of the routed wires, fast corner
+``portolan_pra_slow.sdc``   flat constraints of the functional mode, slow corner
+``portolan_pra_fast.sdc``   flat constraints of the functional mode, fast corner
+==========================  ====================================================
+
+The GDS and the netlist are copies of the flow's final views. The abstract
+has the die's box (184.68 by 123.12 um) as its size. Every signal pin is on
+its own layer at the edge where the floorplan guide puts it, and the supplies
+are the M9 straps of the mesh (``VDD`` and ``VSS``). Every layer that the
+block uses is obstructed over the L and over the notch, and each obstruction
+is written as three rectangles, the two legs of the L and the notch, so that
+you can see the outline in the file. The fill pins lie on the notch's two
+inner edges, at the boundary of the L, as the other pins lie on the die's
+edges.
+
+Each corner's timing model, SPEF and SDC come from a session that loads that
+corner's libraries alone. With both corners loaded, the fast model would take
+the slow clock-to-output delays and hide hold misses at the chip level. The
+session reads the functional mode's constraints (``scan_en`` and
+``test_mode`` held low) and the grade of that corner, less the line that sets
+a driving cell on every input. A model counts that cell into every input arc,
+and the chip drives the ports with its own cells. The SDC files therefore
+have no driving cell either, and you must add the chip's own drivers. The
+routes are extracted with the kit's single set of rules, so both SPEF files
+have the same values. The two SDC files differ in their derates, and in the
+flop that each port budget counts from (``-reference_pin``), which the
+constraints pick at the mean clock arrival of the corner.
+
+The macros have a typical view alone, which the flow reads at both corners.
+Arcs through a macro in either model are therefore estimates.
+
+The views of the signed-off layout gave these worst slacks in their own
+sessions:
+
+==============  ============  ============
+corner          setup (ps)    hold (ps)
+==============  ============  ============
+slow            +24.9         +8.1
+fast            +420.2        +5.6
+==============  ============  ============

@@ -1,0 +1,67 @@
+# Portolan-PRA
+
+Portolan-PRA is the split FIFO and pro-rata allocator of a futures matching
+chip, one slice per product group. It holds the resting orders of one group
+in on-chip SRAM and cuts each incoming aggressor into fills, level by level:
+a top-order slice, a lead-market-maker share, a FIFO slice in time order and
+a pro-rata remainder, with the leftover swept FIFO. The block is built flat
+in ASAP7 at 805.66 MHz, with six allocation lanes and eight SRAM macros, and
+signed off at the aged slow corner and the unaged fast corner.
+
+![Routed layout](doc/portolan_pra.png)
+
+## Targets and results
+
+Figures come from the sign-off run named in the last column, on the layout of
+the commit given there. The run records in [runs/](runs/README.rst) hold
+the report excerpts.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| setup at SS 0.63 V 100 C, aged, 37 ps uncertainty | slack ≥ 0 at 1241.2 ps | +16.9 ps | sign-off, run 09 (aa0a67a) |
+| hold at FF, 8 ps uncertainty | slack ≥ 0 | +3.8 ps | sign-off, run 09 |
+| data transition | ≤ 80 ps | met (electrical passes) | sign-off, run 09 |
+| clock transition at every tree pin | ≤ 50 ps | 49.2 ps (SS), 35.8 ps (FF) | `make checks`, run 09 |
+| clock trunk on M6 and M7 | ≥ 95% | 98.2% | `make checks`, run 09 |
+| SLVT cells | ≤ 35% | 9.1% | `make checks`, run 09 |
+| static IR drop per rail | ≤ 2% | VDD 1.17%, VSS 1.58% (estimate) | sign-off, run 09 |
+| first fill after acceptance | ≤ 24 cycles | 22 | sign-off bench, run 09 |
+| order slots per lane and cycle | ≥ 1.0 | 1.0 | sign-off bench, run 09 |
+| instances (cells less physical-only) | about 50,000 | 53,543 | sign-off, run 09 |
+| utilization of the L area at synthesis | 53% | 52.9% | floorplan, run 09 |
+| port budgets, derates, uncertainty | as specified | met (sdc passes) | sign-off, run 09 |
+| DRC | no new rule class | 0 judged markers | sign-off, run 09 |
+| LVS and routing | clean | 2 open nets at `g_bank[1]` | sign-off, run 09 |
+
+The IR figure is an estimate, because the macros have typical-only views and
+their power is the Liberty figure plus 3 mW each. The design is **not signed
+off**: the open items are listed in `signoff/pending` and in the closing
+section of the run records.
+
+## Using the repository
+
+You need the machine's ASAP7 platform (`$FLOW_HOME/platforms/asap7`), the
+sign-off command `signoff`, OpenROAD, KLayout and the tools that
+[tools/README.rst](tools/README.rst) lists with their versions and steps.
+Every command runs from the repository's root, and `build/` may be a link to
+a scratch folder.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage groups, the flow through global placement with its stage checks, equivalence of that netlist with the RTL, the early sign-off run, and the floorplan check on a good and a bad design |
+| `make synth` ... `make final` | the flow stage by stage (synthesis, floorplan, grid, stitch, placement, clock tree, routing, fill, GDS) |
+| `make signoff` | rebuilds every stage to GDS and runs the whole sign-off and the project's own checks |
+| `make handoff` | the views for chip integration (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make checks`, `make checks-fail` | the project's own checks, and their rejection of bad inputs |
+
+## Documents
+
+- [doc/specification.rst](doc/specification.rst): allocation rules, design,
+  pipeline, size, clocks and resets, limitations, RTL freeze.
+- [doc/interface.rst](doc/interface.rst): ports, handshakes, field layouts,
+  registers and resets, written to verify from.
+- [doc/floorplan.rst](doc/floorplan.rst), [doc/constraints.rst](doc/constraints.rst)
+  and [doc/integration.rst](doc/integration.rst): the layout, the timing
+  grade and the chip-level requirements.
+- [doc/design_review.rst](doc/design_review.rst): the review table.
+- [tb/README.rst](tb/README.rst): the testbench and its runs.
