@@ -18,25 +18,26 @@ the report excerpts.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C, aged, 37 ps uncertainty | slack ≥ 0 at 1241.2 ps | +16.9 ps | sign-off, run 09 (aa0a67a) |
-| hold at FF, 8 ps uncertainty | slack ≥ 0 | +3.8 ps | sign-off, run 09 |
-| data transition | ≤ 80 ps | met (electrical passes) | sign-off, run 09 |
-| clock transition at every tree pin | ≤ 50 ps | 49.2 ps (SS), 35.8 ps (FF) | `make checks`, run 09 |
-| clock trunk on M6 and M7 | ≥ 95% | 98.2% | `make checks`, run 09 |
-| SLVT cells | ≤ 35% | 9.1% | `make checks`, run 09 |
-| static IR drop per rail | ≤ 2% | VDD 1.17%, VSS 1.58% (estimate) | sign-off, run 09 |
-| first fill after acceptance | ≤ 24 cycles | 22 | sign-off bench, run 09 |
-| order slots per lane and cycle | ≥ 1.0 | 1.0 | sign-off bench, run 09 |
-| instances (cells less physical-only) | about 50,000 | 53,543 | sign-off, run 09 |
-| utilization of the L area at synthesis | 53% | 52.9% | floorplan, run 09 |
-| port budgets, derates, uncertainty | as specified | met (sdc passes) | sign-off, run 09 |
-| DRC | no new rule class | 0 judged markers | sign-off, run 09 |
-| LVS and routing | clean | 2 open nets at `g_bank[1]` | sign-off, run 09 |
+| setup at SS 0.63 V 100 C, aged, 37 ps uncertainty | slack ≥ 0 at 1241.2 ps | +34.7 ps | sign-off, run 11 (1ae0217) |
+| hold at FF, 8 ps uncertainty | slack ≥ 0 | +3.8 ps | sign-off, run 11 |
+| data transition | ≤ 80 ps | met (electrical passes) | sign-off, run 11 |
+| clock transition at every tree pin | ≤ 50 ps | 48.6 ps (SS), 33.9 ps (FF) | `make checks`, run 11 |
+| clock trunk on M6 and M7 | ≥ 95% | 97.9% | `make checks`, run 11 |
+| SLVT cells | ≤ 35% | 11.3% | `make checks`, run 11 |
+| static IR drop per rail | ≤ 2% | VDD 1.17%, VSS 1.58% (estimate) | sign-off, run 11 |
+| first fill after acceptance | ≤ 24 cycles | 22 | sign-off bench, run 11 |
+| order slots per lane and cycle | ≥ 1.0 | 1.0 | sign-off bench, run 11 |
+| instances (cells less physical-only) | about 50,000 | 53,039 | sign-off, run 11 |
+| utilization of the L area at synthesis | 53% | 52.9% | floorplan, run 11 |
+| port budgets, derates, uncertainty | as specified | met (sdc passes) | sign-off, run 11 |
+| DRC, LVS, routing | clean | 0 judged markers, no open or short | sign-off, run 11 |
+
+Run 11 is a whole `signoff run` with the verdict SIGNOFF PASS on every
+check, and the project's own checks pass on the same layout.
 
 The IR figure is an estimate, because the macros have typical-only views and
-their power is the Liberty figure plus 3 mW each. The design is **not signed
-off**: the open items are listed in `signoff/pending` and in the closing
-section of the run records.
+their power is the Liberty figure plus 3 mW each. Timing through the macros
+rests on the same typical-only views, derated by 10% beyond the cells.
 
 ## Using the repository
 
