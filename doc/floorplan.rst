@@ -12,7 +12,7 @@ level table and the south pair, and the APB slave and the profile registers
 take the south of the eastern block, under their pins. The scripts in
 ``flow/`` find every object by query and derive every coordinate from the
 outline, so the floorplan follows the netlist until RTL freeze. The figures
-below are those of run 10 in the run records, unless
+below are those of run 11 in the run records, unless
 another run is named.
 
 .. image:: portolan_pra_placed.png

@@ -24,7 +24,7 @@ run  change                stage reached  WNS    TNS     hold  overflow  DRC cou
 08   clock tree            global route   −62.3  −719.4  −9.5  80        not run    not kept
 09   routed, repaired      sign-off       +16.9  0       +3.8  1         0          10,840
 10   pin edges on M5 grid  sign-off       +34.8  0       +3.6  3         0          11,183
-11   clock gates sized     sign-off       RUN11S 0       RUN11H 3         0          RUN11A
+11   clock gates sized     sign-off       +34.7  0       +3.8  3         0          11,184
 ===  ====================  =============  =====  ======  ====  ========  =========  ==========
 
 The bar at placement is −62 ps (5% of the period). Runs 04 and 05 took in
