@@ -39,6 +39,21 @@ The IR figure is an estimate, because the macros have typical-only views and
 their power is the Liberty figure plus 3 mW each. Timing through the macros
 rests on the same typical-only views, derated by 10% beyond the cells.
 
+## Open items
+
+- Global routing ends one track over its reserve on three gcell edges at
+  `g_bank[5]`'s east edge, with physical tracks free under each. Detailed
+  routing is clean (run 10's record).
+- The clock slew check keeps only 1.4 ps in hand, at a clock gate, so any
+  change to the tree or the floorplan needs it run again (run 11's record).
+- The 24-cycle first-fill bound holds for aggressors whose first walked row
+  receives an allocation; the others are bounded by 40 + *N* cycles
+  (specification, section Limitations).
+- The header's row-sum field serves no output, and the mutants that break
+  it survive (testbench guide, section on mutants).
+- Macro timing and power rest on typical-only views, so those figures are
+  estimates.
+
 ## Using the repository
 
 You need the machine's ASAP7 platform (`$FLOW_HOME/platforms/asap7`), the
