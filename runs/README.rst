@@ -25,6 +25,7 @@ run  change                stage reached  WNS    TNS     hold  overflow  DRC cou
 09   routed, repaired      sign-off       +16.9  0       +3.8  1         0          10,840
 10   pin edges on M5 grid  sign-off       +34.8  0       +3.6  3         0          11,183
 11   clock gates sized     sign-off       +34.7  0       +3.8  3         0          11,184
+12   clean build of 4810236  sign-off     +34.7  0       +3.8  3         0          11,184
 ===  ====================  =============  =====  ======  ====  ========  =========  ==========
 
 The bar at placement is −62 ps (5% of the period). Runs 04 and 05 took in
@@ -55,3 +56,5 @@ describes. Each run that decided something has a record beside this table:
 - Run 11, clock gate inputs: one clock buffer drove two far clock gates at
   52 ps, and global routing now sizes up such buffers. Its whole sign-off is
   excerpted in ``11_signoff.txt``.
+- Run 12, clean build: ``make signoff`` in a fresh clone of commit 4810236,
+  with an empty build folder, in ``12_clean_build.rst``.
