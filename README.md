@@ -33,7 +33,9 @@ the report excerpts.
 | DRC, LVS, routing | clean | 0 judged markers, no open or short | sign-off, run 11 |
 
 Run 11 is a whole `signoff run` with the verdict SIGNOFF PASS on every
-check, and the project's own checks pass on the same layout.
+check, and the project's own checks pass on the same layout. Run 12 repeats
+it with `make signoff` from a clean clone (26 minutes, SIGNOFF PASS, record
+matched).
 
 The IR figure is an estimate, because the macros have typical-only views and
 their power is the Liberty figure plus 3 mW each. Timing through the macros
