@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and who saw only the requirements and the plan. Each finding below comes
 with the case that fails, and the plan was changed before the RTL was
-written. A second review of the plan added the cases S1 to S3. The last
+written. A second review of the plan added the cases S1 to S3. Row L1
+records the fault that moved the block from six lanes to seven. The last
 column names the testbench run (see the testbench guide) or layout run that
 covers each finding.
 
@@ -26,7 +27,7 @@ R4     A buy meets two levels: the beats do not      wrong       ``fill_level`` 
        say at which level each fill traded.          function                                                       ``fill_level`` of every beat
 R5     128 adds and cancels at one level leave       wrong       Rows stay packed in time order, a cancel merges    run ``churn``: ``FREE_ROWS`` and
        rows of one order each, and the 129th add     function    its row with a neighbour that fits, and every      the accepted adds after the
-       is refused with 896 slots free.                           pass rebuilds the level's rows greedily.           pattern
+       is refused with 768 slots free.                           pass rebuilds the level's rows greedily.           pattern
 R6     Aggressor and cancel valid together while     latency     At most one ready, for one cycle, only when that   every run: an assertion that the
        idle: both are taken and the aggressor's      target      operation can start at once, update first.         readies are never high together;
        first fill waits behind the cancel.           broken                                                         run ``directed`` for the order
@@ -58,6 +59,12 @@ S3     A walk that issues a row every second cycle   figure      The figure coun
        still prints 1.0, since the figure divided    blind       beat to its last, at the port. Levels are not
        by issuing cycles only.                                   overlapped, so no fetch of the next level takes
                                                                  the walk's read ports.
+L1     Six lanes, chosen on an estimate of the       size        The size is judged on the cell count of the first  synthesis of the frozen RTL:
+       routed instance count. Run 07 took 16,428     target      synthesis, which depends on the RTL alone. Seven   50,608 cells at seven lanes;
+       buffers out of the placed design with no RTL  missed      lanes give 50,994 cells (+2%), nine macros and     every run reads ``LANES`` from
+       change, so that count does not measure the                896 orders, against 56,496 cells (+13%) at eight.  ``CONFIG``
+       RTL, and six lanes synthesize to 46,227
+       cells, 7.5% under 50,000.
 =====  ============================================  ==========  =================================================  ==================================
 
 Reviewers also checked and found holding: quantity conservation with the

@@ -173,7 +173,8 @@ Rows
 ~~~~
 
 Each level keeps its orders in rows of ``LANES`` slots, in time order, and
-the rows of a level form a list. The fill beats follow the rows, so the
+the rows of a level form a list. ``LANES`` is 7, so a row holds up to seven
+orders and the 128 rows hold 896. The fill beats follow the rows, so the
 layout is specified exactly:
 
 - An add goes into the level's last row when that row holds fewer than
@@ -210,10 +211,10 @@ bits       field   meaning
 31:16      qty     quantity allocated to it; 0 marks an unused entry
 =========  ======  ============================================================
 
-``fill_level`` gives the level and ``fill_last`` is 0. Entries from
-``LANES`` up are always unused. A row with no allocation sends no beat. One
-order can appear twice for one aggressor: once in the first pass and once in
-the sweep.
+``fill_level`` gives the level and ``fill_last`` is 0. A row holds at most
+seven orders, so entry 7 (``fill_data[255:224]``) is always 0. A row with no
+allocation sends no beat. One order can appear twice for one aggressor: once
+in the first pass and once in the sweep.
 
 After its last fill beat, every aggressor sends exactly one summary beat, with
 ``fill_last`` = 1 and ``fill_level`` = 0:
@@ -252,19 +253,19 @@ Registers
 The registers are 32 bits wide and sit in the core clock domain. An access
 crosses from ``apb_clk`` to ``clk`` and back, so it takes wait states.
 
-==========  ===============  ====  ============================================
-address     name             type  content
-==========  ===============  ====  ============================================
-0x000+8*p   ``PROF_TOP[p]``  rw    profile *p*: 15:0 top cap, 16 top enable
-0x004+8*p   ``PROF_MIX[p]``  rw    profile *p*: 6:0 LMM percent, 14:8 FIFO
-                                   percent, 31:16 minimum allocation
-0x100       ``ADD_NO_ROW``   ro    adds refused for lack of a free row
-0x104       ``ADD_OVERFLOW`` ro    adds refused because of the level total
-0x108       ``CANCEL_MISS``  ro    cancels that found no order
-0x10C       ``ADD_ZERO``     ro    adds refused for quantity 0
-0x110       ``CONFIG``       ro    3:0 ``LANES``
-0x114       ``FREE_ROWS``    ro    8:0 rows not in use, 0 to 128
-==========  ===============  ====  ============================================
+==========  ================  ====  ============================================
+address     name              type  content
+==========  ================  ====  ============================================
+0x000+8*p   ``PROF_TOP[p]``   rw    profile *p*: 15:0 top cap, 16 top enable
+0x004+8*p   ``PROF_MIX[p]``   rw    profile *p*: 6:0 LMM percent, 14:8 FIFO
+                                    percent, 31:16 minimum allocation
+0x100       ``ADD_NO_ROW``    ro    adds refused for lack of a free row
+0x104       ``ADD_OVERFLOW``  ro    adds refused because of the level total
+0x108       ``CANCEL_MISS``   ro    cancels that found no order
+0x10C       ``ADD_ZERO``      ro    adds refused for quantity 0
+0x110       ``CONFIG``        ro    3:0 ``LANES``, which reads 7
+0x114       ``FREE_ROWS``     ro    8:0 rows not in use, 0 to 128
+==========  ================  ====  ============================================
 
 Bits that the table does not name read 0 and are ignored on writes. The
 counters count up by one for each event and wrap at 2\ :sup:`32`.

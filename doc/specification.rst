@@ -4,7 +4,7 @@ Portolan-PRA specification
 Portolan-PRA holds the resting orders of one product group and cuts each
 incoming aggressor into fills, level by level, under a split FIFO and
 pro-rata rule. The chip carries twelve copies. The block is built flat as
-``portolan_pra`` in ASAP7, with ten SRAM macros, and runs at 805.66 MHz at
+``portolan_pra`` in ASAP7, with nine SRAM macros, and runs at 805.66 MHz at
 the aged slow corner. The ports, registers and reset behaviour are in
 :doc:`interface`. This page gives the allocation rules, the design that
 carries them out, and the floorplan, clocking and timing plan.
@@ -15,12 +15,12 @@ Allocation
 Book
 ~~~~
 
-The book has 128 levels and 128 rows of ``LANES`` orders (768 orders with
-six lanes). A level holds its orders in time order,
-each with a handle (16 bits), a quantity (16 bits, never 0) and a lead market
-maker (LMM) flag. A level keeps its total quantity *T* (24 bits) and the total
-of its LMM orders *T*\ :sub:`lmm`. The rows that hold a level's orders are
-described in :doc:`interface`, section "Rows".
+The book has 128 levels and 128 rows of ``LANES`` orders (896 orders with
+seven lanes). A level holds its orders in time order, each with a handle (16
+bits), a quantity (16 bits, never 0) and a lead market maker (LMM) flag. A
+level keeps its total quantity *T* (24 bits) and the total of its LMM orders
+*T*\ :sub:`lmm`. The rows that hold a level's orders are described in
+:doc:`interface`, section "Rows".
 
 Aggressor
 ~~~~~~~~~
@@ -254,38 +254,50 @@ module                 job
 Size and lane count
 -------------------
 
-The requirements put the routed block at about 50,000 instances (standard
-cells less physical-only cells) and accept six to eight lanes, one order bank
-each. ``LANES`` is set to the count that comes nearest, without padding or
-cutting function. Synthesis of the full RTL at each count gave:
+The requirements put the block at about 50,000 instances and accept six to
+eight lanes, one order bank each. ``LANES`` is set to the count that comes
+nearest, without padding or cutting function.
 
-=====  ==============  =========  =========  ======
-LANES  synthesis cells  registers  cell area  macros
-=====  ==============  =========  =========  ======
-6      46,227          9,094      9,070 um²  8
-7      50,994          10,036     10,038 um²  9
-8      56,496          11,106     11,099 um²  10
-=====  ==============  =========  =========  ======
+The lane count was first chosen on an estimate of the routed instance count,
+which gave six lanes. That count moves with closure alone: run 07 of the run
+records took out 16,428 buffers that placement had added, with no change to
+the RTL. The size is therefore judged on the cell count of the first
+synthesis, which depends on the RTL alone. At each lane count it gave:
 
-The layout adds clock-tree, hold and repair buffers to the synthesized count,
-about 8% on ASAP7 with a clean flow and more where timing is missed, so only
-``LANES`` = 6 can land near 50,000. The block therefore has six lanes and
-eight macros (six order banks, the row header and the level table), and a
-row holds six orders, so 128 rows hold 768 orders. The fill beat keeps its
-eight entries, of which entries 6 and 7 are always unused. The throughput
-target is per lane, so it does not change. The RTL keeps ``LANES`` as a
-parameter from 6 to 8, and the testbench reads it from ``CONFIG``.
+=====  ===============  ===========  =========  ================  ======
+LANES  synthesis cells  vs. 50,000   registers  area with macros  macros
+=====  ===============  ===========  =========  ================  ======
+6      46,227           −7.5%        9,094      9,070 um²         8
+7      50,994           +2.0%        10,036     10,038 um²        9
+8      56,496           +13.0%       11,106     11,099 um²        10
+=====  ===============  ===========  =========  ================  ======
+
+Seven lanes come nearest, so the block has seven lanes. Its planned size is
+about 51,000 cells, nine macros and 896 orders. The macros are the seven
+order banks, the row header and the level table, nine of the ten in the
+requirements, and 128 rows of seven orders hold 896 of the 1,024 orders that
+the requirements name. Synthesis of the frozen seven-lane RTL gives 50,608
+cells, 10,147 of them registers, and 10,061.7 um² with the macros (the
+synthesis log, ``build/syn/synth.log``).
+
+The fill beat keeps its eight entries, of which the last is always 0
+(:doc:`interface`, section "Fills"). The throughput target is per lane, so it
+does not change. The RTL keeps ``LANES`` as a parameter from 6 to 8, and the
+testbench reads it from ``CONFIG``.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3207550 (six lanes). The first whole sign-off
-run on the routed layout called for no RTL change, so the RTL of that
-commit is the one that every later layout is built from. At its netlist,
-53% utilization of the L area gives a die of 184.68 by 123.12 um (22,738
-um²), with the notch from (110.81, 67.77) to the northeast corner. Any later
-RTL change needs a reason from a report, a review or a failing test, written
-in its commit.
+The RTL was first frozen at commit 3207550, with six lanes, and the routed
+six-lane design called for no RTL change. The lane count was then judged
+again as section "Size and lane count" describes, and the RTL is frozen
+again at the commit that sets seven lanes. Every later layout is built from
+it. At its netlist, 53% utilization of the L core area gives a die of
+193.59 by 129.06 um, with the notch from (116.15, 71.01) to the northeast
+corner. The die's box is 24,984.7 um² and the L 20,489.5 um².
+``flow/floorplan.tcl`` derives these figures from the netlist's cell and
+macro areas (:doc:`floorplan`, section "Outline"). Any later RTL change needs a reason from a report, a review or a
+failing test, written in its commit.
 
 Clocks, resets and test
 -----------------------

@@ -1,7 +1,7 @@
 // Portolan-PRA top level
 
 module portolan_pra #(
-  parameter int LANES = 6
+  parameter int LANES = 7
 ) (
   input  logic         clk,
   input  logic         rst_n,

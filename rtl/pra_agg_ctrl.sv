@@ -1,7 +1,7 @@
 // Aggressor control
 
 module pra_agg_ctrl #(
-  parameter int LANES = 6
+  parameter int LANES = 7
 ) (
   input  logic                  clk,
   input  logic                  rst,

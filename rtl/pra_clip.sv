@@ -1,7 +1,7 @@
 // FIFO and budget clip
 
 module pra_clip #(
-  parameter int LANES = 6
+  parameter int LANES = 7
 ) (
   input  logic                    clk,
 

@@ -1,7 +1,7 @@
 // Fill beat packing
 
 module pra_fill_compactor #(
-  parameter int LANES = 6
+  parameter int LANES = 7
 ) (
   // Row from the clip, valid in cycle I+7
   input  logic                    row_valid,

@@ -1,7 +1,7 @@
 // Row prefix sums
 
 module pra_prefix #(
-  parameter int LANES = 6
+  parameter int LANES = 7
 ) (
   input  logic                    clk,
 

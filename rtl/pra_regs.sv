@@ -3,7 +3,7 @@
 module pra_regs
   import pra_pkg::*;
 #(
-  parameter int LANES = 6
+  parameter int LANES = 7
 ) (
   input  logic                       clk,
   input  logic                       rst,

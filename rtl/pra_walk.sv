@@ -1,7 +1,7 @@
 // Row walk
 
 module pra_walk #(
-  parameter int LANES = 6
+  parameter int LANES = 7
 ) (
   input  logic             clk,
   input  logic             rst,

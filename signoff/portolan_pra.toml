@@ -141,18 +141,11 @@ reason = "the interface leaves these bits of agg_data and upd_data unused and sa
 [[allow]]
 what = "constant_output"
 names = [
-  "fill_data[192]", "fill_data[193]", "fill_data[194]", "fill_data[195]", "fill_data[196]",
-  "fill_data[197]", "fill_data[198]", "fill_data[199]", "fill_data[200]", "fill_data[201]",
-  "fill_data[202]", "fill_data[203]", "fill_data[204]", "fill_data[205]", "fill_data[206]",
-  "fill_data[207]", "fill_data[208]", "fill_data[209]", "fill_data[210]", "fill_data[211]",
-  "fill_data[212]", "fill_data[213]", "fill_data[214]", "fill_data[215]", "fill_data[216]",
-  "fill_data[217]", "fill_data[218]", "fill_data[219]", "fill_data[220]", "fill_data[221]",
-  "fill_data[222]", "fill_data[223]", "fill_data[224]", "fill_data[225]", "fill_data[226]",
-  "fill_data[227]", "fill_data[228]", "fill_data[229]", "fill_data[230]", "fill_data[231]",
-  "fill_data[232]", "fill_data[233]", "fill_data[234]", "fill_data[235]", "fill_data[236]",
-  "fill_data[237]", "fill_data[238]", "fill_data[239]", "fill_data[240]", "fill_data[241]",
-  "fill_data[242]", "fill_data[243]", "fill_data[244]", "fill_data[245]", "fill_data[246]",
-  "fill_data[247]", "fill_data[248]", "fill_data[249]", "fill_data[250]", "fill_data[251]",
-  "fill_data[252]", "fill_data[253]", "fill_data[254]", "fill_data[255]"
+  "fill_data[224]", "fill_data[225]", "fill_data[226]", "fill_data[227]", "fill_data[228]", "fill_data[229]",
+  "fill_data[230]", "fill_data[231]", "fill_data[232]", "fill_data[233]", "fill_data[234]", "fill_data[235]",
+  "fill_data[236]", "fill_data[237]", "fill_data[238]", "fill_data[239]", "fill_data[240]", "fill_data[241]",
+  "fill_data[242]", "fill_data[243]", "fill_data[244]", "fill_data[245]", "fill_data[246]", "fill_data[247]",
+  "fill_data[248]", "fill_data[249]", "fill_data[250]", "fill_data[251]", "fill_data[252]", "fill_data[253]",
+  "fill_data[254]", "fill_data[255]"
 ]
-reason = "with six lanes a row has six orders, so fill entries 6 and 7 of every beat are always 0, as the interface states"
+reason = "with seven lanes a row has seven orders, so fill entry 7 of every beat is always 0, as the interface states"
