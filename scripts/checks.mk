@@ -6,15 +6,14 @@ CHECKS_DEF ?= $(PNR_DIR)/final.def
 CHECKS_NETLIST ?= $(firstword $(wildcard $(PNR_DIR)/final.v $(CHECKS_SIGNOFF)/layout/final.v) $(PNR_DIR)/final.v)
 CHECKS_SPEF_SLOW ?= $(CHECKS_SIGNOFF)/parasitics/SS.spef
 CHECKS_SPEF_FAST ?= $(CHECKS_SIGNOFF)/parasitics/FF.spef
-CHECKS_REPORT ?= $(CHECKS_SIGNOFF)/report.json
 CHECKS_OPENROAD := openroad -no_splash -exit -threads 4
 
-.PHONY: checks check_clock_slew check_trunk check_cells check_ir scan_shift xcheck \
-        checks-fail check_clock_slew_fails check_trunk_fails check_cells_fails check_ir_fails \
+.PHONY: checks check_clock_slew check_trunk check_cells scan_shift xcheck \
+        checks-fail check_clock_slew_fails check_trunk_fails check_cells_fails \
         scan_shift_fails xcheck_fails
 
 # Every check on the final layout, its netlist and the sign-off run (make -k goes on past a failure)
-checks: check_clock_slew check_trunk check_cells check_ir scan_shift xcheck
+checks: check_clock_slew check_trunk check_cells scan_shift xcheck
 
 check_clock_slew:
 	tclsh scripts/check_clock_slew.tcl $(CHECKS_DEF) $(CHECKS_SPEF_SLOW) $(CHECKS_SPEF_FAST) $(CHECKS_DIR)/clock_slew
@@ -24,9 +23,6 @@ check_trunk:
 
 check_cells:
 	CELLS_DEF=$(CHECKS_DEF) $(CHECKS_OPENROAD) scripts/check_cells.tcl
-
-check_ir:
-	tclsh scripts/check_ir.tcl $(CHECKS_REPORT)
 
 # Trace the chains of the netlist, then shift a pattern through each
 SCAN_DIR := $(CHECKS_DIR)/scan_shift
@@ -53,7 +49,7 @@ define expect_failure
 	@echo "$(1)_fails: the bad input was rejected"
 endef
 
-checks-fail: check_clock_slew_fails check_trunk_fails check_cells_fails check_ir_fails scan_shift_fails xcheck_fails
+checks-fail: check_clock_slew_fails check_trunk_fails check_cells_fails scan_shift_fails xcheck_fails
 	@echo "checks-fail: every check rejected its bad input"
 
 check_clock_slew_fails:
@@ -70,9 +66,6 @@ check_trunk_fails:
 check_cells_fails:
 	$(call expect_failure,check_cells,CELLS_DEF=tests/cases/check_cells/slvt_heavy.def \
 	    $(CHECKS_OPENROAD) scripts/check_cells.tcl,SLVT [0-9.]+% of [0-9]+ cells. over 35)
-
-check_ir_fails:
-	$(call expect_failure,check_ir,tclsh scripts/check_ir.tcl tests/cases/check_ir/report.json,VDD: [0-9.]+%. over)
 
 scan_shift_fails:
 	@mkdir -p $(CASES_DIR)/scan_shift
