@@ -75,16 +75,19 @@ set notch [list [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] 
     [expr {round($width * $dbu)}] [expr {round($height * $dbu)}]]
 odb::dbBlockage_create $block $cut_x $cut_y [lindex $notch 2] [lindex $notch 3]
 
-# Pull the notch's obstruction back by two tracks on the fill pins' layers and the layers next to them, or the pins
-# and the vias above and below them lose their access.
+# Obstruct the notch on every routing layer, flush with its edges, so that no wire of the block enters it
+# The fill pins end on the notch's edges, and a pin touching an obstruction is a short. The pins' own layer is
+# therefore pulled back from the edge that its pins end on, M4 from the vertical edge and M5 from the horizontal one,
+# by two tracks, since the obstruction counts as wide metal and wide metal asks 0.072 um of spacing. Both layers run
+# across that edge, so no wire of theirs fits in the gap.
 set pullback [expr {round(0.096 * $dbu)}]
 foreach layer [[$block getTech] getLayers] {
     if {[$layer getType] ne "ROUTING"} continue
     set box $notch
-    if {[$layer getName] in {M3 M4 M5}} {
+    if {[$layer getName] eq "M4"} {
         lset box 0 [expr {[lindex $notch 0] + $pullback}]
     }
-    if {[$layer getName] in {M4 M5 M6}} {
+    if {[$layer getName] eq "M5"} {
         lset box 1 [expr {[lindex $notch 1] + $pullback}]
     }
     odb::dbObstruction_create $block $layer {*}$box
@@ -107,11 +110,26 @@ foreach inst [$block getInsts] {
     }
 }
 set banks [lmap name [lsort -dictionary [lmap bank $banks {$bank getName}]] {$block findInst $name}]
-if {[llength $banks] % 2 || [llength $banks] < 6 || $header eq "" || $level_table eq ""} {
+if {[llength $banks] < 6 || $header eq "" || $level_table eq ""} {
     error "floorplan: expected six to eight banks, a header and a level table"
 }
 
-# Size the macro grid: mirrored bank pairs in two rows around the lane street
+# Pair the macros: the banks in lane order, and the header with the last bank when the count is odd
+# Header and bank have the same master, so the odd pair mirrors like the others. It goes furthest west, next to
+# the walk controller that reads the header, and the bank pairs follow towards the clip.
+set pairs {}
+if {[llength $banks] % 2} {
+    lappend pairs [list $header [lindex $banks end]]
+    set banks [lrange $banks 0 end-1]
+}
+foreach {west_bank east_bank} $banks {
+    lappend pairs [list $west_bank $east_bank]
+}
+if {[lsearch -exact [concat {*}$pairs] $header] < 0} {
+    error "floorplan: the arrangement pairs the header with an odd bank, and the bank count is even"
+}
+
+# Size the macro grid: mirrored pairs in two rows around the lane street
 set bank_master [[lindex $banks 0] getMaster]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
@@ -121,8 +139,8 @@ set halo 0.54
 set channel 15.12
 set pair_gap [expr {2 * $halo}]
 set pair_width [expr {2 * $bank_width + $channel}]
-set pair_count [expr {[llength $banks] / 2}]
-set north_pairs [expr {($pair_count + 1) / 2}]
+set pair_count [llength $pairs]
+set north_pairs [expr {$pair_count - 1}]
 
 proc snap {value pitch} {
     expr {round($value / $pitch) * $pitch}
@@ -137,46 +155,57 @@ if {$bottom_y - $margin < 20.0} {
 }
 set street [expr {$top_y - $bottom_y - $bank_height}]
 set west_x $margin
-set first_pair_x [snap [expr {$west_x + $level_width + $channel}] $site_width]
 set leg_east [expr {$notch_x - $margin}]
-set grid_east [expr {$first_pair_x + $north_pairs * $pair_width + ($north_pairs - 1) * $pair_gap}]
-puts [format "floorplan: lane street %.2f um, macro grid ends at x %.2f of %.2f" $street $grid_east $leg_east]
-if {$grid_east > $leg_east || $street < 12.0} {
+set grid_east [expr {$west_x + $north_pairs * $pair_width + ($north_pairs - 1) * $pair_gap}]
+set south_pair_x [expr {$grid_east - $pair_width}]
+set south_open [expr {$south_pair_x - $west_x - $level_width}]
+puts [format "floorplan: lane street %.2f um, macro grid ends at x %.2f of %.2f, south strip %.2f um open" \
+    $street $grid_east $leg_east $south_open]
+if {$grid_east > $leg_east || $street < 12.0 || $south_open < 2 * $channel} {
     error "floorplan: the macro grid does not fit the western leg"
 }
 
-# Fill the north row from the west, and the south row under the north row's eastern pairs, nearest the clip.
-# South pairs are flipped top to bottom, so that both rows have their read data pins on the street.
-# Keep one M4 track inside the core, because place_macro moves the pins onto tracks.
+# Fill the north row from the west, and put the last pair in the south row under the north row's eastern pair,
+# nearest the clip. The south pair is flipped top to bottom, so that both rows have their read data pins on the
+# street. Keep one M4 track inside the core, because place_macro moves the pins onto tracks.
 set track 0.048
 set pair_slots {}
 for {set pair 0} {$pair < $north_pairs} {incr pair} {
     lappend pair_slots [list $pair [expr {$top_y - $track}] MY R0]
 }
-for {set pair [expr {2 * $north_pairs - $pair_count}]} {$pair < $north_pairs} {incr pair} {
-    lappend pair_slots [list $pair [expr {$bottom_y + $track}] R180 MX]
-}
+lappend pair_slots [list [expr {$north_pairs - 1}] [expr {$bottom_y + $track}] R180 MX]
 
-# Place the banks, a lane pair on each channel
+# Place the pairs, each pair on its own channel
 # Each pair is moved onto the M5 grid so that its pin edges lie on an M5 track. A via dropped there onto a pin ends
 # its M4 25 nm short of the bank's supply bars, while one 16 nm inside the edge ended 9 nm short and shorted two nets.
 # The channel is a whole number of M5 pitches, so the east bank's pin edge follows the west bank's.
 set m5_pitch 0.048
 set m5_offset 0.012
-foreach {west_bank east_bank} $banks slot $pair_slots {
-    lassign $slot pair y west_orient east_orient
-    set x [expr {$first_pair_x + $pair * ($pair_width + $pair_gap)}]
+foreach pair $pairs slot $pair_slots {
+    lassign $slot column y west_orient east_orient
+    set x [expr {$west_x + $column * ($pair_width + $pair_gap)}]
     set x [expr {[snap [expr {$x + $bank_width - $m5_offset}] $m5_pitch] + $m5_offset - $bank_width}]
-    foreach bank [list $west_bank $east_bank] orient [list $west_orient $east_orient] {
-        place_macro -macro_name [$bank getName] -location [list $x $y] -orientation $orient
-        $bank setPlacementStatus FIRM
+    if {$x < $west_x} {
+        set x [expr {$x + $m5_pitch}]
+    }
+    foreach macro $pair orient [list $west_orient $east_orient] {
+        place_macro -macro_name [$macro getName] -location [list $x $y] -orientation $orient
+        $macro setPlacementStatus FIRM
         set x [expr {$x + $bank_width + $channel}]
     }
 }
 
-# Place the header and the level table at the west edge, pins east
-place_macro -macro_name [$header getName] -location [list $west_x [expr {$top_y - $track}]] -orientation MY
-$header setPlacementStatus FIRM
+# Keep global placement out of the south pair's channel
+# The channel is closed to the south and east, so logic placed in it can reach the eastern block only over the east
+# bank, where M6 is the one horizontal layer. The planner's registers filled it and overflowed M6 there. The
+# blockage is soft, so the banks' own buffers and hold cells can still go in beside the pins.
+lassign [lindex $pairs end] west_bank east_bank
+set channel_box [list [expr {[[$west_bank getBBox] xMax] + round($halo * $dbu)}] [[$west_bank getBBox] yMin] \
+    [expr {[[$east_bank getBBox] xMin] - round($halo * $dbu)}] [[$east_bank getBBox] yMax]]
+set channel_blockage [odb::dbBlockage_create $block {*}$channel_box]
+$channel_blockage setSoft
+
+# Place the level table at the west edge of the south row, pins east and its top on the street
 place_macro -macro_name [$level_table getName] \
     -location [list $west_x [expr {$bottom_y + $bank_height - $level_height + $track}]] -orientation R180
 $level_table setPlacementStatus FIRM
@@ -196,10 +225,10 @@ proc ports_matching {patterns} {
 }
 
 # Place pins in a row from a start point, each on a track of its layer
-proc place_pin_row {ports layer x y dx dy} {
+proc place_pin_row {ports layer x y dx dy {depth 0.084}} {
     set offset 0.012
     set pitch 0.048
-    set size [expr {$dx == 0 ? {0.084 0.024} : {0.024 0.084}}]
+    set size [expr {$dx == 0 ? [list $depth 0.024] : [list 0.024 $depth]}]
     foreach port $ports {
         if {$dx == 0} {
             set y [expr {$offset + round(($y - $offset) / $pitch) * $pitch}]
@@ -220,20 +249,27 @@ set street_middle [expr {$bottom_y + $bank_height + $street / 2.0}]
 set west_start [expr {$street_middle - $pin_pitch * [llength $west_ports] / 2.0}]
 place_pin_row $west_ports M4 $pin_depth $west_start 0 $pin_pitch
 
-# Put the fill pins on the notch's inner edges, from its corner outwards
+# Put the fill pins on the notch's inner edges, from its corner outwards, six tracks apart and 0.3 um deep
+# Both rows turn their wires west into the gcells at the corner, and at four tracks apart two of those gcells ended
+# global routing one horizontal track over their share. The notch's obstruction touches the pins' outer ends, so the
+# pins reach far enough into the L for the router to land its vias clear of it.
+set fill_pitch 0.288
+set fill_depth 0.3
+set fill_start 2.0
 set fill_ports [concat [ports_matching {fill_valid fill_ready fill_last fill_level*}] [ports_matching fill_data*]]
 set vertical_count [expr {[llength $fill_ports] / 2}]
 place_pin_row [lrange $fill_ports 0 [expr {$vertical_count - 1}]] M4 \
-    [expr {$notch_x - $pin_depth}] [expr {$notch_y + 2 * $pin_pitch}] 0 $pin_pitch
+    [expr {$notch_x - $fill_depth / 2}] [expr {$notch_y + $fill_start}] 0 $fill_pitch $fill_depth
 place_pin_row [lrange $fill_ports $vertical_count end] M5 \
-    [expr {$notch_x + 2 * $pin_pitch}] [expr {$notch_y - $pin_depth}] $pin_pitch 0
+    [expr {$notch_x + $fill_start}] [expr {$notch_y - $fill_depth / 2}] $fill_pitch 0 $fill_depth
 
-# Put the clock and core reset under the western leg, 4 um west of the first bank column, where the south row is
-# open between the level table and the south pair, and the test pins west of them
-set clock_x [expr {$first_pair_x - 4.0}]
+# Put the clock and core reset under the western leg east of the south pair, nearest the centre of the clock
+# sinks, and the test pins in the open south strip between the level table and the south pair
+# The sinks' centre lies near (97, 58). From the middle of the open strip the first trunk wire ran 80 um.
+set clock_x [expr {([[[lindex [lindex $pairs end] 1] getBBox] xMax] / double($dbu) + $leg_east) / 2.0}]
 place_pin_row {clk rst_n} M5 $clock_x $pin_depth $pin_pitch 0
 set test_ports [concat {scan_en test_mode} [ports_matching scan_in*] [ports_matching scan_out*]]
-set test_x [expr {$clock_x - 6.0 - $pin_pitch * [llength $test_ports]}]
+set test_x [expr {$west_x + $level_width + ($south_open - $pin_pitch * [llength $test_ports]) / 2.0}]
 place_pin_row $test_ports M5 $test_x $pin_depth $pin_pitch 0
 
 # Put the APB pins under the eastern block

@@ -67,6 +67,7 @@ proc clear_blockages {} {
     set block [ord::get_db_block]
     set moved 0
     foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} continue
         set box [$blockage getBBox]
         foreach inst [$block getInsts] {
             if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue

@@ -216,14 +216,14 @@ dict for {name box} $macro_boxes {
     }
 }
 
-# Check that the banks pair up across their channels, pin edge to pin edge
+# Check that the banks and the header pair up across their channels, pin edge to pin edge
 foreach bank [lsort -dictionary [dict keys $macro_boxes]] {
     set inst [$block findInst $bank]
-    if {[[$inst getMaster] getName] ne "fakeregfile_128x64" || [regexp {header} $bank]} continue
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
     lassign [dict get $macro_boxes $bank] x0 y0 x1 y1
     set partner ""
     dict for {other other_box} $macro_boxes {
-        if {$other eq $bank || [regexp {header} $other] || [lindex $other_box 1] != $y0} continue
+        if {$other eq $bank || [lindex $other_box 1] != $y0} continue
         if {[$inst getOrient] in {MY R180} && [lindex $other_box 0] > $x1
                 && [[$block findInst $other] getOrient] in {R0 MX}} {
             if {$partner eq "" || [lindex $other_box 0] < [lindex [dict get $macro_boxes $partner] 0]} {
@@ -243,22 +243,23 @@ foreach bank [lsort -dictionary [dict keys $macro_boxes]] {
 }
 pass "$facing macros face a channel of $channel um or more"
 
-# Check that the banks form mirrored pairs and that the header and level table stand at the west edge
-set bank_count 0
+# Check that the banks and the header form mirrored pairs and that the header and level table stand at the west edge
+set pair_count 0
 dict for {name box} $macro_boxes {
     set master [[[$block findInst $name] getMaster] getName]
     if {$master eq "fakeram7_128x64" || [regexp {header} $name]} {
         if {[lindex $box 0] > $core_x0 + $tolerance} {
             fail "$name stands [format %.2f [expr {[lindex $box 0] - $core_x0}]] um off the west edge"
         }
-    } else {
-        incr bank_count
+    }
+    if {$master eq "fakeregfile_128x64"} {
+        incr pair_count
     }
 }
-if {$bank_count % 2} {
-    fail "$bank_count banks do not form pairs"
+if {$pair_count % 2} {
+    fail "$pair_count banks and header do not form pairs"
 } else {
-    pass "[expr {$bank_count / 2}] bank pairs, header and level table at the west edge"
+    pass "[expr {$pair_count / 2}] pairs of banks and header, header and level table at the west edge"
 }
 
 # Follow a net back through buffers, inverters and clock gates to a port or a cell
