@@ -19,28 +19,44 @@ global_route -start_incremental
 run_hook grt_clock_tree
 estimate_parasitics -global_routing
 
-# Size up each clock buffer that drives a pin over the 50 ps clock limit, until its pins are 5 ps under it
-# The tree repair aims at the flops' clock pins alone, and left two clock gate inputs behind one BUFx8 at 56 ps,
-# which were still 53 ps on the extracted routes.
+# Size up each clock buffer that drives a pin over 45 ps, until its pins are at 45 ps or under
+# The tree repair aims at the flops' clock pins alone, and left buffers that drive ten clock gates at 49 ps. This
+# estimate reads the trunk at its drawn width where sign-off's extraction reads a 0.032 um wire, and on run 11's
+# layout it read no tree pin more than 1.4 ps under sign-off, so 45 ps here keeps sign-off 3 ps inside the limit.
+# A larger buffer loads the net above it, so the nets are checked again until none changes.
 set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-set clock_slew_limit 50.0
+set clock_slew_aim 45.0
 set sized 0
-foreach net [get_nets -hierarchical clknet*] {
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
-    set worst [tcl::mathfunc::max 0.0 {*}[lmap pin $loads {get_property $pin slew_max}]]
-    if {$worst <= $clock_slew_limit} continue
-    while {$worst > $clock_slew_limit - 5.0
-            && [regexp {^(BUFx\w+)_(ASAP7_75t_\w+)$} [get_property $driver ref_name] -> size flavour]} {
-        set next [lindex $buffer_sizes [expr {[lsearch $buffer_sizes $size] + 1}]]
-        if {$next eq ""} break
-        replace_cell $driver ${next}_$flavour
-        estimate_parasitics -global_routing
+set stuck {}
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set changed 0
+    foreach net [get_nets -hierarchical clknet*] {
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
         set worst [tcl::mathfunc::max 0.0 {*}[lmap pin $loads {get_property $pin slew_max}]]
+        if {$worst <= $clock_slew_aim} continue
+        set before [get_property $driver ref_name]
+        while {$worst > $clock_slew_aim
+                && [regexp {^(BUFx\w+)_(ASAP7_75t_\w+)$} [get_property $driver ref_name] -> size flavour]} {
+            set next [lindex $buffer_sizes [expr {[lsearch $buffer_sizes $size] + 1}]]
+            if {$next eq ""} break
+            replace_cell $driver ${next}_$flavour
+            estimate_parasitics -global_routing
+            set worst [tcl::mathfunc::max 0.0 {*}[lmap pin $loads {get_property $pin slew_max}]]
+        }
+        if {[get_property $driver ref_name] eq $before} {
+            dict set stuck [get_full_name $driver] $worst
+            continue
+        }
+        puts [format "global route: pass %d, %s from %s to %s, clock pins at %.1f ps" $pass [get_full_name $driver] \
+            $before [get_property $driver ref_name] $worst]
+        incr changed
+        incr sized
     }
-    puts [format "global route: %s now %s, clock pins at %.1f ps" [get_full_name $driver] \
-        [get_property $driver ref_name] $worst]
-    incr sized
+    if {!$changed} break
+}
+dict for {name worst} $stuck {
+    puts [format "global route: %s can't be sized up, clock pins at %.1f ps" $name $worst]
 }
 puts "global route: $sized clock buffers sized up"
 
@@ -52,8 +68,17 @@ if {![run_hook repair_hold]} {
     repair_timing -hold -hold_margin 5
 }
 detailed_placement
-global_route -end_incremental -congestion_report_file $pnr_dir/reports/5_1_grt.congestion.rpt
+set congestion_report $pnr_dir/reports/5_1_grt.congestion.rpt
+file delete $congestion_report
+global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
+
+# Stop before detailed routing if any gcell edge is left over its share
+if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+    puts "global route: FAIL, overflow remains, see $congestion_report"
+    exit 1
+}
+puts "global route: no gcell edge over its share"
 
 write_stage 5_1_grt
 report_stage 5_1_grt
