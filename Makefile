@@ -17,7 +17,7 @@ SDC_FILE := constraints/portolan_pra.sdc
 SDC_FILES := $(wildcard constraints/*)
 export DESIGN THREADS PLATFORM_DIR VT_LIST MACROS RTL_LIST SDC_FILE
 
-.PHONY: all synth floorplan pdn stitch global_place place cts global_route route eco final gds picture routed_picture handoff ci ci-flow \
+.PHONY: all synth floorplan pdn stitch global_place place cts global_route route eco final gds picture routed_picture ci ci-flow \
         signoff signoff-ci equivalence early check_floorplan check_floorplan_fails clean_pnr
 
 all: place
@@ -99,39 +99,8 @@ picture: $(PICTURE_DEF)
 routed_picture: $(PNR_DIR)/final.def
 	PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" $(MAKE) picture PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_PNG=doc/$(DESIGN).png
 
-# Hand-off views: GDS, abstract, netlist, and the timing, parasitics and constraints of each corner
-HANDOFF_DIR := build/handoff
-HANDOFF_CORNERS := slow fast
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v) \
-                 $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_DIR)/$(DESIGN)_$(corner),.lib .spef .sdc))
-export HANDOFF_DIR
-handoff: $(HANDOFF_VIEWS)
-
-$(HANDOFF_DIR)/$(DESIGN).gds: $(PNR_DIR)/final.gds
-	@mkdir -p $(HANDOFF_DIR)
-	cp $< $@
-
-$(HANDOFF_DIR)/$(DESIGN).v: $(PNR_DIR)/final.v
-	@mkdir -p $(HANDOFF_DIR)
-	cp $< $@
-
-$(HANDOFF_DIR)/$(DESIGN).lef: $(PNR_DIR)/final.odb flow/handoff.tcl
-	@mkdir -p $(HANDOFF_DIR)
-	$(PNR) flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/abstract.log
-
-# The views take the constraints without their input drivers, because a model counts a driving cell into every arc
-# and a fast-corner session can't find the slow library that write_sdc names.
-HANDOFF_SDC := $(HANDOFF_DIR)/constraints/$(DESIGN).sdc
-$(HANDOFF_SDC): $(SDC_FILES)
-	@mkdir -p $(@D)
-	cp $(SDC_FILES) $(@D)/
-	sed -i '/^set_driving_cell/d' $@
-
-# Write each corner in a session of its own, so that the fast view keeps its own clock-to-output delays
-$(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef $(HANDOFF_DIR)/$(DESIGN)_%.sdc: \
-        $(PNR_DIR)/final.odb flow/timing_view.tcl $(HANDOFF_SDC)
-	CORNERS=$* SIGNOFF_ROLE=$* SIGNOFF_MODE=func SDC_FILE=$(HANDOFF_SDC) \
-	    $(PNR) flow/timing_view.tcl 2>&1 | tee $(HANDOFF_DIR)/timing_$*.log
+# Hand-off views, from the final layout and the sign-off run that judged it
+include flow/handoff.mk
 
 # Floorplan and scan targets on a placed design
 CHECK_DEF ?= $(PNR_DIR)/3_3_place.def

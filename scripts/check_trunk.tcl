@@ -179,6 +179,28 @@ if {$leaf_total > 0} {
         $leaf_total $leaf_upper [join $trunk_layers /] [expr {100.0 * $leaf_upper / $leaf_total}]]
 }
 
+# Write each trunk net's wire by layer for the hand-off, if asked
+if {[info exists ::env(TRUNK_REPORT)]} {
+    set layers {M1 M2 M3 M4 M5 M6 M7}
+    set handle [open $::env(TRUNK_REPORT) w]
+    puts $handle "Clock trunk wire by layer (um) of $def_file"
+    puts $handle ""
+    puts $handle [format "%-32s%s %9s" net [join [lmap layer $layers {format %9s $layer}] ""] total]
+    foreach net [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $trunk] {
+        set lengths [layer_lengths $net]
+        set values [lmap layer $layers {expr {[dict exists $lengths $layer] ? [dict get $lengths $layer] : 0.0}}]
+        puts $handle [format "%-32s%s %9.1f" [$net getName] [join [lmap value $values {format %9.1f $value}] ""] \
+            [tcl::mathop::+ {*}[dict values $lengths]]]
+    }
+    set values [lmap layer $layers {expr {[dict exists $trunk_lengths $layer] ? [dict get $trunk_lengths $layer] : 0.0}}]
+    puts $handle [format "%-32s%s %9.1f" "trunk, [llength $trunk] nets" [join [lmap value $values {format %9.1f $value}] ""] $total]
+    puts $handle ""
+    puts $handle [format "On %s: %.1f of %.1f um, %.2f%% against the target of at least %.0f%% (%s)" \
+        [join $trunk_layers " and "] $upper $total $share $least_share [expr {$share < $least_share ? "missed" : "met"}]]
+    close $handle
+    puts "check_trunk: wrote $::env(TRUNK_REPORT)"
+}
+
 if {$share < $least_share} {
     puts [format "check_trunk: FAIL (%.2f%% of trunk wire on %s, under %.0f%%)" $share [join $trunk_layers /] $least_share]
     exit 1

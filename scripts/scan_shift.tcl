@@ -1,10 +1,10 @@
 # Scan chain trace for the shift simulation
 
-if {$argc != 3} {
-    puts "usage: tclsh scan_shift.tcl NETLIST SIM_NETLIST ARGS_FILE"
+if {$argc ni {3 4}} {
+    puts "usage: tclsh scan_shift.tcl NETLIST SIM_NETLIST ARGS_FILE ?ORDER_FILE?"
     exit 2
 }
-lassign $argv netlist sim_netlist args_file
+lassign $argv netlist sim_netlist args_file order_file
 set chains 8
 
 proc give_up {text} {
@@ -86,6 +86,27 @@ proc next_stop {net} {
     return $found
 }
 
+# Follow a clock pin's net back through buffers, inverters and clock gates to its port
+proc clock_port {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set source ""
+        foreach load [dict get $::loads $net] {
+            lassign $load inst pin
+            set cell [dict get $::cells $inst]
+            if {$pin eq "Y" && [regexp {^(BUF|HB|INV|CKINV)} $cell]} {
+                set source [dict get $::pins $inst A]
+            } elseif {$pin eq "GCLK" && [string match ICG* $cell]} {
+                set source [dict get $::pins $inst CLK]
+            }
+        }
+        if {$source eq ""} {
+            return $net
+        }
+        set net $source
+    }
+    return ""
+}
+
 # Trace each chain from scan_in to scan_out; every SDFH flop inverts, since it has only QN
 set scan_flops 0
 dict for {name cell} $cells {
@@ -103,6 +124,7 @@ for {set index 0} {$index < $chains} {incr index} {
     set first ""
     set last ""
     set end ""
+    set order {}
     while {$length <= $scan_flops} {
         set stops [next_stop $net]
         if {[llength $stops] != 1} {
@@ -121,6 +143,7 @@ for {set index 0} {$index < $chains} {incr index} {
             set first $item
         }
         set last $item
+        lappend order $item
         set net [dict get $pins $item QN]
     }
     set invert [expr {$inversions % 2}]
@@ -133,6 +156,7 @@ for {set index 0} {$index < $chains} {incr index} {
     puts [format "scan_shift: chain %d: %d flops, %s, from %s to %s" $index $length \
         [expr {$invert ? "inverting" : "not inverting"}] $first $last]
     lappend arguments "+chain_length_$index=$length" "+chain_invert_$index=$invert"
+    dict set orders $index [list $invert $order]
 }
 if {$chained != $scan_flops} {
     puts "scan_shift: $chained of $scan_flops scan flops lie on a chain"
@@ -145,3 +169,25 @@ set handle [open $args_file w]
 puts $handle [join $arguments "\n"]
 close $handle
 puts "scan_shift: wrote $args_file"
+
+# Write each chain's flops in shift order, with its ports and clock, if asked
+if {$order_file ne ""} {
+    set handle [open $order_file w]
+    puts $handle "Scan chains of $netlist, each flop listed from scan_in to scan_out"
+    dict for {index chain} $orders {
+        lassign $chain invert order
+        set clocks [lsort -unique [lmap flop $order {clock_port [dict get $pins $flop CLK]}]]
+        if {[llength $clocks] != 1 || [lindex $clocks 0] ni {clk apb_clk}} {
+            give_up "chain $index is clocked by [join $clocks {, }]"
+        }
+        puts $handle ""
+        puts $handle "chain $index: scan_in\[$index\] to scan_out\[$index\], clock $clocks, [llength $order] flops,\
+            [expr {$invert ? "inverting" : "not inverting"}]"
+        set position 0
+        foreach flop $order {
+            puts $handle [format "%6d %s" [incr position] [string trimleft $flop \\]]
+        }
+    }
+    close $handle
+    puts "scan_shift: wrote $order_file"
+}
