@@ -20,12 +20,12 @@ report_cts -out_file $pnr_dir/reports/4_1_cts.tree.rpt
 
 # Route the trunk on M6 and M7, the leaves below them
 # A trunk net drives a clock buffer or inverter, and a leaf drives only flops, gates and macros.
-# M6 and M7 allow only the widths 0.032, 0.16, 0.288, 0.416 and 0.544 um, so the trunk takes 0.16 um, the least
-# legal width of at least double, and 0.072 um of spacing, which the spacing table asks beside any wire wider
-# than 0.033 um and which is more than double the default 0.032 um. Sign-off's extraction has rules for one width a
-# layer and reads this wire as a 0.032 um one, with five times the resistance and about half the capacitance that
-# the estimates on global routes give it (run 13).
-create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
+# The trunk keeps the minimum width and takes 0.072 um of spacing, more than double the default 0.032 um, against
+# crosstalk. A 0.16 um trunk carried twice the capacitance, which a buffer-driven net feels more than the lower
+# resistance, and sign-off's extraction, whose rules hold one width a layer, read it as a 0.032 um wire: the flow's
+# extraction then put its worst tree pin at 50.5 ps and sign-off's at 46.6 ps. At the minimum width both read 44 ps
+# (run 13).
+create_ndr -name clock_trunk -spacing {M6:M7 0.072}
 set trunk_nets {}
 set leaf_nets {}
 set pending [lmap port {clk apb_clk} {[[ord::get_db_block] findBTerm $port] getNet}]

@@ -20,9 +20,9 @@ run_hook grt_clock_tree
 estimate_parasitics -global_routing
 
 # Size up each clock buffer that drives a pin over 45 ps, until its pins are at 45 ps or under
-# The tree repair aims at the flops' clock pins alone, and left buffers that drive ten clock gates at 49 ps. This
-# estimate reads the trunk at its drawn width where sign-off's extraction reads a 0.032 um wire, and on run 11's
-# layout it read no tree pin more than 1.4 ps under sign-off, so 45 ps here keeps sign-off 3 ps inside the limit.
+# The tree repair aims at the flops' clock pins alone, and left buffers that drive ten clock gates at 49 ps. On
+# run 11's layout this estimate read no tree pin more than 1.4 ps under sign-off's extraction, so 45 ps here keeps
+# sign-off's reading about 3 ps inside the limit.
 # A larger buffer loads the net above it, so the nets are checked again until none changes.
 set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 set clock_slew_aim 45.0
