@@ -126,7 +126,7 @@ ci: signoff-ci ci-flow equivalence early
 SIGNOFF_JOBS := 4
 signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(PNR_DIR)/final.v
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS); status=$$?; \
-	    $(MAKE) -k checks || status=1; exit $$status
+	    $(MAKE) -k checks report_paths || status=1; exit $$status
 
 signoff-ci:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff-ci

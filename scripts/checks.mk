@@ -8,7 +8,7 @@ CHECKS_SPEF_SLOW ?= $(CHECKS_SIGNOFF)/parasitics/SS.spef
 CHECKS_SPEF_FAST ?= $(CHECKS_SIGNOFF)/parasitics/FF.spef
 CHECKS_OPENROAD := openroad -no_splash -exit -threads 4
 
-.PHONY: checks check_clock_slew check_trunk check_cells scan_shift xcheck \
+.PHONY: checks report_paths check_clock_slew check_trunk check_cells scan_shift xcheck \
         checks-fail check_clock_slew_fails check_trunk_fails check_cells_fails \
         scan_shift_fails xcheck_fails
 
@@ -37,6 +37,16 @@ xcheck:
 	@mkdir -p $(CHECKS_DIR)/xcheck
 	$(call sim_xcheck,$(RTL_LIST),$(CHECKS_DIR)/xcheck/sim.log) \
 	    || { echo "xcheck: FAIL (see $(CHECKS_DIR)/xcheck/sim.log)"; exit 1; }
+
+# Worst setup paths at the slow corner and hold paths at the fast one, on sign-off's parasitics, for the run records
+PATHS_DIR := $(CHECKS_DIR)/paths
+report_paths:
+	@mkdir -p $(PATHS_DIR)
+	SIGNOFF_ROLE=slow SIGNOFF_MODE=func PATHS_NETLIST=$(CHECKS_NETLIST) PATHS_SPEF=$(CHECKS_SPEF_SLOW) PATHS_SDC=$(SDC_FILE) \
+	    PATHS_CORNER=slow sta -no_splash -exit scripts/report_paths.tcl > $(PATHS_DIR)/slow.log 2>&1
+	SIGNOFF_ROLE=fast SIGNOFF_MODE=func PATHS_NETLIST=$(CHECKS_NETLIST) PATHS_SPEF=$(CHECKS_SPEF_FAST) PATHS_SDC=$(SDC_FILE) \
+	    PATHS_CORNER=fast sta -no_splash -exit scripts/report_paths.tcl > $(PATHS_DIR)/fast.log 2>&1
+	grep -h '^report_paths' $(PATHS_DIR)/slow.log $(PATHS_DIR)/fast.log | tee $(PATHS_DIR)/paths.txt
 
 # Bad inputs, each of which its check must reject for the fault that it carries
 CASES_DIR := $(CHECKS_DIR)/cases
