@@ -48,6 +48,7 @@ final: $(PNR_DIR)/final.odb
 # Tool commands and their recipes
 include $(sort $(wildcard tools/*.mk))
 include scripts/checks.mk
+include scripts/power.mk
 
 $(PNR_DIR)/%.def $(PNR_DIR)/%.v: $(PNR_DIR)/%.odb ;
 
@@ -124,7 +125,7 @@ ci: signoff-ci ci-flow equivalence early
 
 # Sign-off: every level from the RTL to GDS, the sign-off command, then the project's own checks
 SIGNOFF_JOBS := 4
-signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(PNR_DIR)/final.v
+signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(POWER_SOURCES)
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS); status=$$?; \
 	    $(MAKE) -k checks report_paths || status=1; exit $$status
 

@@ -59,7 +59,7 @@ define expect_failure
 	@echo "$(1)_fails: the bad input was rejected"
 endef
 
-checks-fail: check_clock_slew_fails check_trunk_fails check_cells_fails scan_shift_fails xcheck_fails
+checks-fail: check_clock_slew_fails check_trunk_fails check_cells_fails scan_shift_fails xcheck_fails power_sources_fails
 	@echo "checks-fail: every check rejected its bad input"
 
 check_clock_slew_fails:

@@ -1,4 +1,5 @@
-include = "signoff/portolan_pra.limits.toml"
+# The supply feed is generated from the routed layout by scripts/power_sources.tcl (make power_sources)
+include = ["signoff/portolan_pra.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -104,12 +105,6 @@ reason = "test_mode bypasses the synchronizers, and the tester holds both resets
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are 32-bit words, so the interface ignores the address's two low bits"
-
-# Supply bumps on M9 at a pitch of 24 um per rail, VSS offset by half a pitch
-# The integration notes derive the pitch from the 2% drop budget and state it as a requirement on the chip.
-[power]
-sources.VDD = [["M9", 12.16, 12.0], ["M9", 12.16, 36.0], ["M9", 12.16, 60.0], ["M9", 12.16, 84.0], ["M9", 12.16, 108.0], ["M9", 37.76, 12.0], ["M9", 37.76, 36.0], ["M9", 37.76, 60.0], ["M9", 37.76, 84.0], ["M9", 37.76, 108.0], ["M9", 56.96, 12.0], ["M9", 56.96, 36.0], ["M9", 56.96, 60.0], ["M9", 56.96, 84.0], ["M9", 56.96, 108.0], ["M9", 82.56, 12.0], ["M9", 82.56, 36.0], ["M9", 82.56, 60.0], ["M9", 82.56, 84.0], ["M9", 82.56, 108.0], ["M9", 108.16, 12.0], ["M9", 108.16, 36.0], ["M9", 108.16, 60.0], ["M9", 108.16, 84.0], ["M9", 108.16, 108.0], ["M9", 133.76, 12.0], ["M9", 133.76, 36.0], ["M9", 133.76, 60.0], ["M9", 152.96, 12.0], ["M9", 152.96, 36.0], ["M9", 152.96, 60.0], ["M9", 178.56, 12.0], ["M9", 178.56, 36.0], ["M9", 178.56, 60.0]]
-sources.VSS = [["M9", 22.36, 24.0], ["M9", 22.36, 48.0], ["M9", 22.36, 72.0], ["M9", 22.36, 96.0], ["M9", 47.96, 24.0], ["M9", 47.96, 48.0], ["M9", 47.96, 72.0], ["M9", 47.96, 96.0], ["M9", 73.56, 24.0], ["M9", 73.56, 48.0], ["M9", 73.56, 72.0], ["M9", 73.56, 96.0], ["M9", 99.16, 24.0], ["M9", 99.16, 48.0], ["M9", 99.16, 72.0], ["M9", 99.16, 96.0], ["M9", 118.36, 24.0], ["M9", 118.36, 48.0], ["M9", 143.96, 24.0], ["M9", 143.96, 48.0], ["M9", 169.56, 24.0], ["M9", 169.56, 48.0]]
 
 # Reserved fields of the input words
 [[allow]]
