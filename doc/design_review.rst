@@ -41,9 +41,10 @@ R8     ``fill_ready`` registered: the port can't     throughput  ``fill_ready`` 
 R9     A typical-only derate of 1.10 on the macros   constraint  Macros take 1.166 late and 0.90 early at the       early sign-off run at every
        replaces the global 1.113, so the header      too kind    slow corner, 1.10 and 0.90 at the fast corner.     landing; the derate table in the
        loop reads 240 ps in place of 254 ps.                                                                        constraints guide
-R10    Macro clock energy and 3 mW per macro give    target at   Macro clocks are gated when idle, the M8 and M9    power and drop sign-off run on
-       about 5 W/mm²; bumps at 50 um give about      risk        straps run near their widest, and the integration  the first routed design
-       5.5% drop against 2%.                                     notes derive the bump pitch from the budget.
+R10    Macro clock energy and 3 mW per macro give    target at   Macro clocks are gated when idle. The feed is      power and drop sign-off of run 14,
+       about 5 W/mm²; bumps at 50 um give about      risk        micro-bumps 40 um apart in a checkerboard, and     at that feed
+       5.5% drop against 2%.                                     the grid carries wide M8 and M9 straps and dense
+                                                                 M5 and M7 straps over the macros.
 R11    Level overheads of about 14 cycles keep a     figure      The figure is measured per pass at the fill port,  run ``workload``
        sustained run well under one order slot       defined     over passes in which every row yields a beat. The
        per lane and cycle.                                       aggressor rate is printed beside it.
@@ -72,3 +73,51 @@ sweep, time priority, one header write a cycle with the held predecessor
 write, the 19-bit row sum and the 24-bit totals, the macro area of 2,889 um²,
 the first outline of about 170 by 113 um at 53%, pin counts against edge
 lengths, and port paths of 704, 644 and 769 ps after derate.
+
+Floorplan at seven lanes
+------------------------
+
+The floorplan for seven lanes was reviewed before its layout was kept, by a
+reviewer who had no part in it and who saw the requirements, the floorplan
+guide and its scripts. The reviewer recomputed the outline, the pin rows, the
+channels and the street, and read the first placement and routing of run 13.
+Each row gives the failing case as found, and the fix that followed.
+
+=====  ============================================  ==========  =================================================  ==================================
+id     failing case                                  severity    fix, or reason for none                            covered by
+=====  ============================================  ==========  =================================================  ==================================
+F1     The first route left two end-of-line          medium      The repair stage moves the tie cells of nets that  run 13: the repair stage's first
+       markers on M5 at ``g_bank[5]``: the tie                   it marks in two rounds running 2 um away from the  route ends with no marker, so the
+       nets of ``wmask_in[35]`` and ``[36]``, pins               macro, and routes every net of a moved cell        move has not yet been needed
+       0.144 um apart, both reached by vias on the               again.
+       M5 track at the pin edge.
+F2     Seven of nine macros crossed by one M5        medium      A macro grid puts M5 straps every 2.16 um and M7   run 13: sign-off's ir check at the
+       strap of VDD, five by one of VSS, each                    straps every 4.32 um over every macro, with vias   micro-bump feed
+       carrying a bank's 4.8 mA.                                 from the M4 bars to M8.
+F3     41 wire shapes of nine fill nets reach into   medium      The notch is obstructed flush on every layer but   the abstract stops on any routed
+       the notch, up to 17 nm: the obstruction's                 the pins' own, which is pulled back two tracks     metal in the notch; run 13 found
+       pullback on M3 to M6 left a track on each                 across the pins' edge only, and the fill pins      none, and the same step rejects
+       edge.                                                     reach 0.3 um into the L.                           run 11's layout
+F4     The guide put the clip at the eastern         low         The guide now gives the clip's place east of the   floorplan guide, section Macros
+       channel mouths. Placement puts it at                      macro grid and each bank's distance to it.
+       (138, 41), 52 to 180 um from the mouths.
+F5     The channel's 15.12 um rests on rows under    low         The guide says so. The endcaps make the bound      floorplan guide, section Channels
+       14 um getting no tap, but every row ends in               void, and a narrower channel has not been tried.   and street
+       endcaps, which are the kit's tap cell.
+F6     ``clk`` at x = 43.5 um lies 112 um from the   low         ``clk`` and ``rst_n`` moved east of the south      run 13: sign-off's clock latency
+       sinks' centre, and its first trunk wire ran               pair (x = 106.9 um), the free stretch of the
+       80 um.                                                    south edge nearest the sinks.
+F7     A VDD M5 strap lies over the vertical row     low         None yet: the strap leaves the pins their access   run 13: no router marker at the
+       of fill pins and one over the level table's               on M4 and M3, and the router left no marker        pins
+       pins, so no via from M5 lands on them.                    there.
+F8     Figures in the guide disagreed with the       low         Corrected: 53.0% at synthesis, the north row's     floorplan guide
+       script: utilization, the north row's end,                 end at 99.86 um, a street of 57.43 um.
+       the street, the reason for the south row.
+=====  ============================================  ==========  =================================================  ==================================
+
+The reviewer also found holding: the outline (*H* = 129.06 um, *W* =
+193.59 um, notch from (116.15, 71.01), 24,984.7 um² of box), no row, cell or
+grid shape in the notch, every pin row on its edge, layer and tracks, every
+macro facing a clear channel with its read data pins on the street, the
+header pair's pin count, the soft blockage holding only taps, ties and about
+60 buffers, and no gcell edge over its share after global routing.

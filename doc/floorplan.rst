@@ -2,18 +2,19 @@ Floorplan
 =========
 
 Portolan-PRA is laid out flat as an L: a 3:2 box whose northeast corner
-belongs to the trade publisher. The eight macros stand in the western leg,
-three mirrored bank pairs and the row header in a north row and a south row
-around a lane street, and the level table at the west edge beside the header.
-The clip, the prefix sums and the lanes gather at the south pair's channel
-mouth and east of it, and the fill buffer and fill port sit at the notch's
-inner corner. The planner and divider take the open south strip between the
-level table and the south pair, and the APB slave and the profile registers
-take the south of the eastern block, under their pins. The scripts in
-``flow/`` find every object by query and derive every coordinate from the
-outline, so the floorplan follows the netlist until RTL freeze. The figures
-below are those of run 11 in the run records, unless
-another run is named.
+belongs to the trade publisher. The nine macros stand in the western leg, in
+four mirrored pairs and the level table. Three pairs stand in a north row and
+one in a south row, around a lane street. The row header pairs with the
+seventh bank at the west end of the north row, and the level table stands at
+the west end of the south row. The lanes spread along the street from the
+channel mouths, the clip and the prefix sums sit east of the macro grid,
+between the two eastern channel mouths and the fill port, and the fill buffer
+and fill port sit at the notch's inner corner.
+The planner and divider take the open south strip between the level table and
+the south pair, and the APB slave and the profile registers take the south of
+the eastern block, under their pins. The scripts in ``flow/`` find every
+object by query and derive every coordinate from the outline. The figures
+below are those of run 13 in the run records, unless another run is named.
 
 .. image:: portolan_pra_placed.png
 
@@ -32,52 +33,59 @@ every edge, the notch's edges included. The L core area is then
 ========================  ==============
 quantity                  value
 ========================  ==============
-standard cells            6,834 um²
-macros (8)                2,327 um²
-L core area at 53%        17,286 um²
-*H*, rounded up to 0.54   123.12 um
-*W*                       184.68 um
-notch corner              (110.81, 67.77)
-utilization at synthesis  52.9%
+standard cells            7,516 um²
+macros (9)                2,608 um²
+L core area at 53%        19,103 um²
+*H*, rounded up to 0.54   129.06 um
+*W*                       193.59 um
+notch corner              (116.15, 71.01)
+die box                   24,984.7 um²
+L (die less notch)        20,489.5 um²
+utilization at synthesis  53.0%
 ========================  ==============
 
 *H* is rounded up to two rows, so *W* falls on the site grid, and the notch's
-lower edge is moved to the nearest row (67.77 um against 0.55 *H* =
-67.72 um). The rows that reach into the notch or its margin are cut off
+lower edge is moved to the nearest row (71.01 um against 0.55 *H* =
+70.98 um). The rows that reach into the notch or its margin are cut off
 before the taps go in. The notch carries a placement blockage and a routing
 obstruction on every layer from M1 to Pad, and the power grid stops at it.
 
 Macros
 ------
 
-The six order banks (``fakeregfile_128x64``, 8.36 by 33.6 um) stand in
-mirrored pairs. Each pair turns its pin edges towards a shared channel, so a
-lane's read and write buses leave its bank into the channel and come out on
-the lane street at the channel's mouth. Two pairs stand in the north row,
-flush with the core's north edge, and the third stands in the south row under
-the eastern north pair, flush with the south edge. That puts both channel
-mouths of the eastern column face to face across the street, nearest the
-notch's inner corner, and leaves the south strip west of the south pair open
-for the planner and the divider.
+The seven order banks and the row header (all ``fakeregfile_128x64``, 8.36 by
+33.6 um) stand in mirrored pairs. Each pair turns its pin edges towards a
+shared channel, so a lane's read and write buses leave its bank into the
+channel and come out on the lane street at the channel's mouth. Seven banks
+leave one bank without a partner, and the header takes that place: header and
+bank have the same master, so the odd pair mirrors like the others. Three
+pairs stand in the north row, flush with the core's north edge, from the west:
+the header with bank 6, then banks 0 and 1, then banks 2 and 3. The fourth
+pair (banks 4 and 5) stands in the south row under the eastern north pair,
+flush with the south edge. Both channel mouths of the eastern column then face
+each other across the street, nearest the notch's inner corner, and the south
+strip west of the south pair stays open for the planner and the divider.
 
-Placement puts the clip and the prefix sums at the south pair's channel mouth
-and east of it, with the lane pipelines spread between the mouths and the
-clip. The read from a macro has no logic, so it is the cheapest stage to
-stretch, and the lanes are not fenced (run 05 of the run records).
+The header pair goes furthest west because the walk controller and the book
+update read the header, and both sit at the street's west end beside the
+intake. Bank 6 is then the lane furthest from the clip. At placement its
+channel mouth lies 165 um from the clip's registers (Manhattan), against
+52 um for bank 5, and the reads from the banks keep 312 ps or more of slack.
+The read from a macro has no logic, so it is the cheapest stage to stretch,
+and the lanes are not fenced (run 05 of the run records).
 
-The row header (``fakeregfile_128x64``) and the level table
-(``fakeram7_128x64``, 16.72 by 21.6 um) stand at the west edge, the header in
-the north row and the level table in the south row with its top on the
-street. Both turn their pins east, towards the walk controller and the intake
-at the street's west end, which also faces the aggressor and update pins.
+The level table (``fakeram7_128x64``, 16.72 by 21.6 um) stands at the west
+edge of the south row with its top on the street, and turns its pins east,
+towards the level search and the intake.
 
 ======  ======================  ============  ======  ===========
 lanes   macro                   x (um)        y (um)  orientation
 ======  ======================  ============  ======  ===========
-0, 1    ``g_bank[0]``, ``[1]``  34.04, 57.52  87.31   MY, R0
-2, 3    ``g_bank[2]``, ``[3]``  66.96, 90.44  87.31   MY, R0
-4, 5    ``g_bank[4]``, ``[5]``  66.96, 90.44  2.23    R180, MX
-header  ``u_header``            2.16          87.31   MY
+header  ``u_header``            2.16          93.26   MY
+6       ``g_bank[6]``           25.64         93.26   R0
+0, 1    ``g_bank[0]``, ``[1]``  35.09, 58.57  93.26   MY, R0
+2, 3    ``g_bank[2]``, ``[3]``  68.02, 91.50  93.26   MY, R0
+4, 5    ``g_bank[4]``, ``[5]``  68.02, 91.50  2.23    R180, MX
 level   ``u_level``             2.16          14.23   R180
 ======  ======================  ============  ======  ===========
 
@@ -102,54 +110,86 @@ A channel must be at least 12 um wide to hold the pin escapes and the hold
 cells of two banks. Each bank has about 80 timed inputs (write data,
 addresses, enables), and hold repair put 531 cells into the whole block in
 run 09, so the cells take little of a channel's 508 um². The binding figure is
-the tap rule instead. Rows next to a macro are cut back by a halo of 0.54 um,
-and rows shorter than 14 um get no tap cell, so the channel is
-14.04 + 2 × 0.54 = 15.12 um. The channel in front of the header has the same
-width. Back to back, two banks keep 1.08 um between them, which the halos
-leave free of rows.
+not the cells. Rows next to a macro are cut back by a halo of 0.54 um and
+snapped to the site grid, which leaves rows of 13.99 um in each channel.
+Every row ends in an endcap at both ends, and the kit's endcap is its tap
+cell, so a channel's short rows are tapped however narrow the channel is. The
+channel was first sized to 14.04 + 2 × 0.54 = 15.12 um on the belief that
+rows under 14 um get no tap. The endcaps make that bound void, and a channel
+between 12 and 15.12 um has not been tried. Back to back, two pairs keep
+1.08 um between them, which the halos leave free of rows.
 
-A bank pair is therefore 31.84 um wide, and the two north pairs end at
-x = 98.78 um, 9.9 um short of the leg's east edge. The street is centred on
-the notch's inner corner when the rows allow it. Here the south row would
-leave a strip of 12.4 um below it, too narrow for taps, so the row moves onto
-the core's south edge and the street grows to 51.6 um.
+A pair is therefore 31.84 um wide, and the three north pairs end at
+x = 99.86 um, 14.13 um short of the leg's east edge (113.99 um). The street is
+centred on the notch's inner corner when the rows allow it. Here the south row
+would leave a strip of 13.0 um below it. Logic there would reach the street
+only around the pair or over it on M5 and M7, so the script puts the row onto
+the core's south edge whenever that strip would be under 20 um, a judgement
+rather than a derived bound. The street between the macros' edges then grows
+to 57.43 um. The open south
+strip between the level table and the south pair is 49.1 um wide.
 
-The south pair's east bank (``g_bank[5]``) has logic on both sides, and no
-horizontal track below M6 crosses a macro. Global routing therefore keeps a
-tenth of M6 and M7 in reserve against a quarter below them (run 09 of the run
-records).
+The south pair's channel is closed to the south by the die edge and to the
+east by ``g_bank[5]``, and no horizontal track below M6 crosses a macro. Logic
+placed in that channel reaches the eastern block only over the east bank on
+M6. In the first placement of run 13 the planner's registers filled the
+channel, and global routing ended one M6 track over its share on the bank's
+east edge, where runs 10 and 11 had also left three edges over. A soft
+placement blockage now covers the channel: global placement keeps out of it,
+and the banks' own buffers and hold cells can still be put in beside the pins.
+Global routing keeps a tenth of M6 and M7 in reserve against a quarter below
+them (run 09 of the run records), and the flow stops before detailed routing
+if any gcell edge is left over its share.
 
 Pins
 ----
 
-Every pin sits on a track of its layer, four tracks (0.192 um) from the next.
+Every pin sits on a track of its layer. The fill pins stand six tracks
+(0.288 um) apart and the others four tracks (0.192 um).
 
 =============================  ================================  =====  ================
 ports                          edge                              layer  span
 =============================  ================================  =====  ================
-``agg_*``, ``upd_*`` (228)     west, on the street               M4     y 39.7 to 83.2
-``fill_*``, first half (133)   notch, vertical edge              M4     y 67.8 to 93.5
-``fill_*``, second half (133)  notch, horizontal edge            M5     x 110.8 to 136.5
-``clk``, ``rst_n``             south, under the western leg      M5     x 30.0 and 30.2
-``scan_*``, ``test_mode``      south, west of the clock          M5     x 20.6 to 23.8
-APB, its clock and reset (83)  south, under the east block       M5     x 139.8 to 155.5
+``agg_*``, ``upd_*`` (228)     west, on the street               M4     y 42.6 to 86.2
+``fill_*``, first half (133)   notch, vertical edge              M4     y 73.0 to 111.0
+``fill_*``, second half (133)  notch, horizontal edge            M5     x 118.1 to 156.2
+``clk``, ``rst_n``             south, east of the south pair     M5     x 106.9 and 107.1
+``scan_*``, ``test_mode``      south, in the open south strip    M5     x 41.7 to 45.0
+APB, its clock and reset (83)  south, under the east block       M5     x 146.9 to 162.6
 =============================  ================================  =====  ================
+
+Both rows of fill pins turn their wires west into the gcells at the notch's
+inner corner. At four tracks apart, two of those gcells ended global routing
+one horizontal track over their share in run 13, and at six tracks none did.
 
 The fill pins lie inside the die's rectangle, on the notch boundary.
 ``place_pin`` takes any location, so the script places each one with its outer
-end on the boundary (its centre 0.042 um inside) and fixes it. The notch's
-obstruction would then touch the pins and leave no room for their wires and
-vias, so the obstruction starts two tracks (0.096 um) beyond the vertical edge
-on M3 to M5 and beyond the horizontal edge on M4 to M6. With the pullback on
-the pin layers alone, the router left eleven spacing markers on the vias above
-the M5 fill pins (run 09). The fills start at the inner corner, next to the
-compactor. The control bits (``fill_last``, ``fill_level``, ``fill_ready``,
-``fill_valid``) come first.
+end on the boundary and fixes it. No wire of the block may enter the notch,
+so the notch is obstructed flush with its edges on every routing layer but
+the pins' own. A pin that touches an obstruction is a short, and the
+obstruction counts as wide metal, which asks 0.072 um of spacing, so M4 is
+pulled back two tracks (0.096 um) from the vertical edge and M5 from the
+horizontal edge. M4 and M5 run across those edges, so no wire fits in the
+gap. The fill pins are 0.3 um deep, against 0.084 um for the other pins, so
+that the router lands its vias on them clear of the flush layers.
+
+Run 11 had pulled M3 to M6 back by two tracks along both edges, and the
+router then ran M4 wires on the track that straddles the horizontal edge, 6 nm
+inside the notch, and put via pads up to 17 nm inside it. The flush
+obstruction takes that track away, and the wires that the fill pins on the
+horizontal edge turn west then crowded the gcells below the inner corner, one
+track over their share. The rows therefore start 2 um from the corner, and
+global routing ends with no edge over its share (run 13). The control bits
+(``fill_last``, ``fill_level``, ``fill_ready``, ``fill_valid``) come first.
 
 Clock tree
 ----------
 
-The clock enters on the south edge under the western leg. ``flow/cts.tcl``
+The clock enters on the south edge under the western leg, east of the south
+pair (x = 106.9 um), which is the free stretch of that edge nearest the
+centre of the clock sinks at about (97, 58). From the middle of the open south
+strip (x = 43.5 um), where the first placement of run 13 put it, the first
+trunk wire ran 80 um and the insertion delay was 279 to 300 ps. ``flow/cts.tcl``
 builds the register tree for both clocks and lets the builder size the clock
 gates, which synthesis leaves at ``ICGx1``. The macros' clock pins stay on
 their own gates, and the gates are sinks of the register tree, so the macros
@@ -159,50 +199,98 @@ gates drive them in 23 to 26 ps, and their latency lies within 20 ps of the
 registers' mean.
 
 The trunk, each net that drives a clock buffer or inverter, is routed on M6
-and M7 under the rule ``clock_trunk``. M6 and M7 allow only the widths 0.032,
-0.16, 0.288, 0.416 and 0.544 um (``LEF58_WIDTHTABLE`` of the technology
-LEF), so double width is not a legal width there. The rule takes 0.16 um, the
-least legal width of at least double, and 0.072 um of spacing, which the
-spacing table asks beside any wire wider than 0.033 um and which is more than
-twice the default 0.032 um. The router's check leaves no marker on the routed
-trunk. Leaf nets, which drive only flops, gates and macros, route on M2 to
-M5.
+and M7 under the rule ``clock_trunk``, which keeps the minimum width of
+0.032 um and takes 0.072 um of spacing, more than twice the default, against
+crosstalk. A first rule at 0.16 um width carried twice the capacitance, which
+a buffer-driven trunk feels more than the lower resistance, and sign-off's
+extraction, whose rules hold one width a layer, priced it as a minimum-width
+wire anyway. The flow's extraction then put the worst tree pin at 50.5 ps and
+sign-off's at 46.6 ps. At the minimum width both read 44 ps (run 13 of the
+run records). The router's check leaves no marker on the routed trunk. Leaf
+nets, which drive only flops, gates and macros, route on M2 to M5.
 
 The tree aims at 32 ps on the sinks. On global routes the leaves carry about
 half as much load again as the placement estimate, and a tree built for 40 ps
 reached 60 ps there. After global routing the tree is evened out once more on
 the routed estimates. That repair aims at the flops' clock pins, so the flow
-then sizes up every clock buffer that drives any pin over the 50 ps limit on
-those estimates, until its pins are 5 ps under it (run 11 of the run
-records).
+then sizes up every clock buffer that drives any pin over 45 ps on those
+estimates, until its pins are at 45 ps or under, and checks the tree again
+until no buffer changes. Sign-off's extraction reads the trunk as a
+minimum-width wire, and on run 11's layout the routed estimate read no tree
+pin more than 1.4 ps under it, so the aim keeps sign-off's reading about
+3 ps inside the limit (run 13 of the run records).
 
 Power grid
 ----------
 
-``flow/pdn.tcl`` builds one grid for the L:
+``flow/pdn.tcl`` builds one grid for the L and a second one over the macros:
 
-======  ===========  =========  =========  ======================
+======  ===========  =========  =========  ===============================
 layer   width (um)   spacing    pitch      role
-======  ===========  =========  =========  ======================
+======  ===========  =========  =========  ===============================
 M1, M2  0.018        rows       0.54       rails
-M5      0.12         0.072      5.4        straps, across macros
-M6      0.288        0.096      5.4        straps
+M5      0.12         0.072      5.4        straps
+M6      0.288        0.096      5.4        straps, also across macros
 M7      0.544        0.16       10.8       straps
-M8      1.6          1.0        6.4        mesh, power only
-M9      1.6          1.0        6.4        mesh, power only, pins
-======  ===========  =========  =========  ======================
+M8      2.0          1.0        6.0        mesh, power only
+M9      3.2          1.0        8.4        mesh, power only, pins
+======  ===========  =========  =========  ===============================
 
-The M5 straps cross the macros, whose obstructions end at M4, and a macro
-grid puts vias from their M4 supply bars up to M5. The vias from M6 to M7 use
-a cut pitch of 0.078 um and those from M8 to M9 0.114 um. The kit's DRC deck
-wants 45 nm between V6 cuts, more than the technology LEF says, and the M9
-vias need the wider pitch for the GDS. M8 and M9 are spaced 1.0 um, the
-spacing that the LEF asks of wires as long as the die.
+Over each macro and its 0.27 um halo, the macro grid replaces the core
+grid's M5 and M7 straps by denser ones:
 
-The grid is fed at the chip's supply bumps on M9, 24 um apart on each rail,
-as the integration notes derive. The sign-off configuration lists the bumps
-as the supplies' sources, so the static drop is judged with the feed that the
-chip will give.
+======  ===========  =========  =========  ===============================
+layer   width (um)   spacing    pitch      role
+======  ===========  =========  =========  ===============================
+M5      0.12         0.072      2.16       straps, vias to the M4 bars
+M7      0.544        0.16       4.32       straps, vias to M6 and M8
+======  ===========  =========  =========  ===============================
+
+The pitch is that of a VDD and VSS pair, so each rail has one strap of each
+layer per pitch. The macros' obstructions end at M4, and the M5 straps take
+vias down to the macros' M4 supply bars. The vias from M6 to M7 use a cut
+pitch of 0.078 um and those from M8 to M9 0.114 um. The kit's DRC deck wants
+45 nm between V6 cuts, more than the technology LEF says, and the M9 vias need
+the wider pitch for the GDS. M8 and M9 are spaced 1.0 um, the spacing that the
+LEF asks of wires as long as the die.
+
+The grid is sized for the chip's feed, micro-bumps 40 um apart with each rail
+in a checkerboard, as the integration notes describe (run 14 of the run
+records). A bank draws about
+4 mW, and the core grid crosses it with only one or two M5 straps and at most
+one M7 strap of each rail. With the previous grid, at one position of the
+bumps, making M5 and its vias ideal took the VDD drop from 1.41% to 0.51%,
+and making M6 ideal took it to 0.65%, while an ideal M8 and M9 took it only
+to 0.95%. Most of the drop was therefore in the last few microns into the
+banks.
+The macro grid puts four straps of each rail on M5 and two on M7 over every
+bank. They are vertical, so M6, the one horizontal signal layer over the
+banks, keeps all its tracks. M8 takes the LEF's widest wire (2.0 um). M9 has
+no width limit, and 3.2 um straps every 8.4 um still put two or three
+straps of each rail under every pad.
+
+The macro grid's straps block more M5 and M7 tracks over the macros, and no
+track elsewhere. Counted on the six-lane layout, a track is blocked where a
+minimum-width wire on it would come within the spacing rule of a strap:
+
+==========================  ==============  ==============
+tracks blocked              M5              M7
+==========================  ==============  ==============
+over a bank, before         10 or 19 / 175  3 to 22 / 131
+over a bank, now            40 / 175        44 / 131
+over all macros, before     142 / 1,573     149 / 1,176
+over all macros, now        348 / 1,573     396 / 1,176
+==========================  ==============  ==============
+
+The routed six-lane layout used 2,633 um of M5 and 1,273 um of M7 over the
+macros, about 5% and 3% of what those tracks offer there, so the straps leave
+ample room. The street and the channels between the macros keep every track
+they had.
+
+The macro grid's halo is 0.27 um, one row. The core grid stops at the halo,
+and at 0.54 um its M5 straps began just short of the first rail beside the
+south macros, so that the grid generator dropped the vias to that rail. At
+0.27 um the grid builds without a warning.
 
 Scan
 ----
@@ -221,7 +309,7 @@ chain. ``SDFH`` has only ``QN``, so every link inverts.
 ======  =======  ==========
 chain   clock    flops
 ======  =======  ==========
-0 to 6  clk      1,301 each
+0 to 6  clk      1,438 (chain 6: 1,437)
 7       apb_clk  82
 ======  =======  ==========
 
@@ -247,13 +335,13 @@ floorplan check on that stage.
 - the die is 3:2 and the notch is blocked on every routing layer, with no
   row, cell or grid wire in it;
 - the utilization at synthesis is 53% ± 1. The tolerance covers the rounding
-  of *H* to two rows, which is worth 0.4%. As placed, scan, repair and timing
+  of *H* to two rows, which is worth at most 0.5 points (0.05 here). As placed, scan, repair and timing
   buffers add about 9 points (62.0% in run 09), so the check also fails above 72%, where
   routing on M2 to M7 becomes doubtful;
 - every pin is on its edge, and ``clk`` lies under the western leg;
 - every macro turns its pin edge to a clear channel of 12 um or more, every
-  bank faces a mirrored partner across its channel, the banks form pairs, and
-  the header and the level table stand at the west edge;
+  bank and the header face a mirrored partner across their channel, and the
+  header and the level table stand at the west edge;
 - eight chains run from ``scan_in`` to ``scan_out``, seven on ``clk`` and one
   on ``apb_clk``, with every scan flop on one of them and none ending on a
   synchronizer's first stage;

@@ -291,7 +291,7 @@ RTL freeze
 The RTL was first frozen at commit 3207550, with six lanes, and the routed
 six-lane design called for no RTL change. The lane count was then judged
 again as section "Size and lane count" describes, and the RTL is frozen
-again at the commit that sets seven lanes. Every later layout is built from
+again at commit 5ca0c39, which sets seven lanes. Every later layout is built from
 it. At its netlist, 53% utilization of the L core area gives a die of
 193.59 by 129.06 um, with the notch from (116.15, 71.01) to the northeast
 corner. The die's box is 24,984.7 um² and the L 20,489.5 um².
@@ -354,7 +354,8 @@ The constraints, the ten-year grade and every exception are in
 :doc:`constraints`. The block is built and signed off flat, as one level, so
 its timing at sign-off is already flat timing, and no budget is shared out
 between levels. The IR-drop limit of 2% is likewise the block's alone, and
-:doc:`integration` states what the chip's supply bumps must give for it.
+:doc:`integration` states the supply feed at which it is met, micro-bumps
+40 um apart in a checkerboard.
 
 Limitations
 -----------
