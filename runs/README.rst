@@ -8,25 +8,31 @@ before the clock tree, so hold is only indicative there, and from sign-off's
 extracted timing where the stage is sign-off. Area is the design area with the
 macros. Overflow is in tracks over the global router's reserve, and the DRC
 count is the router's markers after the last routing stage. Runs 01 to 05
-had eight lanes, and the later ones six.
+had eight lanes, runs 06 to 12 six, and the later ones seven. Where the
+stage is "routed", slack comes from the flow's own extraction.
 
-===  ====================  =============  =====  ======  ====  ========  =========  ==========
-run  change                stage reached  WNS    TNS     hold  overflow  DRC count  area (um²)
-===  ====================  =============  =====  ======  ====  ========  =========  ==========
-01   first full size       placement      −86.7  −432.6  −9.1  not run   not run    13,324
-02   no FAx1 in synthesis  placement      −69.6  −234.1  −8.5  not run   not run    13,651
-03   notch cleared         placement      −49.8  −163.9  −2.9  not run   not run    13,575
-04   RTL updates only      placement      −34.9  −145.7  −8.3  not run   not run    13,683
-05   RTL updates only      placement      −41.5  −183.2  −8.5  not run   not run    13,623
-05a  lanes fenced (trial)  placement      −54.2  −429.6  −8.6  not run   not run    13,765
-06   six lanes             placement      −21.0  −37.4   −6.3  not run   not run    11,107
-07   placement buffers     placement      +14.8  0       −7.3  not run   not run    not kept
-08   clock tree            global route   −62.3  −719.4  −9.5  80        not run    not kept
-09   routed, repaired      sign-off       +16.9  0       +3.8  1         0          10,840
-10   pin edges on M5 grid  sign-off       +34.8  0       +3.6  3         0          11,183
-11   clock gates sized     sign-off       +34.7  0       +3.8  3         0          11,184
-12   clean build of 4810236  sign-off     +34.7  0       +3.8  3         0          11,184
-===  ====================  =============  =====  ======  ====  ========  =========  ==========
+===  ======================  =============  ======  =======  ====  ========  =========  ==========
+run  change                  stage reached  WNS     TNS      hold  overflow  DRC count  area (um²)
+===  ======================  =============  ======  =======  ====  ========  =========  ==========
+01   first full size         placement      −86.7   −432.6   −9.1  not run   not run    13,324
+02   no FAx1 in synthesis    placement      −69.6   −234.1   −8.5  not run   not run    13,651
+03   notch cleared           placement      −49.8   −163.9   −2.9  not run   not run    13,575
+04   RTL updates only        placement      −34.9   −145.7   −8.3  not run   not run    13,683
+05   RTL updates only        placement      −41.5   −183.2   −8.5  not run   not run    13,623
+05a  lanes fenced (trial)    placement      −54.2   −429.6   −8.6  not run   not run    13,765
+06   six lanes               placement      −21.0   −37.4    −6.3  not run   not run    11,107
+07   placement buffers       placement      +14.8   0        −7.3  not run   not run    not kept
+08   clock tree              global route   −62.3   −719.4   −9.5  80        not run    not kept
+09   routed, repaired        sign-off       +16.9   0        +3.8  1         0          10,840
+10   pin edges on M5 grid    sign-off       +34.8   0        +3.6  3         0          11,183
+11   clock gates sized       sign-off       +34.7   0        +3.8  3         0          11,184
+12   clean build of 4810236  sign-off       +34.7   0        +3.8  3         0          11,184
+13a  seven lanes             placement      −143.3  −6542.7  −2.8  1         not run    not kept
+13b  channel blockage        routed         +20.7   0        +5.0  0         2          not kept
+13c  review fixes            sign-off       +25.3   0        +3.9  0         0          12,430
+13d  trunk at min. width     routed         +18.9   0        +5.1  0         0          not kept
+14   micro-bump grid         sign-off       +27.9   0        +6.5  0         0          12,429
+===  ======================  =============  ======  =======  ====  ========  =========  ==========
 
 The bar at placement is −62 ps (5% of the period). Runs 04 and 05 took in
 edits to the lane, prefix, clip, write-back and control RTL, with the flow
@@ -58,3 +64,10 @@ describes. Each run that decided something has a record beside this table:
   excerpted in ``11_signoff.txt``.
 - Run 12, clean build: ``make signoff`` in a fresh clone of commit 4810236,
   with an empty build folder, in ``12_clean_build.rst``.
+- Run 13, seven lanes: the redrawn floorplan, the overflow at ``g_bank[5]``
+  and at the notch's corner, the review's fixes and the first seven-lane
+  sign-off in ``13_seven_lane_layout.rst``; the clock trunk's extraction gap
+  and the minimum-width trunk in ``13_clock_extraction.rst``.
+- Run 14, supply feed: micro-bumps at 40 um, the macro straps and the wider
+  mesh, in ``14_supply_feed.rst``, and the whole sign-off with ``--record``,
+  excerpted in ``14_signoff.txt``.
