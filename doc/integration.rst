@@ -1,104 +1,360 @@
 Integration
 ===========
 
-Portolan-PRA is handed to the chip as one hardened block, laid out flat, with
-its supply mesh on M8 and M9 and every signal below M8. The chip feeds that
-mesh from its own supply bumps, and the bump pitch over the block is a
-requirement on the chip that these notes derive. The floorplan guide gives
-the outline, the pins and the grid.
+Portolan-PRA reaches the chip as one hardened block, laid out flat in an L
+whose notch belongs to the trade publisher. The supply mesh is on M8 and M9,
+and every signal is below M8. You place the block from its abstract, time it
+from the model of each corner, and can time it flat from its netlist, the
+parasitics and the flat constraints. The figures on this page come from the
+hand-off views of the clean build of run 15 in the run records (seven lanes),
+unless another run is named.
 
-Supply bumps
+Outline and notch
+-----------------
+
+The block is the die box of 193.59 by 129.06 um less its northeast corner,
+from (116.154, 71.01) to (193.59, 129.06). That notch of 77.436 by 58.05 um
+is free on every layer, and the trade publisher is placed in it.
+
+The abstract gives the box as its ``SIZE`` and the L as a polygon on the
+``OVERLAP`` layer. Every layer that the block uses (the Vt implants, M1 to
+M9 and Pad) is obstructed by two rectangles, the western leg
+(0, 0)–(116.154, 129.06) and the southern leg (116.154, 0)–(193.59, 71.01).
+
+The kit's technology LEF has its ``OVERLAP`` layer commented out. A reader
+without that layer drops the section that names it, with a warning
+(``ODB-0176`` in OpenROAD), so the outline stands in an obstruction section
+of its own and the metal obstructions are read in any case. To get the L,
+read a copy of the technology LEF with the three ``OVERLAP`` lines restored,
+as ``make handoff`` does for its own check. A tool that places blocks by
+their box will still report the publisher as overlapping this block, and
+that check must be waived for the pair.
+
+No routed metal of the block enters the notch: the notch is obstructed in
+the layout flush with its edges, and ``make handoff`` stops if any wire or
+via of the routed database reaches past them.
+
+Pins
+----
+
+Every signal pin is 0.024 um wide, on a track of its layer, with its outer
+end on the edge. The fill pins are 0.3 um deep and stand six tracks
+(0.288 um) apart, and the others are 0.084 um deep and four tracks
+(0.192 um) apart.
+
+=================  =====  =====  ======================  ==============================================
+edge               layer  count  span (um)               pins
+=================  =====  =====  ======================  ==============================================
+west               M4     228    y 42.636 to 86.220      ``agg_*``, ``upd_*``
+notch, vertical    M4     133    y 73.020 to 111.036     ``fill_last``, ``fill_level``, ``fill_ready``,
+                                                         ``fill_valid`` and 123 bits of ``fill_data``
+notch, horizontal  M5     133    x 118.140 to 156.156    the other 133 bits of ``fill_data``
+south              M5     18     x 41.724 to 44.988      ``scan_en``, ``test_mode``, ``scan_in``,
+                                                         ``scan_out``
+south              M5     2      x 106.908 and 107.100   ``clk``, ``rst_n``
+south              M5     83     x 146.892 to 162.636    ``apb_clk``, ``apb_rst_n``, ``apb_p*``
+=================  =====  =====  ======================  ==============================================
+
+The supply pins are the M9 straps of the mesh, 3.2 um wide at a pitch of
+8.4 um for each rail, and they stop short of the notch.
+
+Clocks
+------
+
+``clk`` enters on the south edge under the western leg, east of the south
+bank pair, and ``apb_clk`` on the south edge under the eastern part. Each is buffered inside the block to
+its registers, so you connect one chip clock net to each pin. The block's
+own tree adds the insertion delay below. The model carries it as the clock
+tree path of the pin (early and late, with the grade's derates, here for the
+sharpest edge in its table), and the sessions that wrote the views give the
+mean arrival at the registers for an ideal edge at the pin:
+
+===========  ======  ==============================  ====================
+clock        corner  model, early to late (ps)       mean arrival (ps)
+===========  ======  ==============================  ====================
+``clk``      slow    168.2 to 197.4                  181.2
+``clk``      fast    107.4 to 127.2                  112.9
+``apb_clk``  slow    50.3 to 58.0                    52.3
+``apb_clk``  fast    31.4 to 35.7                    33.0
+===========  ======  ==============================  ====================
+
+Your tree must reach the block's ``clk`` pin earlier than the chip's own
+registers by about the mean arrival, so that the block's registers are
+clocked with yours. Sign-off, which drives the pin with a ``BUFx2``, measured
+189.8 ps at the slow corner and 116.9 ps at the fast one. The timing model
+applies the insertion itself, so with ideal chip clocks the port arcs are
+already referred to the block's registers.
+
+Resets
+------
+
+Each reset is asserted low and asynchronous at its pin, and it is
+synchronized by two flip-flops in its own domain. The behaviour of each is in
+the interface description, section "Resets".
+
+=============  ======================  ================  ==================
+reset          domain                  pin               minimum length
+=============  ======================  ================  ==================
+``rst_n``      ``clk``                 south, x 107.100  40 ns
+``apb_rst_n``  ``apb_clk``             south, x 147.084  40 ns
+=============  ======================  ================  ==================
+
+Both resets may be asserted together, for the same 40 ns.
+
+Test
+----
+
+Scan is muxed-D and full, in eight chains. Each chain starts at its
+``scan_in`` and ends at its ``scan_out`` of the same index, and every link
+is an ``SDFH`` flop, which has only ``QN``, so a chain inverts when its
+length is odd.
+
+=======  ===========  ======  ==============
+chain    clock        flops   scan_out
+=======  ===========  ======  ==============
+0 to 5   ``clk``      1,438   not inverted
+6        ``clk``      1,437   inverted
+7        ``apb_clk``  82      not inverted
+=======  ===========  ======  ==============
+
+``portolan_pra_scan.txt`` lists the flops of each chain in shift order. In
+shift mode both clocks run at 100 MHz and ``scan_en`` and ``test_mode`` are
+held high. The constraints give each scan port 40% of its chain's clock
+period on either side. In functional use you tie ``scan_en`` and
+``test_mode`` low.
+
+Supply feed
+-----------
+
+The chip feeds the block from flip-chip micro-bumps on a 40 um square
+lattice, with VDD and VSS alternating in a checkerboard. The bumps of one
+rail therefore lie 56.6 um apart on the diagonals, and each serves
+3,200 um² of the block. Every bump has a 20 um square pad, which must land
+with V9 cuts on every M9 strap of its own rail beneath it. With the straps
+that the floorplan guide gives (M8 2.0 um every 6.0 um and M9 3.2 um every
+8.4 um, for each rail), a pad covers two or three M9 straps and three or four
+M8 straps of its rail. Over the L, each rail gets five to ten pads, some of
+them cut by the die's edge. Pads over the notch and beyond the edge do not
+feed the block.
+
+You can place the block anywhere on the lattice, in any orientation. The
+drop was computed with the lattice at many positions relative to the block,
+covering one period of either rail's lattice (80 um in x by 40 um in y)
+every 10 um, and the surroundings of the worst positions every 2.5 to 5 um.
+A checkerboard maps onto itself when it is mirrored, so a mirrored or
+rotated block only sees another of these positions. The worst figure of
+each rail is the block's figure.
+
+=============================  ==================================================
+quantity                       value
+=============================  ==================================================
+package class                  flip-chip micro-bumps, 40 um pitch
+rail arrangement               VDD and VSS in a checkerboard
+pad                            20 um square, on the rail's M9 straps
+drop budget, each rail         2% of 0.70 V = 14 mV (typical corner)
+six lanes, worst position      VDD 1.19%, VSS 1.21%, at (75, 12.5) um
+seven lanes, worst positions   VDD 1.48% at (75, 17.5), VSS 1.44% at (32.5, 15)
+seven lanes, sign-off          VDD 1.47%, VSS 0.84%, at (75, 17.5) um (run 14)
+=============================  ==================================================
+
+Sign-off holds each rail at its supply at the crossings of its own M8 and M9
+straps that lie under one of its pads and inside the L, which is where the
+V8 cuts carry the bump's current into the mesh. ``make power_sources`` finds
+these crossings in the routed DEF and writes them into
+``signoff/power_sources.toml``, which the sign-off configuration includes.
+The file places a VDD bump at (75, 17.5) um in the block's own coordinates,
+the seven-lane layout's worst position, and the target runs again whenever
+the routed DEF changes.
+
+The six-lane figures are sign-off's, at the workload's power of 41.5 mW, in
+the supply-feed run. The seven-lane sweep used the same solver on the
+seven-lane layout with the grid rebuilt, at an estimated 48.1 mW, before that
+layout had a sign-off power. Sign-off then judged the routed seven-lane block
+at the worst VDD position, at the workload's 46.7 mW (run 14). Sign-off judges
+one position, so the VSS figure of the sweep, 1.44% at another position,
+rests on the sweep alone. Both are estimates, because the macros'
+power is only what their Liberty views state plus the specification's 3 mW
+each. The drop can change by up to half a point between positions 2.5 um
+apart, as a pad gains or loses a row of crossings, so a position between the
+samples can read somewhat more than the table.
+
+The feed is sparser than the 24 um lattice of single points that the block
+was first judged with, where a rail had one point per 576 um². A pad,
+however, feeds the mesh at up to twelve crossings spread over 20 um. With
+the previous grid the micro-bumps gave the six-lane layout up to 2.02% on
+VSS and the seven-lane layout 2.58% on VDD, most of it in the last few
+microns into the banks. The grid now has denser M5 and M7 straps over the
+macros and a wider M8 and M9 mesh, as the floorplan guide derives. A 16 um
+pad, tried at three of the six-lane layout's worse positions, read up to
+0.19 points more.
+
+The 2% is the block's own share. The drop in the package, in the bumps and
+in the chip's own redistribution comes on top of it and must be budgeted at
+the chip level, since the drops of the levels add.
+
+Power
+-----
+
+Sign-off ran the sustained workload of the testbench on the routed netlist
+and charged the power at the typical corner, 0.70 V. The macros' Liberty
+views give only part of their power, so sign-off adds 3 mW to each macro as
+an estimate. ``portolan_pra_power.txt`` has the whole breakdown.
+
+=================  ======================  ============  ============  ==========
+macro              cell                    Liberty (mW)  estimate      total (mW)
+                                                         (mW)
+=================  ======================  ============  ============  ==========
+``g_bank[0]``      ``fakeregfile_128x64``  0.823         3.0           3.823
+``g_bank[1]``      ``fakeregfile_128x64``  0.813         3.0           3.813
+``g_bank[2]``      ``fakeregfile_128x64``  0.814         3.0           3.814
+``g_bank[3]``      ``fakeregfile_128x64``  0.814         3.0           3.814
+``g_bank[4]``      ``fakeregfile_128x64``  0.815         3.0           3.815
+``g_bank[5]``      ``fakeregfile_128x64``  0.815         3.0           3.815
+``g_bank[6]``      ``fakeregfile_128x64``  0.813         3.0           3.813
+``u_header``       ``fakeregfile_128x64``  0.848         3.0           3.848
+``u_level``        ``fakeram7_128x64``     0.685         3.0           3.685
+9 macros                                   7.240         27.0          34.240
+=================  ======================  ============  ============  ==========
+
+The block takes 46.669 mW in all, of which 19.669 mW are the standard cells'
+and macros' Liberty power and 27 mW the estimates. On one supply of 0.70 V
+that is 66.7 mA into ``VDD`` and out of ``VSS``. Sign-off reports power, not
+current, so the current is the power over the voltage.
+
+Estimates
+---------
+
+The macros have only a typical Liberty view, which the block reads at both
+corners with derates of its own (0.90 early, 1.166 late at the slow corner and
+1.10 late at the fast one). Every figure that rests on them is an estimate:
+paths through a macro inside the block, the macros' power, and the static
+drop. The port arcs of the timing models are not, because every input goes
+straight into a flip-flop and every output comes straight from one.
+
+Timing views
 ------------
 
-Each rail's bumps must lie on a square lattice of 24 um or less over the
-block, on the rail's own M9 straps, with the two lattices offset by half a
-pitch in both directions. The sign-off configuration lists the 56 points that
-this gives inside the outline (34 on VDD and 22 on VSS, since the notch and
-the die edge cut the offset lattice more).
+Each corner's model, parasitics and constraints come from a session that
+loads that corner's libraries alone. With both corners loaded, the fast model
+would take the slow clock-to-output delays and hide hold misses at the chip
+level.
 
-============================  ==========================================
-quantity                      value
-============================  ==========================================
-drop budget, each rail        2% of 0.70 V = 14 mV (typical corner)
-mesh, each rail               1.6 um straps every 6.4 um on M8 and M9
-first estimate of the pitch   30 um
-pitch required of the chip    24 um
-measured drop at 24 um        VDD 8.2 mV (1.17%), VSS 11.0 mV (1.58%)
-largest pitch by measurement  27 um
-============================  ==========================================
+The SPEF files are the parasitics that sign-off extracted and timed, so a
+flat timing of the block with them starts from sign-off's own wires. An
+extraction by the layout tool would not be the file that sign-off judged, so
+the models are written from sign-off's parasitics too. The kit has one set of
+extraction rules, so both files have the same values.
 
-The drop of a mesh fed at points grows with the current that each point
-carries, which is the current density times the area it serves, p², and with
-the distance that current spreads, about p again, less a slowly varying
-logarithm. At a fixed power the drop therefore scales close to p². The design
-review (finding R10) put the drop at 5.5% for bumps 50 um apart at about
-5 W/mm². Scaled by p², 2% allows 50 × √(2 / 5.5) = 30 um. That figure rests on
-an estimate, so the block takes 24 um, four fifths of it.
+The model is written in the functional mode, with ``scan_en`` and
+``test_mode`` held low. The flat SDC files, one for each mode and corner,
+stand alone (no sourced file and no environment variable) and are in ps and
+fF. They hold:
 
-Sign-off then measured the static drop on the routed block, fed at exactly
-those points, at the workload's power of 40.6 mW (30.5 mW of it in the
-macros, each charged 3 mW beyond its Liberty figure). VSS, with fewer feeds, sets the limit: scaled by p², its
-1.58% reaches 2% at 24 × √(2 / 1.58) = 27 um. Note that the drop is an
-estimate, because the macros' power is only what their Liberty views and that
-charge state.
+=========================  ==================================  ============================================
+constraint                 value                               reason
+=========================  ==================================  ============================================
+clocks                     ``clk`` 1241.2 ps (10 ns in         the specification's targets; scan shifts at
+                           shift), ``apb_clk`` 10 ns           the tester's 100 MHz
+uncertainty                37 ps setup, 8 ps hold              the specification's margins
+cell derate, slow          0.95 early, 1.113 late              5% of on-chip variation and 6% for ten
+                                                               years of aging
+cell derate, fast          0.95 early, 1.05 late               on-chip variation alone, since fresh silicon
+                                                               sets the hold limit
+net derate                 0.95 early, 1.05 late               on-chip variation
+macro derate               0.90 early, 1.166 slow, 1.10 fast   10% of variation for typical-only views,
+                                                               aged at the slow corner
+transition limits          80 ps data, 50 ps clock             the grade's limits, below the library's
+port budgets               aggressor 500 ps in, book update    the neighbours' shares of the period, each
+                           560 ps in, fills 435 ps out,        counted from a register near the mean clock
+                           ``fill_ready`` 520 ps in,           arrival (``-reference_pin``), so the files of
+                           ready outputs 480 ps, APB 4 ns      the two corners name different registers
+                           each way, scan 40% of the period
+case analysis              ``scan_en``, ``test_mode``: 0 in    selects the mode's scan muxes and reset path
+                           func, 1 in shift
+crossing bounds            ``set_max_delay`` 1241.2 ps         the clocks are asynchronous, and every
+                           between the clocks and from the     crossing ends at a two-flop synchronizer or
+                           reset pins, with hold dropped       waits for a synchronized bit
+output load                5 fF                                the specification's load
+=========================  ==================================  ============================================
 
-The 2% is the block's own share. The drop from the package to the bumps comes
-on top of it and must be budgeted at the chip level, since the drops of the
-levels add.
+The files set no driving cell, because a model counts the driver into every
+arc. Add your own drivers before you time the block flat.
+
+In their own sessions, the views gave these worst slacks, next to
+sign-off's. They differ by a few picoseconds, because the files set no input
+drivers (with sign-off's ``BUFx2`` on every input, hold at the slow corner
+reads as sign-off's here too) and the layout tool's timer reads the same
+parasitics slightly differently.
+
+=====  ======  ==========  =========  ========================
+mode   corner  setup (ps)  hold (ps)  sign-off, setup / hold
+=====  ======  ==========  =========  ========================
+func   slow    +26.4       +12.8      +27.9 / +14.4
+func   fast    +432.4      +5.6       +429.2 / +6.5
+shift  slow    +541.7      +12.8      +535.2 / +14.4
+shift  fast    +857.0      +5.6       +854.2 / +6.5
+=====  ======  ==========  =========  ========================
+
+Loading the views
+-----------------
+
+``make handoff_load`` reads the abstract and each corner's model, one corner
+a session, into a small chip in which a chip register or a chip port drives
+or takes every pin, with ideal clocks at the chip's ports. All 597 signal
+pins bind, and every group of pins is timed:
+
+=================  ==================  ==================
+pins               slow, setup / hold  fast, setup / hold
+=================  ==================  ==================
+``agg_data``       +926.1 / +126.1     +1057.8 / +63.3
+``upd_data``       +952.7 / +131.6     +1093.7 / +63.0
+``fill_data``      +964.9 / +65.9      +1093.5 / +28.3
+``fill_valid``     +1012.6 / +142.9    +1116.2 / +62.9
+``apb_p*``         +9217.2 / +56.8     +9626.1 / +23.6
+=================  ==================  ==================
+
+The clock-to-output arc of ``fill_valid`` in the models, at the smallest load
+and sharpest clock edge of their tables, is 325.4 to 351.8 ps at the slow
+corner and 183.8 to 194.8 ps at the fast one, from the pin and with the
+block's insertion delay included.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed block into ``build/handoff/``.
-Each comes from the final database of the layout flow, so you get views that
-match the GDS that sign-off judged.
+``make handoff`` writes the views into ``build/handoff/`` from the final
+database of the layout flow and from the sign-off run that judged that
+layout. It stops when the sign-off run's record of the DEF and GDS does not
+match the layout.
 
-==========================  ====================================================
-file                        content
-==========================  ====================================================
-``portolan_pra.gds``        the layout, with the kit's cell layouts merged in
-``portolan_pra.lef``        the abstract: outline, pins and obstructions
-``portolan_pra.v``          the routed netlist, without taps and fill cells
-``portolan_pra_slow.lib``   timing model at the slow corner
-``portolan_pra_fast.lib``   timing model at the fast corner
-``portolan_pra_slow.spef``  parasitics of the routed wires, slow corner
-``portolan_pra_fast.spef``  parasitics of the routed wires, fast corner
-``portolan_pra_slow.sdc``   flat constraints of the functional mode, slow corner
-``portolan_pra_fast.sdc``   flat constraints of the functional mode, fast corner
-==========================  ====================================================
+===============================  ===========================================================
+file                             content
+===============================  ===========================================================
+``portolan_pra.odb``             the routed database of the layout flow
+``portolan_pra.def``             the routed database as DEF
+``portolan_pra.gds``             the layout, with the kit's cell layouts merged in
+``portolan_pra.lef``             the abstract: the L outline, pins and obstructions
+``portolan_pra.v``               the routed netlist, without tap cells
+``portolan_pra_slow.lib``        timing model at the slow corner, aged
+``portolan_pra_fast.lib``        timing model at the fast corner
+``portolan_pra_slow.spef``       sign-off's parasitics of the slow corner
+``portolan_pra_fast.spef``       sign-off's parasitics of the fast corner
+``portolan_pra_func_slow.sdc``   flat constraints of the functional mode at the slow corner
+``portolan_pra_func_fast.sdc``   flat constraints of the functional mode at the fast corner
+``portolan_pra_shift_slow.sdc``  flat constraints of scan shift at the slow corner
+``portolan_pra_shift_fast.sdc``  flat constraints of scan shift at the fast corner
+``portolan_pra_power.txt``       each macro's power and the block's, from sign-off's workload
+``portolan_pra_trunk.txt``       each clock trunk net's wire by layer, and the share on M6
+                                 and M7 (98.13% against at least 95%)
+``portolan_pra_scan.txt``        the flops of each chain in shift order, with its ports and
+                                 clock
+===============================  ===========================================================
 
-The GDS and the netlist are copies of the flow's final views. The abstract
-has the die's box (184.68 by 123.12 um) as its size. Every signal pin is on
-its own layer at the edge where the floorplan guide puts it, and the supplies
-are the M9 straps of the mesh (``VDD`` and ``VSS``). Every layer that the
-block uses is obstructed over the L and over the notch, and each obstruction
-is written as three rectangles, the two legs of the L and the notch, so that
-you can see the outline in the file. The fill pins lie on the notch's two
-inner edges, at the boundary of the L, as the other pins lie on the die's
-edges.
+The trunk is every clock net that drives a clock buffer or inverter, from the
+clock pin through the last cluster buffer. The nets that drive only
+registers, clock gates and macros are leaves.
 
-Each corner's timing model, SPEF and SDC come from a session that loads that
-corner's libraries alone. With both corners loaded, the fast model would take
-the slow clock-to-output delays and hide hold misses at the chip level. The
-session reads the functional mode's constraints (``scan_en`` and
-``test_mode`` held low) and the grade of that corner, less the line that sets
-a driving cell on every input. A model counts that cell into every input arc,
-and the chip drives the ports with its own cells. The SDC files therefore
-have no driving cell either, and you must add the chip's own drivers. The
-routes are extracted with the kit's single set of rules, so both SPEF files
-have the same values. The two SDC files differ in their derates, and in the
-flop that each port budget counts from (``-reference_pin``), which the
-constraints pick at the mean clock arrival of the corner.
-
-The macros have a typical view alone, which the flow reads at both corners.
-Arcs through a macro in either model are therefore estimates.
-
-The views of the signed-off layout gave these worst slacks in their own
-sessions:
-
-==============  ============  ============
-corner          setup (ps)    hold (ps)
-==============  ============  ============
-slow            +24.9         +8.1
-fast            +420.2        +5.6
-==============  ============  ============
+``make handoff`` also reads the abstract back in fresh sessions, with and
+without the ``OVERLAP`` layer, and fails on an obstruction over the notch or
+a pin off the L's edges. It reads each SDC file against the netlist at its
+corner and fails on any message, an unmatched object among them.
+``make handoff_fails`` shows both checks rejecting a bad input.
