@@ -91,7 +91,7 @@ F1     The first route left two end-of-line          medium      The repair stag
        nets of ``wmask_in[35]`` and ``[36]``, pins               macro, and routes every net of a moved cell        move has not yet been needed
        0.144 um apart, both reached by vias on the               again.
        M5 track at the pin edge.
-F2     Seven of nine macros crossed by one M5        medium      A macro grid puts M5 straps every 2.16 um and M7   run 13: sign-off's ir check at the
+F2     Seven of nine macros crossed by one M5        medium      A macro grid puts M5 straps every 2.16 um and M7   run 14: sign-off's ir check at the
        strap of VDD, five by one of VSS, each                    straps every 4.32 um over every macro, with vias   micro-bump feed
        carrying a bank's 4.8 mA.                                 from the M4 bars to M8.
 F3     41 wire shapes of nine fill nets reach into   medium      The notch is obstructed flush on every layer but   the abstract stops on any routed
@@ -104,10 +104,10 @@ F4     The guide put the clip at the eastern         low         The guide now g
 F5     The channel's 15.12 um rests on rows under    low         The guide says so. The endcaps make the bound      floorplan guide, section Channels
        14 um getting no tap, but every row ends in               void, and a narrower channel has not been tried.   and street
        endcaps, which are the kit's tap cell.
-F6     ``clk`` at x = 43.5 um lies 112 um from the   low         ``clk`` and ``rst_n`` moved east of the south      run 13: sign-off's clock latency
+F6     ``clk`` at x = 43.5 um lies 112 um from the   low         ``clk`` and ``rst_n`` moved east of the south      run 14: sign-off's clock latency
        sinks' centre, and its first trunk wire ran               pair (x = 106.9 um), the free stretch of the
-       80 um.                                                    south edge nearest the sinks.
-F7     A VDD M5 strap lies over the vertical row     low         None yet: the strap leaves the pins their access   run 13: no router marker at the
+       80 um.                                                    south edge nearest the sinks.                      of 189.8 ps at the slow corner
+F7     A VDD M5 strap lies over the vertical row     low         None yet: the strap leaves the pins their access   run 14: no router marker at the
        of fill pins and one over the level table's               on M4 and M3, and the router left no marker        pins
        pins, so no via from M5 lands on them.                    there.
 F8     Figures in the guide disagreed with the       low         Corrected: 53.0% at synthesis, the north row's     floorplan guide

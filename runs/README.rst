@@ -32,6 +32,7 @@ run  change                  stage reached  WNS     TNS      hold  overflow  DRC
 13c  review fixes            sign-off       +25.3   0        +3.9  0         0          12,430
 13d  trunk at min. width     routed         +18.9   0        +5.1  0         0          not kept
 14   micro-bump grid         sign-off       +27.9   0        +6.5  0         0          12,429
+15   clean build of 64303c3  sign-off       +27.9   0        +6.5  0         0          12,429
 ===  ======================  =============  ======  =======  ====  ========  =========  ==========
 
 The bar at placement is −62 ps (5% of the period). Runs 04 and 05 took in
@@ -71,3 +72,6 @@ describes. Each run that decided something has a record beside this table:
 - Run 14, supply feed: micro-bumps at 40 um, the macro straps and the wider
   mesh, in ``14_supply_feed.rst``, and the whole sign-off with ``--record``,
   excerpted in ``14_signoff.txt``.
+- Run 15, clean build: ``make signoff`` in a fresh clone of commit 64303c3,
+  the hand-off views built and loaded from it, and the release check, in
+  ``15_clean_build.rst``.

@@ -5,61 +5,82 @@ chip, one slice per product group. It holds the resting orders of one group
 in on-chip SRAM and cuts each incoming aggressor into fills, level by level:
 a top-order slice, a lead-market-maker share, a FIFO slice in time order and
 a pro-rata remainder, with the leftover swept FIFO. The block is built flat
-in ASAP7 at 805.66 MHz, with six allocation lanes and eight SRAM macros, and
+in ASAP7 at 805.66 MHz, with seven allocation lanes and nine SRAM macros, and
 signed off at the aged slow corner and the unaged fast corner.
 
 ![Routed layout](doc/portolan_pra.png)
 
 ## Targets and results
 
-Figures come from the sign-off run named in the last column, on the layout of
-the commit given there. The run records in [runs/](runs/README.rst) hold
-the report excerpts.
+Every figure comes from run 15, `make signoff` in a fresh clone of commit
+64303c3 with an empty build folder, which gave SIGNOFF PASS and passed every
+own check. Its sign-off figures equal those recorded by run 14, the whole
+sign-off of the same layout. The run records in [runs/](runs/README.rst)
+hold the report excerpts.
 
-| target | limit | measured | run |
+| target | limit | measured (run 15, 64303c3) | from |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C, aged, 37 ps uncertainty | slack ≥ 0 at 1241.2 ps | +34.7 ps | sign-off, run 11 (1ae0217) |
-| hold at FF, 8 ps uncertainty | slack ≥ 0 | +3.8 ps | sign-off, run 11 |
-| data transition | ≤ 80 ps | met (electrical passes) | sign-off, run 11 |
-| clock transition at every tree pin | ≤ 50 ps | 48.6 ps (SS), 33.9 ps (FF) | `make checks`, run 11 |
-| clock trunk on M6 and M7 | ≥ 95% | 97.9% | `make checks`, run 11 |
-| SLVT cells | ≤ 35% | 11.3% | `make checks`, run 11 |
-| static IR drop per rail | ≤ 2% | VDD 1.17%, VSS 1.58% (estimate) | sign-off, run 11 |
-| first fill after acceptance | ≤ 24 cycles | 22 | sign-off bench, run 11 |
-| order slots per lane and cycle | ≥ 1.0 | 1.0 | sign-off bench, run 11 |
-| instances (cells less physical-only) | about 50,000 | 53,039 | sign-off, run 11 |
-| utilization of the L area at synthesis | 53% | 52.9% | floorplan, run 11 |
-| port budgets, derates, uncertainty | as specified | met (sdc passes) | sign-off, run 11 |
-| DRC, LVS, routing | clean | 0 judged markers, no open or short | sign-off, run 11 |
+| setup at SS 0.63 V 100 C, aged, 37 ps uncertainty | slack ≥ 0 at 1241.2 ps | +27.9 ps | sign-off `slack` |
+| hold at FF, 8 ps uncertainty | slack ≥ 0 | +6.5 ps | sign-off `slack` |
+| data transition | ≤ 80 ps | met | sign-off `electrical` |
+| clock transition at every tree pin | ≤ 50 ps | 44.3 ps (SS), 36.0 ps (FF) | `make checks` |
+| clock trunk on M6 and M7 | ≥ 95% | 98.1% | `make checks` |
+| SLVT cells | ≤ 35% | 9.7% | `make checks` |
+| static IR drop per rail, micro-bumps 40 um apart | ≤ 2% | VDD 1.47%, VSS 0.84% (estimate) | sign-off `ir` |
+| first fill after acceptance | ≤ 24 cycles | 22 | sign-off `bench` |
+| order slots per lane and cycle | ≥ 1.0 | 1.0 | sign-off `bench` |
+| size | about 50,000 instances | 50,599 cells at synthesis, 58,316 placed | sign-off `size`, `placement` |
+| utilization of the L core area at synthesis | 53% | 53.0% | floorplan |
+| port budgets, derates, uncertainty | as specified | met | sign-off `sdc`, `clocks` |
+| DRC, LVS, routing | clean | 0 judged markers, no open or short | sign-off `drc`, `lvs`, `routing` |
+| global routing overflow | none | 0 | flow |
+| scan shift through every chain | all | 8 chains | `make checks` |
 
-Run 11 is a whole `signoff run` with the verdict SIGNOFF PASS on every
-check, and the project's own checks pass on the same layout. Run 12 repeats
-it with `make signoff` from a clean clone (26 minutes, SIGNOFF PASS, record
-matched).
+The IR figures are estimates, because the macros have typical-only views and
+their power is the Liberty figure plus 3 mW each; the VSS figure of a sweep
+over the lattice's positions is 1.44%. Timing through the macros rests on
+the same typical-only views, derated by 10% beyond the cells.
 
-The IR figure is an estimate, because the macros have typical-only views and
-their power is the Liberty figure plus 3 mW each. Timing through the macros
-rests on the same typical-only views, derated by 10% beyond the cells.
+## Hand-off
 
-## Open items
+`make handoff` builds, from the final layout and the sign-off run that judged
+it, the routed database (ODB, DEF), the GDS, an abstract whose outline is an
+L and which leaves the notch free, Liberty and SPEF at the slow and fast
+corners, the netlist, a standalone flat SDC for each mode and corner, the
+macro power figures, the trunk-layer report and the scan chains. The
+integration notes, [doc/integration.rst](doc/integration.rst), say what each
+view holds and what the block needs of the chip.
 
-- Global routing ends one track over its reserve on three gcell edges at
-  `g_bank[5]`'s east edge, with physical tracks free under each. Detailed
-  routing is clean (run 10's record).
-- The clock slew check keeps only 1.4 ps in hand, at a clock gate, so any
-  change to the tree or the floorplan needs it run again (run 11's record).
+## Closed and open
+
+Closed: the seven-lane block signs off, the own checks pass, global routing
+ends with no overflow, no clock tree pin is above 47 ps at the slow corner on
+sign-off's extraction, and the drop is within 2% per rail at a feed that a
+micro-bump package gives.
+
+Open:
+
+- The drop is judged at one position of the bump lattice. A sweep over 58
+  positions read at most 1.48%, and the drop changed by up to half a point
+  between positions 2.5 um apart, so an unsampled position can read more
+  (run 14's record).
+- The placed slack (−104.6 ps) misses the −62 ps bar of the run table. The
+  tree stage's repair closes it, and the layout signs off (run 13's record).
+- The tie-cell move of the repair stage has not yet been needed on a layout.
 - The 24-cycle first-fill bound holds for aggressors whose first walked row
   receives an allocation; the others are bounded by 40 + *N* cycles
   (specification, section Limitations).
-- The header's row-sum field serves no output, and the mutants that break
-  it survive (testbench guide, section on mutants).
+- The header's row-sum field serves no output, and the mutants that break it
+  survive (testbench guide, section on mutants).
 - Macro timing and power rest on typical-only views, so those figures are
-  estimates.
+  estimates. Electromigration is not judged.
+- The release (1.0) waits for the locked limits to carry the frozen outline's
+  die area as a goal.
 
 ## Using the repository
 
 You need the machine's ASAP7 platform (`$FLOW_HOME/platforms/asap7`), the
-sign-off command `signoff`, OpenROAD, KLayout and the tools that
+sign-off command `signoff`, OpenROAD, OpenSTA, KLayout and the tools that
 [tools/README.rst](tools/README.rst) lists with their versions and steps.
 Every command runs from the repository's root, and `build/` may be a link to
 a scratch folder.
@@ -67,19 +88,19 @@ a scratch folder.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage groups, the flow through global placement with its stage checks, equivalence of that netlist with the RTL, the early sign-off run, and the floorplan check on a good and a bad design |
-| `make synth` ... `make final` | the flow stage by stage (synthesis, floorplan, grid, stitch, placement, clock tree, routing, fill, GDS) |
-| `make signoff` | rebuilds every stage to GDS and runs the whole sign-off and the project's own checks |
-| `make handoff` | the views for chip integration (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make synth` ... `make final` | the flow stage by stage (synthesis, floorplan, grid, stitch, placement, clock tree, routing, repair, fill, GDS) |
+| `make signoff` | rebuilds every stage to GDS, writes the supply feed, and runs the whole sign-off, the project's own checks and the path report |
+| `make handoff`, `make handoff_load` | the views for chip integration, read back and loaded into a small chip |
 | `make checks`, `make checks-fail` | the project's own checks, and their rejection of bad inputs |
 
 ## Documents
 
 - [doc/specification.rst](doc/specification.rst): allocation rules, design,
-  pipeline, size, clocks and resets, limitations, RTL freeze.
+  pipeline, size and lane count, clocks and resets, limitations, RTL freeze.
 - [doc/interface.rst](doc/interface.rst): ports, handshakes, field layouts,
   registers and resets, written to verify from.
 - [doc/floorplan.rst](doc/floorplan.rst), [doc/constraints.rst](doc/constraints.rst)
   and [doc/integration.rst](doc/integration.rst): the layout, the timing
-  grade and the chip-level requirements.
-- [doc/design_review.rst](doc/design_review.rst): the review table.
+  grade and the hand-off to the chip.
+- [doc/design_review.rst](doc/design_review.rst): the review tables.
 - [tb/README.rst](tb/README.rst): the testbench and its runs.
