@@ -167,12 +167,11 @@ does not measure the clock limit at every pin of the tree, so the project's
 own script does that on the final layout.
 
 The clock trunk, from the root through the last cluster buffer, is routed on
-M6 and M7 with a non-default rule of double width and double spacing. The
-technology LEF allows only the widths 0.032, 0.16, 0.288, 0.416 and
-0.544 um on M6 and M7, so the rule takes 0.16 um, the least legal width of at
-least double, and 0.072 um of spacing, which the spacing table asks beside a
-wire wider than 0.033 um and which is more than double the default 0.032 um.
-Leaf nets stay below M6. At least 95% of the trunk's wire length must lie on
+M6 and M7 with a non-default rule of minimum width and 0.072 um of spacing,
+more than double the default 0.032 um. A wider trunk carried more
+capacitance than a buffer-driven net gains from its lower resistance, and
+sign-off's extraction priced it as a minimum-width wire anyway (run 13 of the
+run records). Leaf nets stay below M6. At least 95% of the trunk's wire length must lie on
 M6 and M7. The layout's clock script applies the rule, and the floorplan guide
 describes the tree.
 
