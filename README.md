@@ -15,7 +15,8 @@ signed off at the aged slow corner and the unaged fast corner.
 Every figure comes from run 15, `make signoff` in a fresh clone of commit
 64303c3 with an empty build folder, which gave SIGNOFF PASS and passed every
 own check. Its sign-off figures equal those recorded by run 14, the whole
-sign-off of the same layout. The run records in [runs/](runs/README.rst)
+sign-off of the same layout, and `signoff run --release` on that layout also
+gave SIGNOFF PASS with nothing open. The run records in [runs/](runs/README.rst)
 hold the report excerpts.
 
 | target | limit | measured (run 15, 64303c3) | from |
