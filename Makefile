@@ -125,7 +125,7 @@ ci: signoff-ci ci-flow equivalence early
 
 # Sign-off: every level from the RTL to GDS, the sign-off command, then the project's own checks
 SIGNOFF_JOBS := 4
-signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(POWER_SOURCES)
+signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(POWER_SOURCES) $(BUMP_RULE)
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS); status=$$?; \
 	    $(MAKE) -k checks report_paths || status=1; exit $$status
 
