@@ -137,13 +137,13 @@ M8 straps of its rail. Over the L, each rail gets five to ten pads, some of
 them cut by the die's edge. Pads over the notch and beyond the edge do not
 feed the block.
 
-You can place the block anywhere on the lattice, in any orientation. The
-drop was computed with the lattice at many positions relative to the block,
-covering one period of either rail's lattice (80 um in x by 40 um in y)
-every 10 um, and the surroundings of the worst positions every 2.5 to 5 um.
-A checkerboard maps onto itself when it is mirrored, so a mirrored or
-rotated block only sees another of these positions. The worst figure of
-each rail is the block's figure.
+Sign-off judges the drop at one phase of the lattice, with a VDD bump
+centred at (75, 17.5) um in the block's own coordinates, and the chip must
+place every slice at that phase. :doc:`bump_placement` gives, for each
+orientation of a slice, mirrored ones included, the points at which the
+chip's VDD and VSS bumps must be centred. No other phase has been judged.
+The drop depends on how many crossings each pad covers, and that changes
+when the lattice moves by a few microns.
 
 =============================  ==================================================
 quantity                       value
@@ -151,10 +151,9 @@ quantity                       value
 package class                  flip-chip micro-bumps, 40 um pitch
 rail arrangement               VDD and VSS in a checkerboard
 pad                            20 um square, on the rail's M9 straps
+lattice phase                  VDD bump centred at (75, 17.5) um, block's axes
 drop budget, each rail         2% of 0.70 V = 14 mV (typical corner)
-six lanes, worst position      VDD 1.19%, VSS 1.21%, at (75, 12.5) um
-seven lanes, worst positions   VDD 1.48% at (75, 17.5), VSS 1.44% at (32.5, 15)
-seven lanes, sign-off          VDD 1.47%, VSS 0.84%, at (75, 17.5) um (run 14)
+static drop at that phase      VDD 1.47%, VSS 0.84% (run 15, estimate)
 =============================  ==================================================
 
 Sign-off holds each rail at its supply at the crossings of its own M8 and M9
@@ -162,31 +161,16 @@ straps that lie under one of its pads and inside the L, which is where the
 V8 cuts carry the bump's current into the mesh. ``make power_sources`` finds
 these crossings in the routed DEF and writes them into
 ``signoff/power_sources.toml``, which the sign-off configuration includes.
-The file places a VDD bump at (75, 17.5) um in the block's own coordinates,
-the seven-lane layout's worst position, and the target runs again whenever
-the routed DEF changes.
+The same run writes the placement rule from the same phase, so the rule and
+the judged feed cannot drift apart, and both are written again whenever the
+routed DEF changes.
 
-The six-lane figures are sign-off's, at the workload's power of 41.5 mW, in
-the supply-feed run. The seven-lane sweep used the same solver on the
-seven-lane layout with the grid rebuilt, at an estimated 48.1 mW, before that
-layout had a sign-off power. Sign-off then judged the routed seven-lane block
-at the worst VDD position, at the workload's 46.7 mW (run 14). Sign-off judges
-one position, so the VSS figure of the sweep, 1.44% at another position,
-rests on the sweep alone. Both are estimates, because the macros'
-power is only what their Liberty views state plus the specification's 3 mW
-each. The drop can change by up to half a point between positions 2.5 um
-apart, as a pad gains or loses a row of crossings, so a position between the
-samples can read somewhat more than the table.
-
-The feed is sparser than the 24 um lattice of single points that the block
-was first judged with, where a rail had one point per 576 um². A pad,
-however, feeds the mesh at up to twelve crossings spread over 20 um. With
-the previous grid the micro-bumps gave the six-lane layout up to 2.02% on
-VSS and the seven-lane layout 2.58% on VDD, most of it in the last few
-microns into the banks. The grid now has denser M5 and M7 straps over the
-macros and a wider M8 and M9 mesh, as the floorplan guide derives. A 16 um
-pad, tried at three of the six-lane layout's worse positions, read up to
-0.19 points more.
+The figures are sign-off's, at the sustained workload's power of 46.7 mW.
+They are estimates, because the macros' power is only what their Liberty
+views state plus the specification's 3 mW each. A pad feeds the mesh at up
+to twelve crossings spread over 20 um, and most of the drop lies in the last
+few microns into the banks, which the denser M5 and M7 straps over the
+macros in the floorplan guide serve.
 
 The 2% is the block's own share. The drop in the package, in the bumps and
 in the chip's own redistribution comes on top of it and must be budgeted at
@@ -220,6 +204,29 @@ The block takes 46.669 mW in all, of which 19.669 mW are the standard cells'
 and macros' Liberty power and 27 mW the estimates. On one supply of 0.70 V
 that is 66.7 mA into ``VDD`` and out of ``VSS``. Sign-off reports power, not
 current, so the current is the power over the voltage.
+
+Layout checks
+-------------
+
+Two checks judge the layout's rules, and they cover different areas. The
+router's own rule check covers the whole die and reported no violation after
+detailed routing. The kit's DRC deck runs only on the windows that sign-off
+draws from the die: 52 of its 260 windows, and the other 208 were not run by
+the deck. In those 52 windows no marker was judged, and 56,510 markers fell
+in 14 rules that stock blocks of the kit also break, which sign-off does not
+judge. The kit has no LVS deck, so sign-off traces the GDS's metal and vias
+to the cells' pins and extracts no device, and it takes the macros as black
+boxes with their LEF pins.
+
+=====================================  ==================  =====================================
+check                                  area                result (run 15)
+=====================================  ==================  =====================================
+router's rule check                    whole die           0 violations
+kit's DRC deck                         52 of 260 windows   0 judged markers, 56,510 not judged
+                                                           in 14 rules that stock blocks break
+opens and shorts, GDS against netlist  whole die           0 opens of 59,182 nets, 0 shorts
+antenna                                not run             the kit has no antenna rules
+=====================================  ==================  =====================================
 
 Estimates
 ---------

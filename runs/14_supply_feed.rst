@@ -55,6 +55,12 @@ count.
 Figures
 -------
 
+The position sweeps below ran from a script that was never committed, so
+the repository cannot rebuild them. Their figures are kept as history and
+are estimates, the seven-lane ones on estimated instance power. The block
+now states the one phase that sign-off judges as the chip's placement rule
+(the bump placement rule document), and no other phase is claimed.
+
 Each grid was rebuilt on a routed database, fed at the micro-bumps, and
 solved with the layer resistances, instance powers and source shapes of
 sign-off's ir check. The position is that of a VDD bump in the block's
@@ -173,5 +179,6 @@ and the drop figures above include the loss. The sweep's seven-lane figures rest
 estimated instance power, and sign-off confirmed the VDD position only. The positions
 were sampled, not searched. The drop changed by up to half a point between
 positions 2.5 um apart (seven lanes, VDD 0.99% at (75, 15) and 1.48% at
-(75, 17.5)), so a position between samples can read more than the table. A 16 um pad, tried at three of the worse six-lane positions, read up to
+(75, 17.5)), so a position between samples can read more than the table.
+A 16 um pad, tried at three of the worse six-lane positions, read up to
 0.19 points more.

@@ -33,13 +33,16 @@ hold the report excerpts.
 | size | about 50,000 instances | 50,599 cells at synthesis, 58,316 placed | sign-off `size`, `placement` |
 | utilization of the L core area at synthesis | 53% | 53.0% | floorplan |
 | port budgets, derates, uncertainty | as specified | met | sign-off `sdc`, `clocks` |
-| DRC, LVS, routing | clean | 0 judged markers, no open or short | sign-off `drc`, `lvs`, `routing` |
+| routing rules, router's check over the whole die | clean | 0 violations | sign-off `routing` |
+| DRC, kit's deck on the windows that sign-off draws | no judged marker | 0 judged markers in 52 of 260 windows; the other 208 not run by the deck | sign-off `drc` |
+| opens and shorts, GDS against netlist | none | no open or short | sign-off `lvs`, `routing` |
 | global routing overflow | none | 0 | flow |
 | scan shift through every chain | all | 8 chains | `make checks` |
 
 The IR figures are estimates, because the macros have typical-only views and
-their power is the Liberty figure plus 3 mW each; the VSS figure of a sweep
-over the lattice's positions is 1.44%. Timing through the macros rests on
+their power is the Liberty figure plus 3 mW each. They hold at the one phase
+of the bump lattice that sign-off judges, which the chip must keep for every
+slice ([doc/bump_placement.rst](doc/bump_placement.rst)). Timing through the macros rests on
 the same typical-only views, derated by 10% beyond the cells.
 
 ## Hand-off
@@ -61,10 +64,11 @@ micro-bump package gives.
 
 Open:
 
-- The drop is judged at one position of the bump lattice. A sweep over 58
-  positions read at most 1.48%, and the drop changed by up to half a point
-  between positions 2.5 um apart, so an unsampled position can read more
-  (run 14's record).
+- The drop is judged at one phase of the bump lattice, a VDD bump at
+  (75, 17.5) um in the block's axes. The chip must keep that phase for every
+  slice, as the bump placement rule states; no other phase has been judged.
+- The kit's DRC deck runs on 52 of the die's 260 windows, as sign-off draws
+  them, so 208 windows are covered only by the router's own rule check.
 - The placed slack (−104.6 ps) misses the −62 ps bar of the run table. The
   tree stage's repair closes it, and the layout signs off (run 13's record).
 - The tie-cell move of the repair stage has not yet been needed on a layout.
