@@ -33,6 +33,7 @@ run  change                  stage reached  WNS     TNS      hold  overflow  DRC
 13d  trunk at min. width     routed         +18.9   0        +5.1  0         0          not kept
 14   micro-bump grid         sign-off       +27.9   0        +6.5  0         0          12,429
 15   clean build of 64303c3  sign-off       +27.9   0        +6.5  0         0          12,429
+16   release build, 977dacb  sign-off       +27.9   0        +6.5  0         0          12,429
 ===  ======================  =============  ======  =======  ====  ========  =========  ==========
 
 The bar at placement is −62 ps (5% of the period). Runs 04 and 05 took in
@@ -75,3 +76,6 @@ describes. Each run that decided something has a record beside this table:
 - Run 15, clean build: ``make signoff`` in a fresh clone of commit 64303c3,
   the hand-off views built and loaded from it, and the release check, in
   ``15_clean_build.rst``.
+- Run 16, release build: ``make signoff`` in a fresh clone of commit 977dacb
+  with the die-area goal judged, the hand-off built and loaded from it, the
+  release check and further draws of the DRC windows, in ``16_release.rst``.
