@@ -6,7 +6,7 @@ whose notch belongs to the trade publisher. The supply mesh is on M8 and M9,
 and every signal is below M8. You place the block from its abstract, time it
 from the model of each corner, and can time it flat from its netlist, the
 parasitics and the flat constraints. The figures on this page come from the
-hand-off views of the clean build of run 15 in the run records (seven lanes),
+hand-off views of the release build of run 16 in the run records (seven lanes),
 unless another run is named.
 
 Outline and notch
@@ -153,7 +153,7 @@ rail arrangement               VDD and VSS in a checkerboard
 pad                            20 um square, on the rail's M9 straps
 lattice phase                  VDD bump centred at (75, 17.5) um, block's axes
 drop budget, each rail         2% of 0.70 V = 14 mV (typical corner)
-static drop at that phase      VDD 1.47%, VSS 0.84% (run 15, estimate)
+static drop at that phase      VDD 1.47%, VSS 0.84% (run 16, estimate)
 =============================  ==================================================
 
 Sign-off holds each rail at its supply at the crossings of its own M8 and M9
@@ -214,12 +214,16 @@ detailed routing. The kit's DRC deck runs only on the windows that sign-off
 draws from the die: 52 of its 260 windows, and the other 208 were not run by
 the deck. In those 52 windows no marker was judged, and 56,510 markers fell
 in 14 rules that stock blocks of the kit also break, which sign-off does not
-judge. The kit has no LVS deck, so sign-off traces the GDS's metal and vias
-to the cells' pins and extracts no device, and it takes the macros as black
-boxes with their LEF pins.
+judge. Four further draws of 52 windows each, on the same layout with other
+seeds, judged no marker either. Windows can repeat between draws, so no run
+is known to have covered the whole die with the deck.
+
+The kit has no LVS deck, so sign-off traces the GDS's metal and vias to the
+cells' pins and extracts no device, and it takes the macros as black boxes
+with their LEF pins.
 
 =====================================  ==================  =====================================
-check                                  area                result (run 15)
+check                                  area                result (run 16)
 =====================================  ==================  =====================================
 router's rule check                    whole die           0 violations
 kit's DRC deck                         52 of 260 windows   0 judged markers, 56,510 not judged
