@@ -256,13 +256,15 @@ LEF asks of wires as long as the die.
 
 The grid is sized for the chip's feed, micro-bumps 40 um apart with each rail
 in a checkerboard, as the integration notes describe (run 14 of the run
-records). A bank draws about
-4 mW, and the core grid crosses it with only one or two M5 straps and at most
-one M7 strap of each rail. With the previous grid, at one position of the
-bumps, making M5 and its vias ideal took the VDD drop from 1.41% to 0.51%,
-and making M6 ideal took it to 0.65%, while an ideal M8 and M9 took it only
-to 0.95%. Most of the drop was therefore in the last few microns into the
-banks.
+records). A bank draws about 4 mW, and the core grid crosses it with only one
+or two M5 straps and at most one M7 strap of each rail. With the previous
+grid, at one position of the bumps, making M5 and its vias ideal took the VDD
+drop from 1.41% to 0.51%, and making M6 ideal took it to 0.65%, while an
+ideal M8 and M9 took it only to 0.95%. Most of the drop was therefore in the
+last few microns into the banks. These figures are estimates from an
+analysis script that was not committed, and run 14's record keeps them as
+history.
+
 The macro grid puts four straps of each rail on M5 and two on M7 over every
 bank. They are vertical, so M6, the one horizontal signal layer over the
 banks, keeps all its tracks. M8 takes the LEF's widest wire (2.0 um). M9 has

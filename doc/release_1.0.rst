@@ -20,14 +20,14 @@ release           tag v1.0    the build commit plus documents only
 RTL freeze        5ca0c39     the outline and the die-area goal rest on this RTL
 ================  ==========  ==================================================
 
-The commits after 977dacb change only ``README.md``, ``doc/release_1.0.rst``,
-``doc/integration.rst``, ``tb/README.rst`` and files in ``runs/``. No file
-that ``make`` reads or writes is among them: the RTL, the testbench's
-sources, the constraints, ``flow/``, ``scripts/``, ``tools/``, ``signoff/``,
-``tests/``, ``.ci/``, the ``Makefile`` and the generated
-``doc/bump_placement.rst`` are equal, byte for byte, between 977dacb and the
-release, as ``git diff --stat 977dacb v1.0`` shows. A build of the release
-commit is therefore the build of run 16.
+The commits after 977dacb change only ``README.md``, ``tb/README.rst``,
+files in ``runs/`` and documents in ``doc/`` other than the generated
+``doc/bump_placement.rst``. No file that ``make`` reads or writes is among
+them. The RTL, the testbench's sources, the constraints, ``flow/``,
+``scripts/``, ``tools/``, ``signoff/``, ``tests/``, ``.ci/``, the
+``Makefile`` and ``doc/bump_placement.rst`` are equal, byte for byte,
+between 977dacb and the release, as ``git diff --stat 977dacb v1.0`` shows.
+A build of the release commit is therefore the build of run 16.
 
 Targets
 -------

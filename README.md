@@ -104,7 +104,7 @@ a scratch folder.
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage groups, the flow through global placement with its stage checks, equivalence of that netlist with the RTL, the early sign-off run, and the floorplan check on a good and a bad design |
 | `make synth` ... `make final` | the flow stage by stage (synthesis, floorplan, grid, stitch, placement, clock tree, routing, repair, fill, GDS) |
-| `make signoff` | rebuilds every stage to GDS, writes the supply feed, and runs the whole sign-off, the project's own checks and the path report |
+| `make signoff` | rebuilds every stage to GDS, writes the supply feed and the bump placement rule, and runs the whole sign-off, the project's own checks and the path report |
 | `make handoff`, `make handoff_load` | the views for chip integration, read back and loaded into a small chip |
 | `make checks`, `make checks-fail` | the project's own checks, and their rejection of bad inputs |
 
