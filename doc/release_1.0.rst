@@ -35,7 +35,9 @@ Targets
 Every figure is from run 16 on commit 977dacb, ``make signoff`` in a fresh
 clone. It gave SIGNOFF PASS with 29 checks passed, the lock and the three
 goals among them, and every own check passed. ``signoff run --release`` on
-the same layout gave SIGNOFF PASS with nothing open.
+the same layout gave SIGNOFF PASS with nothing open. CI (``.ci/run``) passed
+from a fresh clone of d97d642, whose build files equal 977dacb's, in an
+environment with an empty ``HOME``, in 308 s.
 
 ===============================================  ========================  ===============================
 target                                           limit                     run 16

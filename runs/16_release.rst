@@ -128,6 +128,14 @@ The draws can repeat windows, and how many distinct windows the five draws
 covered together was not counted. A ``--only`` run is no sign-off, so these
 draws support the release but do not replace its DRC check.
 
+CI
+--
+
+``.ci/run`` passed from a fresh clone of commit d97d642 (the release notes
+on top of this run's build files) in an environment with only ``PATH``, an
+empty ``HOME`` and ``FLOW_HOME``, in 308 s. Its lock check printed N/A,
+since that clone did not stand beside the limits.
+
 What was not run
 ----------------
 
