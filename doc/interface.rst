@@ -198,6 +198,35 @@ consecutive rows of a level hold more than ``LANES`` orders together. A level
 of *n* orders therefore uses at most 2\ *n* / (``LANES`` + 1) + 1 rows, and
 an add is refused for lack of a row only when all 128 rows are in use.
 
+Row-sum check
+~~~~~~~~~~~~~
+
+Each row's header holds a row sum beside the orders, and the engine keeps it
+equal to the sum of the row's quantities:
+
+- an add that starts a row sets the sum to its ``qty``, and one that joins
+  the last row adds its ``qty`` to that row's sum;
+- a cancel subtracts the quantity read from the cancelled order's slot from
+  its row's sum, and where that row is dropped or merged, what is left of its
+  sum is added to the sum of the row that is kept;
+- a pass sets each row that it builds to the sum of the rests written in it.
+
+Adds and cancels change the sum by the difference and do not add the row up
+again, so a quantity word that changed in a bank without a write leaves its
+row's sum wrong by the same amount through later adds and cancels, and a
+merge carries it into the row that is kept. The next pass that builds the
+level's rows writes every sum afresh.
+
+Every row that a pass issues, in the first pass and in the sweep, is checked.
+The quantities of the slots that its valid mask names, as read from the
+banks for that issue, are added up and compared with the sum of the header
+read for the same issue. Each disagreement adds 1 to ``ROW_SUM_ERROR``, four
+cycles after the row issued. The bank 0 read at level entry and the reads of
+adds and cancels are not checked. Legal traffic never counts, since no row
+is written between its own header and bank reads. A read of
+``ROW_SUM_ERROR`` returns the count at the ``clk`` edge at which the core
+takes the access, and a pass in flight can count after that.
+
 Fills
 -----
 
@@ -253,19 +282,24 @@ Registers
 The registers are 32 bits wide and sit in the core clock domain. An access
 crosses from ``apb_clk`` to ``clk`` and back, so it takes wait states.
 
-==========  ================  ====  ============================================
-address     name              type  content
-==========  ================  ====  ============================================
-0x000+8*p   ``PROF_TOP[p]``   rw    profile *p*: 15:0 top cap, 16 top enable
-0x004+8*p   ``PROF_MIX[p]``   rw    profile *p*: 6:0 LMM percent, 14:8 FIFO
-                                    percent, 31:16 minimum allocation
-0x100       ``ADD_NO_ROW``    ro    adds refused for lack of a free row
-0x104       ``ADD_OVERFLOW``  ro    adds refused because of the level total
-0x108       ``CANCEL_MISS``   ro    cancels that found no order
-0x10C       ``ADD_ZERO``      ro    adds refused for quantity 0
-0x110       ``CONFIG``        ro    3:0 ``LANES``, which reads 7
-0x114       ``FREE_ROWS``     ro    8:0 rows not in use, 0 to 128
-==========  ================  ====  ============================================
+==========  ===================  ====  ==========================================
+address     name                 type  content
+==========  ===================  ====  ==========================================
+0x000+8*p   ``PROF_TOP[p]``      rw    profile *p*: 15:0 top cap, 16 top enable
+0x004+8*p   ``PROF_MIX[p]``      rw    profile *p*: 6:0 LMM percent, 14:8 FIFO
+                                       percent, 31:16 minimum allocation
+0x100       ``ADD_NO_ROW``       ro    adds refused for lack of a free row
+0x104       ``ADD_OVERFLOW``     ro    adds refused because of the level total
+0x108       ``CANCEL_MISS``      ro    cancels that found no order
+0x10C       ``ADD_ZERO``         ro    adds refused for quantity 0
+0x110       ``CONFIG``           ro    3:0 ``LANES``, which reads 7; 7:4
+                                       ``REVISION``, which reads 1 (0 in
+                                       release 1.0)
+0x114       ``FREE_ROWS``        ro    8:0 rows not in use, 0 to 128
+0x118       ``ROW_SUM_ERROR``    ro    rows read by a pass whose header sum
+                                       disagreed with their orders (section
+                                       "Row-sum check")
+==========  ===================  ====  ==========================================
 
 Bits that the table does not name read 0 and are ignored on writes. The
 counters count up by one for each event and wrap at 2\ :sup:`32`.

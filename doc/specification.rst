@@ -369,6 +369,6 @@ Limitations
 - A level of *n* orders can use up to 2\ *n* / (``LANES`` + 1) + 1 rows, so
   the book can refuse an add for lack of rows with slots free in partly
   filled rows.
-- The row sum in the header is kept up to date by every write, but only the
-  update unit reads it, to form later row sums. No output depends on it, so
-  the mutants that break it survive (see the testbench guide).
+- The row-sum check (ECO 1, :doc:`eco_1`) finds a changed quantity word only
+  in a row that a pass reads. A change in a level that no aggressor reaches
+  is not seen, and two changes in one row that cancel out are not seen.
