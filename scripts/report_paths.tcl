@@ -37,6 +37,10 @@ foreach macro $::env(MACROS) {
 read_verilog $netlist
 link_design portolan_pra
 set ::clock_tree_built 1
+
+# Load the parasitics before the constraints, which pick each port's reference register on the routed clock tree,
+# and again after them, so that no net keeps a model reduced before a later load setting
+read_spef $spef
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
