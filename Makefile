@@ -49,6 +49,7 @@ final: $(PNR_DIR)/final.odb
 include $(sort $(wildcard tools/*.mk))
 include scripts/checks.mk
 include scripts/power.mk
+include eco/eco.mk
 
 $(PNR_DIR)/%.def $(PNR_DIR)/%.v: $(PNR_DIR)/%.odb ;
 
@@ -120,17 +121,22 @@ check_floorplan_fails: $(CHECK_DEF)
 	@echo "check_floorplan_fails: the bad floorplan was rejected"
 
 # CI: sign-off's quick groups, the flow through global placement with its checks, equivalence and the early sign-off
-ci: signoff-ci ci-flow equivalence early
+ci: signoff-ci ci-flow equivalence early upset
 	$(MAKE) check_floorplan_fails CHECK_DEF=$(PNR_DIR)/3_2_global.def
 
-# Sign-off: every level from the RTL to GDS, the sign-off command, then the project's own checks
+# Sign-off: every level from the RTL to GDS, the sign-off command, then the project's own checks, first on the 1.0
+# layout and then on ECO 1
 SIGNOFF_JOBS := 4
-signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(POWER_SOURCES) $(BUMP_RULE)
+signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(POWER_SOURCES) $(BUMP_RULE) \
+        $(ECO_PNR)/final.gds $(ECO_PNR)/final.def $(ECO_PNR)/final.v $(ECO_NETLIST)
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS); status=$$?; \
-	    $(MAKE) -k checks report_paths || status=1; exit $$status
+	    $(MAKE) -k checks report_paths || status=1; \
+	    signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) || status=1; \
+	    $(MAKE) eco_checks || status=1; exit $$status
 
-signoff-ci:
+signoff-ci: $(ECO_RTL_LIST)
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff-ci
+	signoff run $(ECO_SIGNOFF) -j $(THREADS) --only lock,design,bench --out build/signoff-ci-eco1
 
 ci-flow: global_place
 	$(MAKE) check_floorplan CHECK_DEF=$(PNR_DIR)/3_2_global.def
