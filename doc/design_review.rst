@@ -121,3 +121,60 @@ grid shape in the notch, every pin row on its edge, layer and tracks, every
 macro facing a clear channel with its read data pins on the street, the
 header pair's pin count, the soft blockage holding only taps, ties and about
 60 buffers, and no gcell edge over its share after global routing.
+
+ECO 1
+-----
+
+The plan of ECO 1 (:doc:`eco_1`) was reviewed before its patch was written,
+by a reviewer who had no part in it and who read the requirements, the plan
+and the RTL that it touches. The reviewer worked legal traffic, upsets,
+timing, scan and the clock tree through the RTL and the routed 1.0 database.
+Rows E1 to E7 are the findings; row E8 is the risk that the reviewer named
+but could not show, and that the first derivation then showed.
+
+=====  ============================================  ==========  =================================================  ==================================
+id     failing case                                  severity    fix, or reason for none                            covered by
+=====  ============================================  ==========  =================================================  ==================================
+E1     The check masks the quantities with the       timing      The check keeps its own copy of the mask, loaded   run 17: the lane paths keep their
+       lanes' mask stage, which gains 16 loads a     risk        from the mask's first stage (+983 ps of slack),    1.0 slack; sign-off ``slack`` on
+       bit, and ``stage_mask[2][0]`` already starts              so the lanes' mask stage gains no load.            the ECO layout
+       the worst lane path at +22.1 ps.
+E2     The tapped quantity flops are x1 cells up to  timing      Every 1.0 cell is held against repair, which may   run 17: 0 cells resized or moved;
+       44 um from the adder, and the plan's repair   risk        then only buffer nets and size new cells. Each     sign-off ``frozen`` and ``slack``
+       would size or swap 1.0 cells, which the                   tap adds one gate input, and the adder's cells
+       frozen placement forbids.                                 settle between the lanes.
+E3     About half of the new cells connect only to   gap         The new cells are moved in turn to the centre of   run 17: new cells at most 14.8 um
+       other new cells, so the centre of their                   their nets' pins, starting from the centre of      from their places after
+       pins is undefined.                                        the 1.0 pins that the change reaches, until the    legalization
+                                                                 places settle; then they are legalized with every
+                                                                 1.0 cell held.
+E4     The chain that passes nearest can be the      wrong       Only the seven ``clk`` chains take new flops,      run 17: ``scan_shift`` on the ECO
+       ``apb_clk`` chain, which runs 1 to 6 um from  function    which are split along the die into one group for   netlist, each chain one clock
+       the counter's read logic.                     in scan     each chain (chains of 1,438 grow to 1,458 at
+                                                                 most).
+E5     New sinks on a leaf delay its 1.0 flops, and  timing      Leaves that clock a port register are skipped,     run 17: sign-off ``slack``,
+       the leaves beside the row stages also clock   risk (low)  each leaf takes at most two new sinks, each new    ``clocks`` (port skew) and the
+       four port registers, whose skew sign-off                  flop is placed beside the nearest sink of its      project's clock slew check
+       checks.                                                   leaf, and the whole design is timed and repaired
+                                                                 at both corners.
+E6     "Four cycles after the row issued" names an   spec gap    The interface gives the bound at the ports: every  upset run: reads after each
+       event that no port shows, so a read in        (low)       count of an aggressor lands before its summary     summary and reads during passes
+       mid-traffic cannot be checked.                            beat is offered.                                   against the model's range
+E7     No port can make a count, and the interface   spec gap    The interface says how a test changes a bank       upset run: one count per changed
+       does not say what count an upset gives.       (low)       word, that the first pass to read the row counts   row, carried by merges, lost with
+                                                                 it once, and that fills and ``FREE_ROWS`` of a     a dropped head row
+                                                                 level after an upset are not specified.
+E8     Synthesis of the patched RTL reshaped logic   gap         Nets are matched by function: both netlists are    run 17: 46 end points changed of
+       that the patch does not touch: 11,159 of                  simulated on 8,192 random patterns, and nets with  11,828; sign-off ``equiv`` and
+       11,768 end points differed from the routed                one signature are one net. Nets that depend on     ``rtl`` on the ECO layout
+       1.0 netlist by structure.                                 the decoded APB address or on a new register are
+                                                                 matched by structure alone, because random
+                                                                 patterns miss their rare values.
+=====  ============================================  ==========  =================================================  ==================================
+
+The reviewer also found holding: both sides of every compared read come from
+one row state in every legal sequence worked (held rows, sweeps, level
+changes, adds, cancels with merges and drops, either reset mid-pass), the 1.0
+row-sum arithmetic is exact, 19 bits hold the sum, the stages line up, the
+ungated leaves that carry flops had 12 ps of clock slew to spare, the APB read
+path had 422.8 ps to spare, and 0x118 decodes cleanly.

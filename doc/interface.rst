@@ -207,8 +207,9 @@ equal to the sum of the row's quantities:
 - an add that starts a row sets the sum to its ``qty``, and one that joins
   the last row adds its ``qty`` to that row's sum;
 - a cancel subtracts the quantity read from the cancelled order's slot from
-  its row's sum, and where that row is dropped or merged, what is left of its
-  sum is added to the sum of the row that is kept;
+  its row's sum. Where the row is merged, what is left of its sum is added to
+  the sum of the row that is kept. Where it is dropped empty, what is left is
+  added to the row before it, and is lost when the dropped row was the head;
 - a pass sets each row that it builds to the sum of the rests written in it.
 
 Adds and cancels change the sum by the difference and do not add the row up
@@ -218,14 +219,27 @@ merge carries it into the row that is kept. The next pass that builds the
 level's rows writes every sum afresh.
 
 Every row that a pass issues, in the first pass and in the sweep, is checked.
+A pass issues every row of its level, also after its slices have run out.
 The quantities of the slots that its valid mask names, as read from the
 banks for that issue, are added up and compared with the sum of the header
-read for the same issue. Each disagreement adds 1 to ``ROW_SUM_ERROR``, four
-cycles after the row issued. The bank 0 read at level entry and the reads of
-adds and cancels are not checked. Legal traffic never counts, since no row
-is written between its own header and bank reads. A read of
-``ROW_SUM_ERROR`` returns the count at the ``clk`` edge at which the core
-takes the access, and a pass in flight can count after that.
+read for the same issue. Each disagreement adds 1 to ``ROW_SUM_ERROR``. The
+bank 0 read at level entry and the reads of adds and cancels are not
+checked. Legal traffic never counts, since no row is written between its own
+header and bank reads.
+
+Every count of an aggressor lands before its summary beat is offered. A read
+of ``ROW_SUM_ERROR`` that starts after an aggressor's summary beat has been
+taken therefore includes all of that aggressor's counts, one that ends
+before the aggressor is accepted includes none of them, and reads made in
+between never decrease.
+
+No port can change a quantity word behind the engine's back, so a test that
+checks the counter writes the word into the bank's memory model. The first
+pass that reads the row then counts it once and writes the row's sum afresh,
+so the sweep and later passes do not count it again. Until that pass, adds
+and cancels keep the row's sum wrong by the same amount, as above. The fills
+and ``FREE_ROWS`` of a level after such a change are not specified: the
+engine allocates from the level total, which the change does not touch.
 
 Fills
 -----

@@ -239,6 +239,8 @@ module                 job
 ``pra_prefix``         prefix sums of *q*' and *p*
 ``pra_clip``           FIFO remainder and both budgets, allocations
 ``pra_writeback``      survivor packing, greedy row rebuild, header words
+``pra_row_check``      each issued row's header sum against its orders (ECO 1,
+                       :doc:`eco_1`)
 ``pra_fill_*``         fill compactor, fill buffer, fill port register
 ``pra_book_update``    adds, cancels, row merges and refusals
 ``pra_book_map``       occupancy and free-row bitmaps
