@@ -16,7 +16,7 @@ what              commit      note
 ================  ==========  ==================================================
 build             977dacb     run 16 built and signed off this commit from a
                               fresh clone with an empty build folder
-release           tag v1.0    the build commit plus documents only
+release           a1da33f     the build commit plus documents only
 RTL freeze        5ca0c39     the outline and the die-area goal rest on this RTL
 ================  ==========  ==================================================
 
@@ -26,7 +26,8 @@ files in ``runs/`` and documents in ``doc/`` other than the generated
 them. The RTL, the testbench's sources, the constraints, ``flow/``,
 ``scripts/``, ``tools/``, ``signoff/``, ``tests/``, ``.ci/``, the
 ``Makefile`` and ``doc/bump_placement.rst`` are equal, byte for byte,
-between 977dacb and the release, as ``git diff --stat 977dacb v1.0`` shows.
+between 977dacb and the release, as ``git diff --stat 977dacb a1da33f``
+shows.
 A build of the release commit is therefore the build of run 16.
 
 Targets
@@ -132,9 +133,11 @@ bump lattice phase          The drop is judged at one phase, a VDD bump at      
 placed-slack bar            The placed WNS of −104.6 ps misses the run          run table; run 13's record
                             table's −62 ps bar. The clock tree stage's repair
                             closes it.
-hold margin on inputs       Hold keeps +6.5 ps at the fast corner, on the       run 14's record, section Worst
-                            update port's inputs. A 10 ps hold margin on the    paths
-                            input ports would be the next step.
+hold margin                 Hold keeps +6.5 ps at the fast corner, on the       run 14's record, section Worst
+                            level table's write data. The project's path        paths; run 17's record,
+                            report put it on the update port's inputs at        section Path report
+                            +5.6 ps, because it read the parasitics after the
+                            constraints (corrected in release 1.1).
 tie-cell move               The repair stage's move of tie cells has not been   design review F1
                             needed on a layout yet, so it has not run.
 RTL comparison              Sign-off's own comparison of the netlist with the   run 16's record

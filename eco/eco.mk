@@ -12,7 +12,7 @@ ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_DECODED := apb_paddr*
 export ECO_DECODED
 
-.PHONY: eco_sources eco_synth eco_change eco_layout eco_gds eco_checks eco_handoff
+.PHONY: eco_sources eco_synth eco_change eco_layout eco_gds eco_checks eco_handoff eco_picture
 
 # Copy the 1.0 RTL and testbench and apply the ECO's patches
 ECO_BASE_FILES := rtl/files.f $(shell sed -e 's@//.*@@' -e '/^\s*+/d' rtl/files.f) $(wildcard rtl/models/*.sv tb/*.sv)
@@ -55,8 +55,9 @@ eco_checks:
 	$(MAKE) -k checks report_paths upset $(ECO_CHECK_VARS)
 
 # Hand-off views of the ECO layout, beside the 1.0 views
+ECO_HANDOFF_SIGNOFF ?= build/signoff/$(DESIGN)_eco1
 eco_handoff:
-	$(MAKE) handoff PNR_DIR=$(ECO_PNR) HANDOFF_DIR=build/eco/handoff HANDOFF_SIGNOFF=build/signoff/$(DESIGN)_eco1
+	$(MAKE) handoff handoff_load PNR_DIR=$(ECO_PNR) HANDOFF_DIR=build/eco/handoff HANDOFF_SIGNOFF=$(ECO_HANDOFF_SIGNOFF)
 
 # The upset run: a quantity word of a bank changed behind the engine's back must be counted as the model predicts
 UPSET_DIR := build/checks_eco1/upset
@@ -83,3 +84,7 @@ upset_fails: $(ECO_RTL_LIST)
 	grep -a 'BENCH FAIL' $(UPSET_CASE)/sim.log
 	grep -a -q 'reads 0, expected' $(UPSET_CASE)/sim.log
 	@echo "upset_fails: the counter that never counts was rejected"
+
+# Picture of the ECO layout for the README
+eco_picture: $(ECO_PNR)/final.def
+	PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" $(MAKE) picture PICTURE_DEF=$(ECO_PNR)/final.def PICTURE_PNG=doc/$(DESIGN).png

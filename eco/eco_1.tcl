@@ -290,19 +290,12 @@ for {set round 0} {$round < 60} {incr round} {
 }
 
 # Hold every 1.0 cell, and legalize the new ones
-proc hold_start_cells {status} {
-    set block [ord::get_db_block]
-    dict for {name entry} $::start_cells {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} continue
-        if {$status eq "start"} {
-            $inst setPlacementStatus [lindex $entry 2]
-        } else {
-            $inst setPlacementStatus $status
-        }
+dict for {name entry} $start_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus FIRM
     }
 }
-hold_start_cells FIRM
 dict for {name inst} $added {
     lassign [dict get $positions $name] x y
     set master [$inst getMaster]

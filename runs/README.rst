@@ -9,7 +9,9 @@ extracted timing where the stage is sign-off. Area is the design area with the
 macros. Overflow is in tracks over the global router's reserve, and the DRC
 count is the router's markers after the last routing stage. Runs 01 to 05
 had eight lanes, runs 06 to 12 six, and the later ones seven. Where the
-stage is "routed", slack comes from the flow's own extraction.
+stage is "routed", slack comes from the flow's own extraction. From run 17
+on, the row is the ECO layout, and the 1.0 layout that the same run rebuilds
+gives run 16's figures.
 
 ===  ======================  =============  ======  =======  ====  ========  =========  ==========
 run  change                  stage reached  WNS     TNS      hold  overflow  DRC count  area (um²)
@@ -34,6 +36,8 @@ run  change                  stage reached  WNS     TNS      hold  overflow  DRC
 14   micro-bump grid         sign-off       +27.9   0        +6.5  0         0          12,429
 15   clean build of 64303c3  sign-off       +27.9   0        +6.5  0         0          12,429
 16   release build, 977dacb  sign-off       +27.9   0        +6.5  0         0          12,429
+17   ECO 1 on run 16's       sign-off       +21.0   0        +6.6  0         0          12,568
+     layout
 ===  ======================  =============  ======  =======  ====  ========  =========  ==========
 
 The bar at placement is −62 ps (5% of the period). Runs 04 and 05 took in
@@ -79,3 +83,6 @@ describes. Each run that decided something has a record beside this table:
 - Run 16, release build: ``make signoff`` in a fresh clone of commit 977dacb
   with the die-area goal judged, the hand-off built and loaded from it, the
   release check and further draws of the DRC windows, in ``16_release.rst``.
+- Run 17, ECO 1: the row-sum check derived from the patched RTL and applied
+  to the routed 1.0 layout, the four layouts that it took, and its sign-off
+  with ``--record``, in ``17_eco1.rst``.

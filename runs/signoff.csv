@@ -14,3 +14,18 @@ portolan_pra,setup_slack_ns,0.02788
 portolan_pra,synth_cells,50599
 portolan_pra,timed_endpoints,43574
 portolan_pra,wire_length_um,377482
+portolan_pra_eco1,bench_first_fill_cycles,22
+portolan_pra_eco1,bench_orders_per_lane_cycle,1
+portolan_pra_eco1,cell_area_um2,9870.27
+portolan_pra_eco1,core_area_um2,23609.5
+portolan_pra_eco1,die_area_um2,24984.7
+portolan_pra_eco1,excepted_endpoints,3552
+portolan_pra_eco1,exceptions,10
+portolan_pra_eco1,hold_slack_ns,0.006624
+portolan_pra_eco1,max_delays_ns,1.2412
+portolan_pra_eco1,period_ns,1.2412
+portolan_pra_eco1,power_mw,46.7256
+portolan_pra_eco1,setup_slack_ns,0.020989
+portolan_pra_eco1,synth_cells,51208
+portolan_pra_eco1,timed_endpoints,44114
+portolan_pra_eco1,wire_length_um,392182

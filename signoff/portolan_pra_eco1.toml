@@ -31,6 +31,15 @@ max = 0
 figure = "cells_added"
 max = 1520
 
+# The two row-sum mutants that survived release 1.0, planted in the patched copy, must now fail the bench
+[[fault]]
+patch = "tests/cases/faults/row_sum_tail_add.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/row_sum_cancel_walk.patch"
+fails = "bench"
+
 # Own simulation models of the kit macros
 [[macro]]
 name = "fakeregfile_128x64"
