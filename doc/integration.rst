@@ -9,6 +9,12 @@ parasitics and the flat constraints. The figures on this page come from the
 hand-off views of the release build of run 16 in the run records (seven lanes),
 unless another run is named.
 
+Release 1.1 adds ECO 1 (:doc:`eco_1`) to that layout. It changes no port,
+pin, outline, grid or supply, so the abstract, the supply feed and the bump
+placement rule stay as they are, and the chip needs nothing new. Its timing
+models, parasitics, netlist and power figures are the ECO layout's own, and
+:doc:`release_1.1` gives their figures.
+
 Outline and notch
 -----------------
 

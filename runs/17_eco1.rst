@@ -147,5 +147,5 @@ Not checked
 
 The counter's wrap at 2\ :sup:`32` is not simulated; the upset run counts
 past 2\ :sup:`16`. No chip was built around the ECO's hand-off views. The
-rows of
-``runs/signoff.csv`` for the ECO come from this run and stand as its record.
+rows of ``runs/signoff.csv`` for the ECO come from this run and stand as its
+record.
