@@ -55,9 +55,13 @@ eco_checks:
 	$(MAKE) -k checks report_paths upset $(ECO_CHECK_VARS)
 
 # Hand-off views of the ECO layout, beside the 1.0 views
+# The hand-off's recipes read PNR_DIR, so the ECO's final files are marked as made, or that make would rebuild
+# the 1.0 flow into the ECO's folder.
 ECO_HANDOFF_SIGNOFF ?= build/signoff/$(DESIGN)_eco1
-eco_handoff:
-	$(MAKE) handoff handoff_load PNR_DIR=$(ECO_PNR) HANDOFF_DIR=build/eco/handoff HANDOFF_SIGNOFF=$(ECO_HANDOFF_SIGNOFF)
+ECO_FINAL_FILES := $(addprefix $(ECO_PNR)/final.,odb def v gds)
+eco_handoff: $(ECO_FINAL_FILES)
+	$(MAKE) handoff handoff_load PNR_DIR=$(ECO_PNR) HANDOFF_DIR=build/eco/handoff HANDOFF_SIGNOFF=$(ECO_HANDOFF_SIGNOFF) \
+	    $(addprefix -o ,$(ECO_FINAL_FILES))
 
 # The upset run: a quantity word of a bank changed behind the engine's back must be counted as the model predicts
 UPSET_DIR := build/checks_eco1/upset
