@@ -30,11 +30,20 @@ if {![dict exists $report inputs]} {
 set lines [list "verdict [dict get $report verdict] in $report_file"]
 set failures 0
 foreach file [list $def_file $gds_file] {
+    # Take the entry of this very file, since a run with a frozen start records that layout's DEF as well, or else
+    # the only entry of its kind
     set recorded ""
+    set same_kind {}
     dict for {name hash} [dict get $report inputs] {
-        if {[file extension $name] eq [file extension $file]} {
+        if {[file normalize $name] eq [file normalize $file]} {
             set recorded $hash
         }
+        if {[file extension $name] eq [file extension $file]} {
+            lappend same_kind $hash
+        }
+    }
+    if {$recorded eq "" && [llength $same_kind] == 1} {
+        set recorded [lindex $same_kind 0]
     }
     set actual [lindex [exec sha256sum $file] 0]
     if {$recorded eq ""} {
