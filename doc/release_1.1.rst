@@ -26,10 +26,18 @@ what              commit      note
                               unchanged in release 1.1
 ECO plan          0a9fbd8     the plan and its estimate of added cells, before
                               the scripts
-ECO sign-off      run 17      the ECO layout signed off with ``--record``
+release build     4300cb3     run 18 built and signed off both layouts from a
+                              fresh clone with an empty build folder
+hand-off          0194dc0     run 18 built the hand-off views with this commit
 ================  ==========  ==================================================
 
-``git diff --stat 977dacb -- rtl tb constraints tools/synth.tcl
+Between 4300cb3 and 0194dc0 only the ``eco_handoff`` rule of ``eco/eco.mk``,
+``scripts/handoff_inputs.tcl``, the tools guide and documents changed, none
+of which ``make signoff`` reads: the first kept the hand-off's make from
+rebuilding the 1.0 flow into the ECO's folder, the second made its record
+check take the layout's own DEF among the two that a frozen run records.
+
+``git diff --stat 977dacb 4300cb3 -- rtl tb constraints tools/synth.tcl
 tools/hooks flow signoff/portolan_pra.toml design.json`` lists one file,
 ``tb/README.rst``, whose one changed sentence belongs to release 1.0's own
 documents. Every other file under those paths is equal, byte for byte, so
@@ -58,11 +66,13 @@ locked limits and supply feed, and the project's own checks run on it.
 Targets
 -------
 
-Every figure of the ECO column is from run 17. It gave SIGNOFF PASS for both
-configurations, and every own check passed on both layouts.
+Every figure of the ECO column is from run 18, which gave SIGNOFF PASS for
+both configurations (29 checks for 1.0; 31 for the ECO, its goals, frozen
+items and planted faults among them), and every own check passed on both
+layouts. The figures equal run 17's.
 
 ===============================================  ========================  ==========================  ==========================
-target                                           limit                     1.0 (run 16)                1.1 (run 17)
+target                                           limit                     1.0 (run 16)                1.1 (run 18)
 ===============================================  ========================  ==========================  ==========================
 setup, SS 0.63 V 100 C, aged, 37 ps uncertainty  slack ≥ 0 at 1241.2 ps    +27.9 ps                    +21.0 ps
 hold, FF, 8 ps uncertainty                       slack ≥ 0                 +6.5 ps                     +6.6 ps
@@ -101,8 +111,10 @@ Hand-off views
 ``make signoff`` builds both layouts and judges them. ``make eco_handoff``
 writes the views of the ECO layout into ``build/eco/handoff/`` from its
 final database and its sign-off run, with the same files and checks as the
-1.0 views (:doc:`release_1.0`, section Hand-off views). ``make handoff``
-still writes the 1.0 views into ``build/handoff/``. The ECO changes no port,
+1.0 views (:doc:`release_1.0`, section Hand-off views), and loads them into
+the small test chip. ``make handoff`` still writes the 1.0 views into
+``build/handoff/``. In run 18 both ran from the release build, and all 597
+signal pins of the ECO's views bind at both corners. The ECO changes no port,
 pin, outline, grid or supply, so the abstract, the supply feed and the bump
 placement rule are those of release 1.0. The timing models, parasitics,
 netlist, power figures and scan chains are the ECO layout's own.
@@ -129,7 +141,7 @@ fills after an upset        Not specified: the engine allocates from the        
 counter wrap                The counter is counted past 2\ :sup:`16` in the     run 17's record
                             upset run; the wrap at 2\ :sup:`32` is not
                             simulated.
-RTL comparison              Sign-off's own comparison of the ECO netlist with   run 17's record
+RTL comparison              Sign-off's own comparison of the ECO netlist with   run 18's record
                             the patched RTL rests on random cycles for 790 of
                             32,415 points; its equivalence check against the
                             patched synthesis is a proof.

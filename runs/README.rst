@@ -38,6 +38,7 @@ run  change                  stage reached  WNS     TNS      hold  overflow  DRC
 16   release build, 977dacb  sign-off       +27.9   0        +6.5  0         0          12,429
 17   ECO 1 on run 16's       sign-off       +21.0   0        +6.6  0         0          12,568
      layout
+18   release build, 4300cb3  sign-off       +21.0   0        +6.6  0         0          12,568
 ===  ======================  =============  ======  =======  ====  ========  =========  ==========
 
 The bar at placement is −62 ps (5% of the period). Runs 04 and 05 took in
@@ -86,3 +87,6 @@ describes. Each run that decided something has a record beside this table:
 - Run 17, ECO 1: the row-sum check derived from the patched RTL and applied
   to the routed 1.0 layout, the four layouts that it took, and its sign-off
   with ``--record``, in ``17_eco1.rst``.
+- Run 18, release build of 1.1: ``make signoff`` in a fresh clone of commit
+  4300cb3, both layouts signed off, the hand-off views of both built and
+  loaded, and CI, in ``18_release.rst``.

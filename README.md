@@ -1,7 +1,8 @@
 # Portolan-PRA
 
-Release 1.1 is the layout of release 1.0 with ECO 1 applied, signed off in
-run 17, as the [release notes](doc/release_1.1.rst) show. Release 1.0 was built from commit
+Release 1.1, the layout of release 1.0 with ECO 1 applied, was built and
+signed off from commit 4300cb3 (run 18), and its hand-off views from commit
+0194dc0, as the [release notes](doc/release_1.1.rst) show. Release 1.0 was built from commit
 977dacb (run 16), and `make` still builds and signs off its layout.
 
 Portolan-PRA is the split FIFO and pro-rata allocator of a futures matching
@@ -19,13 +20,15 @@ word in an order bank no longer goes unseen ([doc/eco_1.rst](doc/eco_1.rst)).
 
 ## Targets and results
 
-Every figure comes from run 17, which rebuilt the 1.0 layout, signed it off,
-applied ECO 1 and signed off the ECO layout, each with SIGNOFF PASS with
-every locked limit and goal, and every own check passed on both. The run records in [runs/](runs/README.rst)
-hold the report excerpts. The table gives the ECO layout, which is release
-1.1.
+Every figure comes from run 18, `make signoff` in a fresh clone of commit
+4300cb3 with an empty build folder and an empty `HOME`. It rebuilt and
+signed off the 1.0 layout, applied ECO 1 and signed off the ECO layout, each
+with SIGNOFF PASS with every locked limit and goal, and every own check
+passed on both. Its figures equal run 17's, where the ECO was developed.
+The run records in [runs/](runs/README.rst) hold the report excerpts. The
+table gives the ECO layout, which is release 1.1.
 
-| target | limit | measured (run 17, release 1.1) | from |
+| target | limit | measured (run 18, release 1.1) | from |
 |---|---|---|---|
 | setup at SS 0.63 V 100 C, aged, 37 ps uncertainty | slack ≥ 0 at 1241.2 ps | +21.0 ps | sign-off `slack` |
 | hold at FF, 8 ps uncertainty | slack ≥ 0 | +6.6 ps | sign-off `slack` |
