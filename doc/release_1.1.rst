@@ -153,4 +153,11 @@ hold margin                 Hold keeps +6.6 ps at the fast corner, on the       
                             sign-off.
 surviving mutants           Five survivors of release 1.0 change no port and    testbench guide, section on
                             stay; the row-sum survivors are now caught.         mutants; ECO guide
+testbench guide's command   The Verilator command of the guide's section        this table
+                            "Running it" needs ``-Wno-ZERODLY`` with the
+                            installed Verilator and models of the INV and
+                            AO22 cells that the reset synchronizer
+                            instantiates, beside the ICG model that it names.
+                            The guide lies under ``tb/``, which ECO 1 leaves
+                            as release 1.0 has it.
 ==========================  ==================================================  ================================

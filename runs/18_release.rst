@@ -78,7 +78,8 @@ CI
 
 ``.ci/run`` from a fresh clone of 9145f23, whose build files equal
 4300cb3's, in an environment with an empty ``HOME`` and without the sign-off
-limits beside it: pass in 417 s (6 min 57 s). It ran sign-off's lock,
+limits beside it: pass in 417 s (6 min 57 s). The same from a fresh clone of
+81f5798, which adds the hand-off fixes and this record: pass in 388 s. It ran sign-off's lock,
 design, bench, mutants and coverage groups on the 1.0 configuration, the
 lock, design and bench groups on the ECO configuration, the upset run, the
 flow through global placement with its checks, the equivalence proof of the
