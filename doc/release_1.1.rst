@@ -69,7 +69,8 @@ Targets
 Every figure of the ECO column is from run 18, which gave SIGNOFF PASS for
 both configurations (29 checks for 1.0; 31 for the ECO, its goals, frozen
 items and planted faults among them), and every own check passed on both
-layouts. The figures equal run 17's.
+layouts. The figures equal run 17's. ``signoff run --release`` on the ECO
+layout also gave SIGNOFF PASS with nothing open.
 
 ===============================================  ========================  ==========================  ==========================
 target                                           limit                     1.0 (run 16)                1.1 (run 18)

@@ -89,6 +89,12 @@ there, as in every CI run.
 Not run
 -------
 
-``signoff run --release`` was not run on the ECO layout. No chip was built
-around the ECO's views; ``make handoff_load`` loads them into the small test
-chip only.
+No chip was built around the ECO's views; ``make handoff_load`` loads them
+into the small test chip only.
+
+Release check
+-------------
+
+``signoff run signoff/portolan_pra_eco1.toml --release`` on the same ECO
+layout, with its own output folder, gave SIGNOFF PASS with 31 checks passed
+and ``"release": true`` in its report, nothing open, in 1,660 s.

@@ -77,8 +77,8 @@ supply.
 
 ## Closed and open
 
-Closed: both layouts sign off with every locked limit and goal, the own
-checks pass on both, global routing ends with no overflow, the ECO moved no
+Closed: both layouts sign off with every locked limit and goal, `--release`
+finds nothing open on the ECO layout, the own checks pass on both, global routing ends with no overflow, the ECO moved no
 1.0 cell, and the row-sum mutants that survived release 1.0 now fail the
 bench (sign-off `faults`).
 
