@@ -351,3 +351,154 @@ floorplan check on that stage.
 
 ``make check_floorplan_fails`` turns one bank away from its channel and moves
 ``fill_valid`` to the west edge, and requires the check to reject the result.
+
+Eight-lane derivative
+---------------------
+
+``portolan_pra_l8`` is the block at the lane count that the specification
+plans: release 1.1's RTL with ``LANES`` = 8, eight order banks, the row header
+and the level table, so ten macros and 1,024 orders. Its ports, pin edges,
+clocks, modes, grade and targets are those of ``portolan_pra``, and its
+cell name is ``portolan_pra_l8`` in every view. ``l8/rtl.patch`` renames the
+top and sets the lane count on top of ECO 1's patches, and ``make l8_layout``
+runs the same flow scripts into ``build/l8``. The seven-lane builds are left
+as they are. This section is the derivative's plan, written before its
+floorplan was coded, with the figures of its first synthesis.
+
+Outline
+~~~~~~~
+
+Synthesis of the eight-lane RTL gives 56,136 cells, 11,245 of them registers,
+and 11,213.5 um² with the ten macros (``build/l8/syn/synth.log``). The same
+rule as above, 53% of the L core area with *W* = 1.5 *H*, then gives:
+
+========================  ==================  ==================
+quantity                  ``portolan_pra``    ``portolan_pra_l8``
+========================  ==================  ==================
+cells and macros          10,061.7 um²        11,213.5 um²
+L core area at 53%        19,103 um²          21,158 um²
+*H*, rounded up to 0.54   129.06 um           135.54 um
+*W*                       193.59 um           203.31 um
+notch corner              (116.15, 71.01)     (121.99, 74.52)
+die box                   24,984.7 um²        27,556.6 um²
+========================  ==================  ==================
+
+The die box stays under the specification's ceiling of 28,500 um² with 3.3%
+to spare, which the rounding of *H* and the row-sum check's growth already
+use in part.
+
+Macros
+~~~~~~
+
+Eight banks form four mirrored pairs with no odd one left over, so the header
+has no bank to pair with. The pairs keep the seven-lane slots: banks 0 and 1,
+2 and 3, 4 and 5 in the north row from the west, and banks 6 and 7 in the
+south row under the eastern north pair. The north row then ends at
+x = 99.84 um, 20 um short of the leg's east edge (119.83 um), and a fourth
+north pair (31.84 um) does not fit.
+
+The header stands alone in the south row, east of the level table. It turns
+its pin edge west (orientation R0) and the level table turns its own east
+(R180), so the two face each other across one 15.12 um channel with their tops
+on the street. The walk controller, the intake's level fetch and the book
+update read both macros, and they gather at that channel's mouth, next to the
+aggressor and update pins at the street's west end. The header loop of the
+walk controller (header read, link, next header address) then runs between
+the header's pins and the channel mouth, and never crosses the street.
+
+===========  ============================  =============  ======  ===========
+lanes        macro                         x (um)         y (um)  orientation
+===========  ============================  =============  ======  ===========
+0, 1         ``g_bank[0]``, ``[1]``        2.16, 25.64    99.73   MY, R0
+2, 3         ``g_bank[2]``, ``[3]``        35.09, 58.57   99.73   MY, R0
+4, 5         ``g_bank[4]``, ``[5]``        68.02, 91.50   99.73   MY, R0
+6, 7         ``g_bank[6]``, ``[7]``        68.02, 91.50   2.21    R180, MX
+level        ``u_level``                   2.16           14.21   R180
+header       ``u_header``                  34.00          2.21    R0
+===========  ============================  =============  ======  ===========
+
+The south strip would be 13.5 um tall under a street centred on the notch's
+corner, so the south row stands on the core's south edge as before, and the
+street between the rows grows to 64.0 um. The open south strip between the
+header and the south pair is about 25 um wide, against 49 um at seven lanes.
+The planner and the divider keep it, and their registers may spill onto the
+street.
+
+Two other arrangements were considered. With the header in the north row, the
+row needs 122 um of the leg's 119.8 um. With the header turned east (R180)
+beside the level table, each macro gets a channel of its own and the open
+strip loses another 15 um. The arrangement above is judged at placement
+against the second one on the header loop's slack and on the congestion at
+the two western channel mouths.
+
+Data flow to the clip
+~~~~~~~~~~~~~~~~~~~~~
+
+Each bank's read data (64 bits) leaves its pins into the pair's channel and
+enters the lane's bank data register at the channel mouth. The lane's
+pipeline (bank data register, two multiply stages, rounding and threshold)
+spreads along the street towards the clip, one stage a cycle, so the
+distance from a bank to the clip is paid in the cycles of the lane and not in
+one. The prefix sums, the clip, the compactor, the fill buffer and the fill
+port sit at the notch's inner corner, between the eastern channel mouths and
+the fill pins.
+
+Banks 0 and 1 are now furthest from the clip. Their channel mouth lies at
+about (18, 100) um, the slot of the seven-lane header pair, against a clip near
+(112, 60) um, about 135 um Manhattan. At seven lanes bank 6 stood in that slot,
+and its reads kept 312 ps or more of slack 165 um from the clip. The read is
+the stage without logic, so it is the stage that can carry the wire. Banks 6
+and 7 face the eastern north pair across the street, nearest the clip.
+
+The eight read buses together carry 512 bits, but only the lanes' outputs
+(*q*', *p*, the LMM flag, the handle) reach the clip, and the routes are spread
+over four channel mouths. At global routing the flow stops if any gcell edge
+is over its share, which judges the mouths.
+
+The clip closes the remaining-quantity update and the eight lanes' clips in
+one cycle, as at seven lanes. The prefix sums *P*\ :sub:`i` of *q*' and of *p*
+are formed and registered in the two cycles before the clip, so the clip
+stage subtracts each lane's registered prefix from *R* and clamps, all lanes
+in parallel, while *R* falls by min(*R*, Σ*q*') from a registered row sum.
+The eighth lane adds one parallel clamp and one term to the prefix trees,
+whose depth is three adders for seven lanes and for eight. Synthesis
+estimates the worst path, the FIFO remainder's recurrence in the clip, at
+1 ps of slack, as it did at seven lanes. The first-fill budget is the same
+pipeline, 22 cycles measured at seven lanes against the bound of 24.
+
+Pins
+~~~~
+
+Every pin keeps its edge and its order. The script places them from the
+outline, so they move with it:
+
+=============================  ================================  =====  ================
+ports                          edge                              layer  span (um)
+=============================  ================================  =====  ================
+``agg_*``, ``upd_*`` (228)     west, centred on the street       M4     y 45.9 to 89.7
+``fill_*``, first half (133)   notch, vertical edge              M4     y 76.5 to 114.8
+``fill_*``, second half (133)  notch, horizontal edge            M5     x 124.0 to 162.3
+``clk``, ``rst_n``             south, east of the south pair     M5     x 109.8
+``scan_*``, ``test_mode``      south, in the open south strip    M5     x 53 to 57
+APB, its clock and reset (83)  south, under the east block       M5     x 154.7 to 170.6
+=============================  ================================  =====  ================
+
+Clock, scan and power
+~~~~~~~~~~~~~~~~~~~~~
+
+The clock enters on the south edge east of the south pair, and the trunk
+routes on M6 and M7 under ``clock_trunk`` as at seven lanes. The sinks'
+centre moves with the outline, and the pin stays between the south pair and
+the leg's east edge. The tree aims at 32 ps on the sinks. The trunk's wire
+over the macros stays on M6 and M7, since the macros' obstructions end at M4.
+
+Scan keeps eight chains, seven on ``clk`` and one on ``apb_clk``. About
+11,160 core flops give about 1,594 flops a chain.
+
+The grid keeps the seven-lane layers, widths and pitches, and the macro grid
+covers all ten macros. At about the same power density (eight lanes draw
+about an eighth more on a die 10% larger) the drop should stay near the
+seven-lane 1.47%. The bump lattice's phase is judged again on the new outline,
+starting with the seven-lane phase (a VDD bump at (75, 17.5) um in the block's
+axes), and the derivative's own placement rule and supply feed are written
+from the phase that signs off.
