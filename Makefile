@@ -50,6 +50,7 @@ include $(sort $(wildcard tools/*.mk))
 include scripts/checks.mk
 include scripts/power.mk
 include eco/eco.mk
+include l8/l8.mk
 
 $(PNR_DIR)/%.def $(PNR_DIR)/%.v: $(PNR_DIR)/%.odb ;
 

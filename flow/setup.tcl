@@ -1,6 +1,6 @@
 # Portolan-PRA block setup
 
-set design portolan_pra
+set design $::env(DESIGN)
 set platform $::env(PLATFORM_DIR)
 set pnr_dir $::env(PNR_DIR)
 set sdc_file $::env(SDC_FILE)
