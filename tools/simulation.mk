@@ -6,10 +6,12 @@ SIM_CELL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 SIM_CELLS = $(addprefix -v $(SIM_CELL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
             OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v) -v $(SIM_CELL_DIR)/empty.v
 SIM_MACROS := rtl/models/fakeregfile_128x64.sv rtl/models/fakeram7_128x64.sv
+SCAN_BENCH ?= tests/scan/scan_shift_tb.sv
+XCHECK_BENCH ?= tb/xcheck_tb.sv
 
 # Shift every chain of a netlist: $(1) netlist on RVT models, $(2) chain arguments, $(3) log
 sim_scan_shift = $(SIM) -nospecify --timescale 1ns/1ps $(SIM_CELLS) $(SIM_MACROS) $(1) \
-    tests/scan/scan_shift_tb.sv -f $(2) --top scan_shift_tb 2>&1 | tee $(3)
+    $(SCAN_BENCH) -f $(2) --top scan_shift_tb 2>&1 | tee $(3)
 
 # Run the reset check on the RTL: $(1) file list, $(2) log
-sim_xcheck = $(SIM) -f $(1) $(SIM_MACROS) $(SIM_CELLS) tb/xcheck_tb.sv --top xcheck_tb 2>&1 | tee $(2)
+sim_xcheck = $(SIM) -f $(1) $(SIM_MACROS) $(SIM_CELLS) $(XCHECK_BENCH) --top xcheck_tb 2>&1 | tee $(2)
