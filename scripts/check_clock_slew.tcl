@@ -10,8 +10,8 @@ if {![info exists ::env(PLATFORM_DIR)]} {
     set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
 }
 
-# Take the limit from the locked sign-off limits
-set limits_file signoff/portolan_pra.limits.toml
+# Take the limit from the design's locked sign-off limits
+set limits_file signoff/$::env(DESIGN).limits.toml
 set limit ""
 if {[file readable $limits_file]} {
     set handle [open $limits_file]

@@ -3,7 +3,7 @@
 set tech_lef $::env(ABSTRACT_TECH_LEF)
 set lef $::env(ABSTRACT_LEF)
 set def_file $::env(ABSTRACT_DEF)
-set design portolan_pra
+set design $::env(DESIGN)
 set pin_reach 0.1
 set failures 0
 

@@ -5,7 +5,7 @@ set netlist $::env(SDC_CHECK_NETLIST)
 set corner $::env(SDC_CHECK_CORNER)
 set mode $::env(SDC_CHECK_MODE)
 set platform $::env(PLATFORM_DIR)
-set design portolan_pra
+set design $::env(DESIGN)
 set name [file tail $sdc]
 set failures 0
 

@@ -35,7 +35,7 @@ foreach macro $::env(MACROS) {
     read_liberty $platform/lib/NLDM/$macro.lib
 }
 read_verilog $netlist
-link_design portolan_pra
+link_design $::env(DESIGN)
 set ::clock_tree_built 1
 
 # Load the parasitics before the constraints, which pick each port's reference register on the routed clock tree,
