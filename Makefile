@@ -125,19 +125,21 @@ check_floorplan_fails: $(CHECK_DEF)
 ci: signoff-ci ci-flow equivalence early upset
 	$(MAKE) check_floorplan_fails CHECK_DEF=$(PNR_DIR)/3_2_global.def
 
-# Sign-off: every level from the RTL to GDS, the sign-off command, then the project's own checks, first on the 1.0
-# layout and then on ECO 1
+# Sign-off: every level from the RTL to GDS, the sign-off command, then the project's own checks, on the 1.0
+# layout, on ECO 1 and on the eight-lane derivative
 SIGNOFF_JOBS := 4
 signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(POWER_SOURCES) $(BUMP_RULE) \
         $(ECO_PNR)/final.gds $(ECO_PNR)/final.def $(ECO_PNR)/final.v $(ECO_NETLIST)
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS); status=$$?; \
 	    $(MAKE) -k checks report_paths || status=1; \
 	    signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) || status=1; \
-	    $(MAKE) eco_checks || status=1; exit $$status
+	    $(MAKE) eco_checks || status=1; \
+	    $(MAKE) l8_signoff || status=1; exit $$status
 
-signoff-ci: $(ECO_RTL_LIST)
+signoff-ci: $(ECO_RTL_LIST) $(L8_RTL_LIST)
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 	signoff run $(ECO_SIGNOFF) -j $(THREADS) --only lock,design,bench --out build/signoff-ci-eco1
+	signoff run $(L8_SIGNOFF) -j $(THREADS) --only lock,design,bench --out build/signoff-ci-l8
 
 ci-flow: global_place
 	$(MAKE) check_floorplan CHECK_DEF=$(PNR_DIR)/3_2_global.def

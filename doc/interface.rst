@@ -2,8 +2,10 @@ Portolan-PRA interface
 ======================
 
 This page gives everything that is seen at the ports and registers of
-``portolan_pra``. It is written so that a testbench can be built from it
-alone. The allocation rules themselves are in the specification
+``portolan_pra`` and of its eight-lane derivative ``portolan_pra_l8``. It is
+written so that a testbench can be built from it alone. The two blocks differ
+only in ``LANES``, which is 7 in ``portolan_pra`` and 8 in
+``portolan_pra_l8``, and in what follows from it below. The allocation rules themselves are in the specification
 (:doc:`specification`, section "Allocation").
 
 Clocks and resets
@@ -173,8 +175,9 @@ Rows
 ~~~~
 
 Each level keeps its orders in rows of ``LANES`` slots, in time order, and
-the rows of a level form a list. ``LANES`` is 7, so a row holds up to seven
-orders and the 128 rows hold 896. The fill beats follow the rows, so the
+the rows of a level form a list. A row holds up to ``LANES`` orders, so the
+128 rows hold 896 orders in ``portolan_pra`` and 1,024 in
+``portolan_pra_l8``. The fill beats follow the rows, so the
 layout is specified exactly:
 
 - An add goes into the level's last row when that row holds fewer than
@@ -255,7 +258,8 @@ bits       field   meaning
 =========  ======  ============================================================
 
 ``fill_level`` gives the level and ``fill_last`` is 0. A row holds at most
-seven orders, so entry 7 (``fill_data[255:224]``) is always 0. A row with no
+``LANES`` orders, so in ``portolan_pra`` entry 7 (``fill_data[255:224]``) is
+always 0, while in ``portolan_pra_l8`` it carries the eighth order's fill. A row with no
 allocation sends no beat. One order can appear twice for one aggressor: once
 in the first pass and once in the sweep.
 
@@ -306,7 +310,8 @@ address     name                 type  content
 0x104       ``ADD_OVERFLOW``     ro    adds refused because of the level total
 0x108       ``CANCEL_MISS``      ro    cancels that found no order
 0x10C       ``ADD_ZERO``         ro    adds refused for quantity 0
-0x110       ``CONFIG``           ro    3:0 ``LANES``, which reads 7; 7:4
+0x110       ``CONFIG``           ro    3:0 ``LANES`` (7, or 8 in the
+                                       derivative); 7:4
                                        ``REVISION``, which reads 1 (0 in
                                        release 1.0)
 0x114       ``FREE_ROWS``        ro    8:0 rows not in use, 0 to 128
