@@ -35,3 +35,64 @@ l8_floorplan l8_place l8_global_route: l8_%: $(L8_RTL_LIST)
 
 l8_layout: $(L8_RTL_LIST)
 	$(MAKE) final gds $(L8_VARS)
+
+# Supply feed at the derivative's own bump phase, and the chip's rule for that phase
+L8_POWER_SOURCES := signoff/$(L8_DESIGN)_power_sources.toml
+L8_BUMP_RULE := doc/bump_placement_l8.rst
+L8_BUMP_X := 75.0
+L8_BUMP_Y := 17.5
+L8_FINAL_FILES := $(addprefix $(L8_PNR)/final.,odb def v gds)
+.PHONY: l8_power_sources
+l8_power_sources: $(L8_PNR)/final.def
+	$(MAKE) power_sources $(L8_VARS) POWER_SOURCES=$(L8_POWER_SOURCES) BUMP_RULE=$(L8_BUMP_RULE) \
+	    BUMP_X=$(L8_BUMP_X) BUMP_Y=$(L8_BUMP_Y) $(addprefix -o ,$(L8_FINAL_FILES))
+
+# The project's checks on the derivative's layout, its netlist, its sign-off run and its RTL
+L8_CHECK_VARS = $(L8_VARS) CHECKS_DIR=build/checks_l8 CHECKS_SIGNOFF=build/signoff/$(L8_DESIGN) \
+    SCAN_BENCH=$(L8_SRC)/tests/scan/scan_shift_tb.sv XCHECK_BENCH=$(L8_SRC)/tb/xcheck_tb.sv
+.PHONY: l8_checks l8_checks_fail l8_check_floorplan l8_upset
+l8_checks: $(L8_RTL_LIST)
+	$(MAKE) -k checks report_paths $(L8_CHECK_VARS) $(addprefix -o ,$(L8_FINAL_FILES))
+
+l8_check_floorplan: $(L8_RTL_LIST)
+	$(MAKE) check_floorplan $(L8_VARS) NETLIST=$(L8_NETLIST) CHECK_DEF=$(CHECK_L8_DEF) $(addprefix -o ,$(L8_FINAL_FILES))
+CHECK_L8_DEF ?= $(L8_PNR)/3_3_place.def
+
+# Each changed check must reject a bad input on the derivative's layout too
+l8_checks_fail: $(L8_RTL_LIST)
+	$(MAKE) -k checks-fail check_floorplan_fails $(L8_CHECK_VARS) NETLIST=$(L8_NETLIST) CHECK_DEF=$(L8_PNR)/final.def \
+	    $(addprefix -o ,$(L8_FINAL_FILES))
+
+# The upset run of ECO 1, on the derivative's RTL
+L8_UPSET_DIR := build/checks_l8/upset
+l8_upset: $(L8_RTL_LIST)
+	@mkdir -p $(L8_UPSET_DIR)
+	$(call sim_upset,$(L8_RTL_LIST),$(L8_SRC),$(L8_UPSET_DIR)/sim.log) \
+	    || { echo "l8_upset: FAIL (see $(L8_UPSET_DIR)/sim.log)"; exit 1; }
+	grep -q 'BENCH PASS' $(L8_UPSET_DIR)/sim.log || { echo "l8_upset: FAIL (no BENCH PASS in $(L8_UPSET_DIR)/sim.log)"; exit 1; }
+	@echo "l8_upset: PASS"
+
+# Sign off the derivative, then run the project's own checks on it
+.PHONY: l8_signoff l8_signoff_run
+l8_signoff: l8_layout l8_power_sources
+	$(MAKE) l8_signoff_run
+
+l8_signoff_run: $(L8_RTL_LIST)
+	signoff run $(L8_SIGNOFF) -j $(SIGNOFF_JOBS); status=$$?; \
+	    $(MAKE) l8_checks || status=1; \
+	    $(MAKE) l8_upset || status=1; \
+	    $(MAKE) l8_check_floorplan CHECK_L8_DEF=$(L8_PNR)/final.def || status=1; exit $$status
+
+# Hand-off views of the derivative, loaded into a chip beside a slice of release 1.1's layout
+.PHONY: l8_handoff l8_picture
+L8_HANDOFF_DIR := $(L8_DIR)/handoff
+l8_handoff: $(L8_FINAL_FILES)
+	$(MAKE) handoff handoff_load $(L8_VARS) HANDOFF_DIR=$(L8_HANDOFF_DIR) HANDOFF_SIGNOFF=build/signoff/$(L8_DESIGN) \
+	    LOAD_BESIDE="portolan_pra=$(abspath build/eco/handoff)" $(addprefix -o ,$(L8_FINAL_FILES))
+
+# Pictures of the derivative's placed and routed layouts
+l8_picture: $(L8_FINAL_FILES)
+	$(MAKE) picture $(L8_VARS) PICTURE_DEF=$(L8_PNR)/3_3_place.def PICTURE_PNG=doc/$(L8_DESIGN)_placed.png \
+	    $(addprefix -o ,$(L8_FINAL_FILES))
+	PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" $(MAKE) picture $(L8_VARS) PICTURE_DEF=$(L8_PNR)/final.def \
+	    PICTURE_PNG=doc/$(L8_DESIGN).png $(addprefix -o ,$(L8_FINAL_FILES))
