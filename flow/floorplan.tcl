@@ -116,17 +116,16 @@ if {[llength $banks] < 6 || $header eq "" || $level_table eq ""} {
 
 # Pair the macros: the banks in lane order, and the header with the last bank when the count is odd
 # Header and bank have the same master, so the odd pair mirrors like the others. It goes furthest west, next to
-# the walk controller that reads the header, and the bank pairs follow towards the clip.
+# the walk controller that reads the header, and the bank pairs follow towards the clip. With an even count the
+# header stands alone in the south row and faces the level table across a channel.
 set pairs {}
-if {[llength $banks] % 2} {
+set header_alone [expr {[llength $banks] % 2 == 0}]
+if {!$header_alone} {
     lappend pairs [list $header [lindex $banks end]]
     set banks [lrange $banks 0 end-1]
 }
 foreach {west_bank east_bank} $banks {
     lappend pairs [list $west_bank $east_bank]
-}
-if {[lsearch -exact [concat {*}$pairs] $header] < 0} {
-    error "floorplan: the arrangement pairs the header with an odd bank, and the bank count is even"
 }
 
 # Size the macro grid: mirrored pairs in two rows around the lane street
@@ -158,10 +157,16 @@ set west_x $margin
 set leg_east [expr {$notch_x - $margin}]
 set grid_east [expr {$west_x + $north_pairs * $pair_width + ($north_pairs - 1) * $pair_gap}]
 set south_pair_x [expr {$grid_east - $pair_width}]
-set south_open [expr {$south_pair_x - $west_x - $level_width}]
+set strip_west [expr {$west_x + $level_width}]
+set strip_least [expr {2 * $channel}]
+if {$header_alone} {
+    set strip_west [expr {$strip_west + $channel + $bank_width + $halo}]
+    set strip_least $channel
+}
+set south_open [expr {$south_pair_x - $strip_west}]
 puts [format "floorplan: lane street %.2f um, macro grid ends at x %.2f of %.2f, south strip %.2f um open" \
     $street $grid_east $leg_east $south_open]
-if {$grid_east > $leg_east || $street < 12.0 || $south_open < 2 * $channel} {
+if {$grid_east > $leg_east || $street < 12.0 || $south_open < $strip_least} {
     error "floorplan: the macro grid does not fit the western leg"
 }
 
@@ -209,6 +214,19 @@ $channel_blockage setSoft
 place_macro -macro_name [$level_table getName] \
     -location [list $west_x [expr {$bottom_y + $bank_height - $level_height + $track}]] -orientation R180
 $level_table setPlacementStatus FIRM
+
+# Put a lone header east of the level table, pins west across a channel of the same width, with its top on the
+# street and its pin edge on an M5 track
+# The header is flipped top to bottom like the south pair, so that its read data pins lie nearest the street.
+# Its channel is closed to the south and east like the south pair's, and gets the same soft blockage.
+if {$header_alone} {
+    set x [expr {[snap [expr {$west_x + $level_width + $channel - $m5_offset}] $m5_pitch] + $m5_offset}]
+    place_macro -macro_name [$header getName] -location [list $x [expr {$bottom_y + $track}]] -orientation MX
+    $header setPlacementStatus FIRM
+    set header_channel [odb::dbBlockage_create $block [expr {[[$level_table getBBox] xMax] + round($halo * $dbu)}] \
+        [[$header getBBox] yMin] [expr {[[$header getBBox] xMin] - round($halo * $dbu)}] [[$header getBBox] yMax]]
+    $header_channel setSoft
+}
 
 # Find ports by name patterns
 proc ports_matching {patterns} {
@@ -269,7 +287,7 @@ place_pin_row [lrange $fill_ports $vertical_count end] M5 \
 set clock_x [expr {([[[lindex [lindex $pairs end] 1] getBBox] xMax] / double($dbu) + $leg_east) / 2.0}]
 place_pin_row {clk rst_n} M5 $clock_x $pin_depth $pin_pitch 0
 set test_ports [concat {scan_en test_mode} [ports_matching scan_in*] [ports_matching scan_out*]]
-set test_x [expr {$west_x + $level_width + ($south_open - $pin_pitch * [llength $test_ports]) / 2.0}]
+set test_x [expr {$strip_west + ($south_open - $pin_pitch * [llength $test_ports]) / 2.0}]
 place_pin_row $test_ports M5 $test_x $pin_depth $pin_pitch 0
 
 # Put the APB pins under the eastern block

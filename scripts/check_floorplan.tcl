@@ -216,14 +216,16 @@ dict for {name box} $macro_boxes {
     }
 }
 
-# Check that the banks and the header pair up across their channels, pin edge to pin edge
+# Check that the banks and the header pair up across their channels, pin edge to pin edge, in one row
+# A lone header's partner is the level table, which is shorter, so rows are told apart by overlap.
+set partners {}
 foreach bank [lsort -dictionary [dict keys $macro_boxes]] {
     set inst [$block findInst $bank]
     if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
     lassign [dict get $macro_boxes $bank] x0 y0 x1 y1
     set partner ""
     dict for {other other_box} $macro_boxes {
-        if {$other eq $bank || [lindex $other_box 1] != $y0} continue
+        if {$other eq $bank || [lindex $other_box 1] >= $y1 || [lindex $other_box 3] <= $y0} continue
         if {[$inst getOrient] in {MY R180} && [lindex $other_box 0] > $x1
                 && [[$block findInst $other] getOrient] in {R0 MX}} {
             if {$partner eq "" || [lindex $other_box 0] < [lindex [dict get $macro_boxes $partner] 0]} {
@@ -239,14 +241,22 @@ foreach bank [lsort -dictionary [dict keys $macro_boxes]] {
     }
     if {$partner eq ""} {
         fail "$bank has no mirrored partner across its channel"
+    } else {
+        dict set partners $bank $partner
     }
 }
 pass "$facing macros face a channel of $channel um or more"
 
-# Check that the banks and the header form mirrored pairs and that the header and level table stand at the west edge
+# Check that the level table stands at the west edge, and the header too unless it faces the level table
 set pair_count 0
+set header_place "at the west edge"
 dict for {name box} $macro_boxes {
     set master [[[$block findInst $name] getMaster] getName]
+    if {[regexp {header} $name] && [dict exists $partners $name]
+            && [[[$block findInst [dict get $partners $name]] getMaster] getName] eq "fakeram7_128x64"} {
+        set header_place "facing the level table"
+        continue
+    }
     if {$master eq "fakeram7_128x64" || [regexp {header} $name]} {
         if {[lindex $box 0] > $core_x0 + $tolerance} {
             fail "$name stands [format %.2f [expr {[lindex $box 0] - $core_x0}]] um off the west edge"
@@ -259,7 +269,7 @@ dict for {name box} $macro_boxes {
 if {$pair_count % 2} {
     fail "$pair_count banks and header do not form pairs"
 } else {
-    pass "[expr {$pair_count / 2}] pairs of banks and header, header and level table at the west edge"
+    pass "[expr {$pair_count / 2}] pairs of banks and header, level table at the west edge, header $header_place"
 }
 
 # Follow a net back through buffers, inverters and clock gates to a port or a cell
