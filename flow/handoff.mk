@@ -43,10 +43,11 @@ $(HANDOFF_DIR)/$(DESIGN)_fast.spef: $(HANDOFF_SIGNOFF)/parasitics/FF.spef $(HAND
 # Read the constraints without their input drivers, because a model counts a driving cell into every arc and the
 # chip drives the ports with its own cells
 HANDOFF_SDC = $(HANDOFF_DIR)/constraints/$(DESIGN).sdc
+# The top file is copied under the design's name, beside the files that it sources.
 $(HANDOFF_SDC): $(SDC_FILES)
 	@mkdir -p $(@D)
-	cp $(SDC_FILES) $(@D)/
-	sed -i '/^set_driving_cell/d' $@
+	cp $(filter-out $(SDC_FILE),$(SDC_FILES)) $(@D)/
+	sed '/^set_driving_cell/d' $(SDC_FILE) > $@
 
 # Write each corner and mode in a session of its own, so that the fast view keeps its own clock-to-output delays
 $(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_func_%.sdc: \

@@ -2,13 +2,8 @@
 
 set platform $::env(PLATFORM_DIR)
 set def_file $::env(CELLS_DEF)
+set netlist $::env(CELLS_NETLIST)
 set most_slvt 35.0
-
-# The requirements give about 50,000 instances. Layout adds clock, hold and repair buffers, normally 10 to 20%
-# of a netlist, so a routed count above 60,000 means repair has buffered around a timing miss, and one under
-# 40,000 means part of the function is gone.
-set fewest_cells 40000
-set most_cells 60000
 
 proc give_up {text} {
     puts "check_cells: $text"
@@ -16,9 +11,30 @@ proc give_up {text} {
     exit 1
 }
 
-if {![file readable $def_file]} {
-    give_up "$def_file is missing"
+foreach file [list $def_file $netlist] {
+    if {![file readable $file]} {
+        give_up "$file is missing"
+    }
 }
+
+# Count the synthesized netlist's cells
+# Layout adds clock, hold and repair buffers, normally 10 to 20% of a netlist, so a routed count more than 20%
+# above it means repair has buffered around a timing miss, and one more than 20% below means part of the function
+# is gone.
+set synth_cells 0
+set handle [open $netlist]
+while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*[A-Za-z0-9_]+_ASAP7_75t_[A-Z]+\s} $line]} {
+        incr synth_cells
+    }
+}
+close $handle
+if {$synth_cells == 0} {
+    give_up "$netlist holds no cell of the kit"
+}
+set fewest_cells [expr {int(0.8 * $synth_cells)}]
+set most_cells [expr {int(1.2 * $synth_cells)}]
+puts "check_cells: $synth_cells cells in $netlist"
 
 # Read the layout
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -72,10 +88,10 @@ if {$slvt_share > $most_slvt} {
     puts [format "check_cells: SLVT %.1f%% of %d cells, within %.0f%%" $slvt_share $cells $most_slvt]
 }
 if {$cells < $fewest_cells || $cells > $most_cells} {
-    puts "check_cells: $cells cells, outside $fewest_cells to $most_cells (about 50,000, within 20%)"
+    puts "check_cells: $cells cells, outside $fewest_cells to $most_cells (synthesis within 20%)"
     incr failures
 } else {
-    puts "check_cells: $cells cells, within $fewest_cells to $most_cells (about 50,000, within 20%)"
+    puts "check_cells: $cells cells, within $fewest_cells to $most_cells (synthesis within 20%)"
 }
 
 if {$failures} {

@@ -22,7 +22,7 @@ check_trunk:
 	TRUNK_DEF=$(CHECKS_DEF) $(CHECKS_OPENROAD) scripts/check_trunk.tcl
 
 check_cells:
-	CELLS_DEF=$(CHECKS_DEF) $(CHECKS_OPENROAD) scripts/check_cells.tcl
+	CELLS_DEF=$(CHECKS_DEF) CELLS_NETLIST=$(NETLIST) $(CHECKS_OPENROAD) scripts/check_cells.tcl
 
 # Trace the chains of the netlist, then shift a pattern through each
 SCAN_DIR := $(CHECKS_DIR)/scan_shift
@@ -74,7 +74,7 @@ check_trunk_fails:
 	    $(CHECKS_OPENROAD) scripts/check_trunk.tcl,of trunk wire on M6/M7. under 95)
 
 check_cells_fails:
-	$(call expect_failure,check_cells,CELLS_DEF=tests/cases/check_cells/slvt_heavy.def \
+	$(call expect_failure,check_cells,CELLS_DEF=tests/cases/check_cells/slvt_heavy.def CELLS_NETLIST=$(NETLIST) \
 	    $(CHECKS_OPENROAD) scripts/check_cells.tcl,SLVT [0-9.]+% of [0-9]+ cells. over 35)
 
 scan_shift_fails:
