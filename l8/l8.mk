@@ -16,15 +16,23 @@ L8_VARS := DESIGN=$(L8_DESIGN) SYN_DIR=$(L8_SYN_DIR) PNR_DIR=$(L8_PNR) RTL_LIST=
 .PHONY: l8_sources l8_synth l8_floorplan l8_place l8_global_route l8_layout
 
 # Copy the 1.0 RTL, testbench and scan bench, then apply ECO 1's patches and the derivative's own
+# The copy is made beside the sources, and only files whose content differs replace them, so that a changed patch
+# of the bench does not date the RTL and start synthesis again.
 L8_BASE_FILES := $(ECO_BASE_FILES) tests/scan/scan_shift_tb.sv
+L8_NEW_SRC := $(L8_DIR)/src.new
 l8_sources: $(L8_RTL_LIST)
 $(L8_RTL_LIST): $(L8_PATCHES) $(L8_BASE_FILES)
-	rm -rf $(L8_SRC)
-	mkdir -p $(L8_SRC)/tests
-	cp -r rtl tb $(L8_SRC)/
-	cp -r tests/scan $(L8_SRC)/tests/
-	for patch_file in $(L8_PATCHES); do patch -s -p1 -d $(L8_SRC) < $$patch_file || exit 1; done
-	sed 's@^rtl/@$(L8_SRC)/rtl/@' $(L8_SRC)/rtl/files.f > $@
+	rm -rf $(L8_NEW_SRC)
+	mkdir -p $(L8_NEW_SRC)/tests $(L8_SRC)
+	cp -r rtl tb $(L8_NEW_SRC)/
+	cp -r tests/scan $(L8_NEW_SRC)/tests/
+	for patch_file in $(L8_PATCHES); do patch -s -p1 -d $(L8_NEW_SRC) < $$patch_file || exit 1; done
+	cd $(L8_SRC) && find . -type f | while read -r file; do test -e ../src.new/$$file || rm $$file; done
+	cd $(L8_NEW_SRC) && find . -type f | while read -r file; do \
+	    cmp -s $$file ../src/$$file || { mkdir -p ../src/$$(dirname $$file) && cp $$file ../src/$$file; }; done
+	rm -rf $(L8_NEW_SRC)
+	sed 's@^rtl/@$(L8_SRC)/rtl/@' $(L8_SRC)/rtl/files.f > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # Synthesize and lay out the derivative with the common scripts and settings
 l8_synth: $(L8_RTL_LIST)
@@ -96,3 +104,19 @@ l8_picture: $(L8_FINAL_FILES)
 	    $(addprefix -o ,$(L8_FINAL_FILES))
 	PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" $(MAKE) picture $(L8_VARS) PICTURE_DEF=$(L8_PNR)/final.def \
 	    PICTURE_PNG=doc/$(L8_DESIGN).png $(addprefix -o ,$(L8_FINAL_FILES))
+
+# The derivative's upset run must fail on a counter that never counts
+L8_UPSET_CASE := build/checks_l8/cases/upset
+.PHONY: l8_upset_fails
+l8_upset_fails: $(L8_RTL_LIST)
+	rm -rf $(L8_UPSET_CASE)
+	mkdir -p $(L8_UPSET_CASE)
+	cp -r $(L8_SRC) $(L8_UPSET_CASE)/src
+	sed -i 's/row_sum_error_low + 16.(evt_row_sum_error)/row_sum_error_low/' $(L8_UPSET_CASE)/src/rtl/pra_regs.sv
+	! cmp -s $(L8_SRC)/rtl/pra_regs.sv $(L8_UPSET_CASE)/src/rtl/pra_regs.sv
+	sed 's@^$(L8_SRC)/@$(L8_UPSET_CASE)/src/@' $(L8_RTL_LIST) > $(L8_UPSET_CASE)/files.f
+	$(call sim_upset,$(L8_UPSET_CASE)/files.f,$(L8_UPSET_CASE)/src,$(L8_UPSET_CASE)/sim.log) > /dev/null || true
+	! grep -a -q 'BENCH PASS' $(L8_UPSET_CASE)/sim.log
+	grep -a 'BENCH FAIL' $(L8_UPSET_CASE)/sim.log
+	grep -a -q 'reads 0, expected' $(L8_UPSET_CASE)/sim.log
+	@echo "l8_upset_fails: the counter that never counts was rejected"
