@@ -178,3 +178,63 @@ changes, adds, cancels with merges and drops, either reset mid-pass), the 1.0
 row-sum arithmetic is exact, 19 bits hold the sum, the stages line up, the
 ungated leaves that carry flops had 12 ps of clock slew to spare, the APB read
 path had 422.8 ps to spare, and 0x118 decodes cleanly.
+
+Eight-lane derivative
+---------------------
+
+The derivative's plan (:doc:`floorplan`, section "Eight-lane derivative") was
+reviewed before its floorplan was coded, by a reviewer who had no part in it
+and who read the requirements, the plan, the RTL that eight lanes widen, the
+first eight-lane synthesis and the scripts. The reviewer worked the farthest
+bank's read, the channel mouths, the one-cycle clip, the first-fill budget,
+the clock trunk, the supply drop, hold at the ports and the cell name through
+them. Each row gives the failing case as found and the fix that followed.
+
+=====  ============================================  ==========  =================================================  ==================================
+id     failing case                                  severity    fix, or reason for none                            covered by
+=====  ============================================  ==========  =================================================  ==================================
+D1     The plan rounded *H* down to 135.54 um from   document    The plan's table now gives the script's figures:   ``make l8_floorplan`` log; the
+       the synthesis area. The script measures LEF   wrong       *H* = 136.08 um, *W* = 204.12 um, 27,776.6 um²     ``die_area_um2`` goal of the
+       areas (11,282.0 um²) and rounds up to                     of die box, 2.6% under the limit.                  derivative's sign-off run
+       136.08 um, so every coordinate moved.
+D2     The planned arrangement fails the script's    target      The script has an even-count branch: a lone        ``make l8_check_floorplan`` on the
+       own fit test (open strip 25.7 um against      broken      header faces the level table, the open strip is    placed and final layouts; ``make
+       30.24), puts four test pins under the                     measured from the header and needs one channel,    l8_check_floorplan_fails`` turns
+       header, leaves the header off the M5 grid,                the test pins are centred in it, and the header's  the header and must fail
+       and fails ``check_floorplan`` three ways.                 pin edge is snapped. The check accepts a header
+                                                                 that faces the level table in one row.
+D3     The open south strip (862 um²) is smaller     target at   The header is flipped (MX) so that its read pins   placement trial in the floorplan
+       than the 1,009 um² of cells that seven lanes  risk        face the street, and its channel gets the soft     guide: +7.8 ps placed with the
+       placed there, and the header's channel is a               blockage of the south pair's. The south pair was   pair under the north row, −85.6 ps
+       closed pocket like the south pair's in run                also placed at the leg's east edge, and lost.      and 4 edges over with the pair at
+       13.                                                                                                          the east edge
+D4     The plan put the lane registers at the        document    The guide says that the lanes sit by the clip and  placed read slack of ``g_bank[0]``:
+       channel mouths and the far read at 135 um.    wrong       the read carries the hop, about 184 um from bank   +281 ps
+       Run 05 and the seven-lane placement put                   0.
+       them by the clip, 184 um from bank 0.
+D5     The upset run's cancelling pair falls in two  test wrong  The derivative's bench patch sets the cases'       ``make l8_upset`` passes;
+       rows at eight lanes, so the model counts 4                orders from ``LANES``, so each case keeps its row  ``make l8_upset_fails`` rejects
+       rows against the expected 2.                              geometry (the same orders at seven lanes).         the counter that never counts
+D6     ``check_cells`` fails any layout above        check      The window is the design's own synthesized count   ``make l8_checks``;
+       60,000 cells, and eight lanes should place    wrong       within 20%.                                        ``check_cells_fails``
+       about 64,700.
+D7     The hand-off copies ``portolan_pra.sdc`` but  wrong       The top constraints are copied under the design's  ``make l8_handoff``
+       edits ``portolan_pra_l8.sdc``, so no          function    name.
+       Liberty or SDC view of the derivative is
+       built.
+D8     The plan carried the seven-lane drop over by  document    The estimate is gone. The drop is judged on the    the derivative's sign-off ``ir``
+       power density, but the drop follows where     wrong       derivative's routed layout, and its feed and rule  check at the phase of its own
+       the bumps land, and the new outline brings                are written at the phase that signs off.           bump rule
+       a VDD pad over banks 0 and 1.
+D9     "Three adders" is four carry-save levels      document    Corrected, with the timer's −66.9 ps at eight      the derivative's placed and
+       and a carry-propagate adder, and "1 ps of     wrong       lanes against −68.6 ps at seven.                   signed-off timing
+       slack" is synthesis's aim, not a timing.
+=====  ============================================  ==========  =================================================  ==================================
+
+The reviewer also found holding: every module takes ``LANES`` from the top,
+the 19-bit row sum holds eight quantities of 65,535, the clip's running
+amounts do not deepen with the lane count, the first fill stays at 22 of 24
+cycles, the farthest read address reaches bank 5 at about 161 um, the channel
+mouths have tracks for their nets by count, the clock pin lies between the
+south pair and the leg's edge, the port structure that sets hold is
+unchanged, and every view takes the cell name from the design.

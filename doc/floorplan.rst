@@ -342,8 +342,9 @@ floorplan check on that stage.
   routing on M2 to M7 becomes doubtful;
 - every pin is on its edge, and ``clk`` lies under the western leg;
 - every macro turns its pin edge to a clear channel of 12 um or more, every
-  bank and the header face a mirrored partner across their channel, and the
-  header and the level table stand at the west edge;
+  bank and the header face a mirrored partner across their channel in one
+  row, the level table stands at the west edge, and the header does too
+  unless it faces the level table (the eight-lane arrangement);
 - eight chains run from ``scan_in`` to ``scan_out``, seven on ``clk`` and one
   on ``apb_clk``, with every scan flop on one of them and none ending on a
   synchronizer's first stage;
@@ -351,6 +352,8 @@ floorplan check on that stage.
 
 ``make check_floorplan_fails`` turns one bank away from its channel and moves
 ``fill_valid`` to the west edge, and requires the check to reject the result.
+``make l8_check_floorplan`` and ``make l8_checks_fail`` run the same check
+and its bad case on the eight-lane derivative.
 
 Eight-lane derivative
 ---------------------
@@ -363,29 +366,32 @@ cell name is ``portolan_pra_l8`` in every view. ``l8/rtl.patch`` renames the
 top and sets the lane count on top of ECO 1's patches, and ``make l8_layout``
 runs the same flow scripts into ``build/l8``. The seven-lane builds are left
 as they are. This section is the derivative's plan, written before its
-floorplan was coded, with the figures of its first synthesis.
+floorplan was coded and corrected by its review (rows D1 to D9 of
+:doc:`design_review`). The figures are those of the derivative's first
+floorplan and placement, and of its first synthesis.
 
 Outline
 ~~~~~~~
 
-Synthesis of the eight-lane RTL gives 56,136 cells, 11,245 of them registers,
-and 11,213.5 um² with the ten macros (``build/l8/syn/synth.log``). The same
-rule as above, 53% of the L core area with *W* = 1.5 *H*, then gives:
+Synthesis of the eight-lane RTL gives 56,136 cells, 11,245 of them registers
+(``build/l8/syn/synth.log``). The floorplan script measures 8,392.8 um² of
+cells and 2,889.2 um² of macros from the LEF views, and the rule above, 53%
+of the L core area with *W* = 1.5 *H*, then gives:
 
 ========================  ==================  ==================
 quantity                  ``portolan_pra``    ``portolan_pra_l8``
 ========================  ==================  ==================
-cells and macros          10,061.7 um²        11,213.5 um²
-L core area at 53%        19,103 um²          21,158 um²
-*H*, rounded up to 0.54   129.06 um           135.54 um
-*W*                       193.59 um           203.31 um
-notch corner              (116.15, 71.01)     (121.99, 74.52)
-die box                   24,984.7 um²        27,556.6 um²
+cells and macros (LEF)    10,124.5 um²        11,282.0 um²
+L core area at 53%        19,103 um²          21,287 um²
+*H*, rounded up to 0.54   129.06 um           136.08 um
+*W*                       193.59 um           204.12 um
+notch corner              (116.15, 71.01)     (122.47, 74.79)
+die box                   24,984.7 um²        27,776.6 um²
 ========================  ==================  ==================
 
-The die box stays under the specification's ceiling of 28,500 um² with 3.3%
-to spare, which the rounding of *H* and the row-sum check's growth already
-use in part.
+The die box stays under the sign-off limit of 28,500 um² with 2.6% to spare.
+The largest *H* under that limit is 137.70 um, which would admit 2.7% more
+cell area.
 
 Macros
 ~~~~~~
@@ -394,77 +400,87 @@ Eight banks form four mirrored pairs with no odd one left over, so the header
 has no bank to pair with. The pairs keep the seven-lane slots: banks 0 and 1,
 2 and 3, 4 and 5 in the north row from the west, and banks 6 and 7 in the
 south row under the eastern north pair. The north row then ends at
-x = 99.84 um, 20 um short of the leg's east edge (119.83 um), and a fourth
+x = 99.84 um, 20.5 um short of the leg's east edge (120.31 um), and a fourth
 north pair (31.84 um) does not fit.
 
 The header stands alone in the south row, east of the level table. It turns
-its pin edge west (orientation R0) and the level table turns its own east
-(R180), so the two face each other across one 15.12 um channel with their tops
-on the street. The walk controller, the intake's level fetch and the book
-update read both macros, and they gather at that channel's mouth, next to the
-aggressor and update pins at the street's west end. The header loop of the
-walk controller (header read, link, next header address) then runs between
-the header's pins and the channel mouth, and never crosses the street.
+its pin edge west and the level table turns its own east, so the two face
+each other across one 15.12 um channel with their tops on the street. The
+header is flipped top to bottom (MX) like the south pair, so that its read
+data pins lie nearest the street. The walk controller, the intake's level
+fetch and the book update read both macros, and they gather at that channel's
+mouth, next to the aggressor and update pins at the street's west end. The
+channel is closed to the south by the die edge and to the east by the header,
+as the south pair's channel is, so it gets the same soft placement blockage.
+The header's pin edge lies on an M5 track, as every pair's does.
 
-===========  ============================  =============  ======  ===========
-lanes        macro                         x (um)         y (um)  orientation
-===========  ============================  =============  ======  ===========
-0, 1         ``g_bank[0]``, ``[1]``        2.16, 25.64    99.73   MY, R0
-2, 3         ``g_bank[2]``, ``[3]``        35.09, 58.57   99.73   MY, R0
-4, 5         ``g_bank[4]``, ``[5]``        68.02, 91.50   99.73   MY, R0
-6, 7         ``g_bank[6]``, ``[7]``        68.02, 91.50   2.21    R180, MX
-level        ``u_level``                   2.16           14.21   R180
-header       ``u_header``                  34.00          2.21    R0
-===========  ============================  =============  ======  ===========
+============  ============================  =============  ======  ===========
+lanes         macro                         x (um)         y (um)  orientation
+============  ============================  =============  ======  ===========
+0, 1          ``g_bank[0]``, ``[1]``        2.16, 25.64    100.27  MY, R0
+2, 3          ``g_bank[2]``, ``[3]``        35.09, 58.57   100.27  MY, R0
+4, 5          ``g_bank[4]``, ``[5]``        68.02, 91.50   100.27  MY, R0
+6, 7          ``g_bank[6]``, ``[7]``        68.02, 91.50   2.23    R180, MX
+level         ``u_level``                   2.16           14.23   R180
+header        ``u_header``                  34.00          2.23    MX
+============  ============================  =============  ======  ===========
 
 The south strip would be 13.5 um tall under a street centred on the notch's
 corner, so the south row stands on the core's south edge as before, and the
-street between the rows grows to 64.0 um. The open south strip between the
-header and the south pair is about 25 um wide, against 49 um at seven lanes.
-The planner and the divider keep it, and their registers may spill onto the
-street.
+street between the rows is 64.56 um. The open south strip between the
+header's halo and the south pair is 25.1 um wide, against 49.1 um at seven
+lanes, and it needs to hold only the test pins and what placement puts there.
+The script therefore asks one channel width of it for a lone header, against
+two for the seven-lane arrangement.
 
 Two other arrangements were considered. With the header in the north row, the
-row needs 122 um of the leg's 119.8 um. With the header turned east (R180)
-beside the level table, each macro gets a channel of its own and the open
-strip loses another 15 um. The arrangement above is judged at placement
-against the second one on the header loop's slack and on the congestion at
-the two western channel mouths.
+row needs 122 um of the leg's 120.3 um. With the south pair moved east to the
+leg's east edge, the open strip grows to 45.6 um. That one was placed beside
+the first, and lost:
+
+=====================================  ====================  ==================
+first placement (``build/l8``)         south pair under the  south pair at the
+                                       eastern north pair    leg's east edge
+=====================================  ====================  ==================
+placed setup slack, SS                 +7.8 ps               −85.6 ps (TNS
+                                                             −2,269 ps)
+global route, gcell edges over share   0                     4, at the notch's
+                                                             inner corner
+setup slack after global route         +14.5 ps              not reached
+=====================================  ====================  ==================
+
+The south pair at the east edge takes the ground below the notch's inner
+corner, where the clip and the fill port sit, and the fill pins' wires then
+crowd the gcells at the corner.
 
 Data flow to the clip
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each bank's read data (64 bits) leaves its pins into the pair's channel and
-enters the lane's bank data register at the channel mouth. The lane's
-pipeline (bank data register, two multiply stages, rounding and threshold)
-spreads along the street towards the clip, one stage a cycle, so the
-distance from a bank to the clip is paid in the cycles of the lane and not in
-one. The prefix sums, the clip, the compactor, the fill buffer and the fill
-port sit at the notch's inner corner, between the eastern channel mouths and
-the fill pins.
+Each bank's read data (64 bits) leaves its pins into the pair's channel. As at
+seven lanes, the lanes are not fenced and placement puts their registers near
+the prefix sums and the clip, between the eastern channel mouths and the fill
+port at the notch's inner corner (run 05 of the run records). The read from
+the macro, which has no logic, therefore carries the long hop. Banks 0 and 1
+are now furthest from the clip, in the slot of the seven-lane header pair, and
+their read pins lie about 184 and 169 um (Manhattan) from the clip's
+registers. At placement the worst read from ``g_bank[0]`` keeps 281 ps of
+slack (to the planner's top slice, which reads lane 0 with the header), and
+the worst reads from banks 1, 5, 6 and 7 keep 414 to 568 ps.
 
-Banks 0 and 1 are now furthest from the clip. Their channel mouth lies at
-about (18, 100) um, the slot of the seven-lane header pair, against a clip near
-(112, 60) um, about 135 um Manhattan. At seven lanes bank 6 stood in that slot,
-and its reads kept 312 ps or more of slack 165 um from the clip. The read is
-the stage without logic, so it is the stage that can carry the wire. Banks 6
-and 7 face the eastern north pair across the street, nearest the clip.
-
-The eight read buses together carry 512 bits, but only the lanes' outputs
-(*q*', *p*, the LMM flag, the handle) reach the clip, and the routes are spread
-over four channel mouths. At global routing the flow stops if any gcell edge
-is over its share, which judges the mouths.
+The eight read buses together carry 512 bits, spread over four channel
+mouths. At global routing the flow stops if any gcell edge is over its share,
+which judges the mouths, and no edge is over.
 
 The clip closes the remaining-quantity update and the eight lanes' clips in
-one cycle, as at seven lanes. The prefix sums *P*\ :sub:`i` of *q*' and of *p*
-are formed and registered in the two cycles before the clip, so the clip
-stage subtracts each lane's registered prefix from *R* and clamps, all lanes
-in parallel, while *R* falls by min(*R*, Σ*q*') from a registered row sum.
-The eighth lane adds one parallel clamp and one term to the prefix trees,
-whose depth is three adders for seven lanes and for eight. Synthesis
-estimates the worst path, the FIFO remainder's recurrence in the clip, at
-1 ps of slack, as it did at seven lanes. The first-fill budget is the same
-pipeline, 22 cycles measured at seven lanes against the bound of 24.
+one cycle, as at seven lanes. The prefix sums of *q*' and *p* are formed and
+registered in the two cycles before the clip, each by four carry-save levels
+and one carry-propagate adder at seven lanes and at eight. The running amounts
+(FIFO remainder and both budgets) compare and subtract a registered row total,
+so their loops do not deepen with the lane count. The eighth lane adds one
+clamp and fan-out: each running amount drives about 48 loads a bit against 42.
+Synthesis's own timer reads −66.9 ps on the FIFO remainder's recurrence at
+eight lanes, against −68.6 ps at seven, before layout repair. The first-fill
+budget is the same pipeline, 22 cycles against the bound of 24.
 
 Pins
 ~~~~
@@ -475,30 +491,30 @@ outline, so they move with it:
 =============================  ================================  =====  ================
 ports                          edge                              layer  span (um)
 =============================  ================================  =====  ================
-``agg_*``, ``upd_*`` (228)     west, centred on the street       M4     y 45.9 to 89.7
-``fill_*``, first half (133)   notch, vertical edge              M4     y 76.5 to 114.8
-``fill_*``, second half (133)  notch, horizontal edge            M5     x 124.0 to 162.3
-``clk``, ``rst_n``             south, east of the south pair     M5     x 109.8
-``scan_*``, ``test_mode``      south, in the open south strip    M5     x 53 to 57
-APB, its clock and reset (83)  south, under the east block       M5     x 154.7 to 170.6
+``agg_*``, ``upd_*`` (228)     west, centred on the street       M4     y 46.1 to 89.7
+``fill_*``, first half (133)   notch, vertical edge              M4     y 76.8 to 114.8
+``fill_*``, second half (133)  notch, horizontal edge            M5     x 124.5 to 162.5
+``clk``, ``rst_n``             south, east of the south pair     M5     x 110.1 and 110.3
+``scan_*``, ``test_mode``      south, in the open south strip    M5     x 53.7 to 57.0
+APB, its clock and reset (83)  south, under the east block       M5     x 155.3 to 171.1
 =============================  ================================  =====  ================
 
 Clock, scan and power
 ~~~~~~~~~~~~~~~~~~~~~
 
 The clock enters on the south edge east of the south pair, and the trunk
-routes on M6 and M7 under ``clock_trunk`` as at seven lanes. The sinks'
-centre moves with the outline, and the pin stays between the south pair and
-the leg's east edge. The tree aims at 32 ps on the sinks. The trunk's wire
-over the macros stays on M6 and M7, since the macros' obstructions end at M4.
+routes on M6 and M7 under ``clock_trunk`` as at seven lanes. The tree aims at
+32 ps on the sinks, and the macros' clock pins stay on their own gates
+(nineteen at eight lanes). The trunk's wire over the macros stays on M6 and
+M7, since the macros' obstructions end at M4.
 
-Scan keeps eight chains, seven on ``clk`` and one on ``apb_clk``. About
-11,160 core flops give about 1,594 flops a chain.
+Scan keeps eight chains, seven on ``clk`` and one on ``apb_clk``: six core
+chains of 1,595 flops and one of 1,593, and the APB chain of 82.
 
 The grid keeps the seven-lane layers, widths and pitches, and the macro grid
-covers all ten macros. At about the same power density (eight lanes draw
-about an eighth more on a die 10% larger) the drop should stay near the
-seven-lane 1.47%. The bump lattice's phase is judged again on the new outline,
-starting with the seven-lane phase (a VDD bump at (75, 17.5) um in the block's
-axes), and the derivative's own placement rule and supply feed are written
-from the phase that signs off.
+covers all ten macros. The static drop depends on where the bumps land on the
+outline more than on the power density (run 14 of the run records), and the
+new outline brings other pads into the L, so the seven-lane drop says nothing
+about the derivative. The drop is judged on the derivative's first routed
+layout, and its own supply feed and placement rule are written at the phase
+that signs off.

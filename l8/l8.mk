@@ -120,3 +120,15 @@ l8_upset_fails: $(L8_RTL_LIST)
 	grep -a 'BENCH FAIL' $(L8_UPSET_CASE)/sim.log
 	grep -a -q 'reads 0, expected' $(L8_UPSET_CASE)/sim.log
 	@echo "l8_upset_fails: the counter that never counts was rejected"
+
+# The floorplan check must reject a lone header turned away from the level table
+L8_BAD_DEF := build/tests/floorplan_turned_header.def
+.PHONY: l8_check_floorplan_fails
+l8_check_floorplan_fails: $(L8_RTL_LIST)
+	@mkdir -p build/tests
+	GOOD_DEF=$(CHECK_L8_DEF) BAD_DEF=$(L8_BAD_DEF) openroad -no_splash -exit tests/cases/floorplan_turned_header.tcl
+	CHECK_DEF=$(L8_BAD_DEF) NETLIST=$(L8_NETLIST) openroad -no_splash -exit scripts/check_floorplan.tcl \
+	    > build/tests/floorplan_turned_header.log; status=$$?; grep '^FAIL' build/tests/floorplan_turned_header.log; \
+	    test $$status -ne 0
+	grep -q '9 banks and header do not form pairs' build/tests/floorplan_turned_header.log
+	@echo "l8_check_floorplan_fails: the turned header was rejected"
