@@ -215,7 +215,7 @@ D4     The plan put the lane registers at the        document    The guide says 
 D5     The upset run's cancelling pair falls in two  test wrong  The derivative's bench patch sets the cases'       ``make l8_upset`` passes;
        rows at eight lanes, so the model counts 4                orders from ``LANES``, so each case keeps its row  ``make l8_upset_fails`` rejects
        rows against the expected 2.                              geometry (the same orders at seven lanes).         the counter that never counts
-D6     ``check_cells`` fails any layout above        check      The window is the design's own synthesized count   ``make l8_checks``;
+D6     ``check_cells`` fails any layout above        check       The window is the design's own synthesized count   ``make l8_checks``;
        60,000 cells, and eight lanes should place    wrong       within 20%.                                        ``check_cells_fails``
        about 64,700.
 D7     The hand-off copies ``portolan_pra.sdc`` but  wrong       The top constraints are copied under the design's  ``make l8_handoff``
