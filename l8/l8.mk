@@ -53,7 +53,7 @@ L8_FINAL_FILES := $(addprefix $(L8_PNR)/final.,odb def v gds)
 .PHONY: l8_power_sources
 l8_power_sources: $(L8_PNR)/final.def
 	$(MAKE) power_sources $(L8_VARS) POWER_SOURCES=$(L8_POWER_SOURCES) BUMP_RULE=$(L8_BUMP_RULE) \
-	    BUMP_X=$(L8_BUMP_X) BUMP_Y=$(L8_BUMP_Y) $(addprefix -o ,$(L8_FINAL_FILES))
+	    BUMP_X=$(L8_BUMP_X) BUMP_Y=$(L8_BUMP_Y) POWER_SOURCES_TARGET=l8_power_sources $(addprefix -o ,$(L8_FINAL_FILES))
 
 # The project's checks on the derivative's layout, its netlist, its sign-off run and its RTL
 L8_CHECK_VARS = $(L8_VARS) CHECKS_DIR=build/checks_l8 CHECKS_SIGNOFF=build/signoff/$(L8_DESIGN) \

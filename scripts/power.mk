@@ -4,6 +4,7 @@ POWER_SOURCES := signoff/power_sources.toml
 BUMP_RULE := doc/bump_placement.rst
 POWER_SOURCES_DEF ?= $(PNR_DIR)/final.def
 POWER_OPENROAD := openroad -no_splash -exit -threads 4
+POWER_SOURCES_TARGET ?= power_sources
 
 .PHONY: power_sources power_sources_fails
 
@@ -11,7 +12,7 @@ POWER_OPENROAD := openroad -no_splash -exit -threads 4
 power_sources: $(POWER_SOURCES) $(BUMP_RULE)
 
 $(POWER_SOURCES) $(BUMP_RULE) &: $(POWER_SOURCES_DEF) scripts/power_sources.tcl
-	SOURCES_DEF=$< SOURCES_TOML=$(POWER_SOURCES) SOURCES_RULE=$(BUMP_RULE) SOURCES_TARGET=power_sources \
+	SOURCES_DEF=$< SOURCES_TOML=$(POWER_SOURCES) SOURCES_RULE=$(BUMP_RULE) SOURCES_TARGET=$(POWER_SOURCES_TARGET) \
 	    $(POWER_OPENROAD) scripts/power_sources.tcl
 
 # The generator must refuse the floorplan, which has no supply grid yet
