@@ -6,8 +6,17 @@ set handle [open $rtl_list]
 set files [read $handle]
 close $handle
 
-# Drop the reset of fill_valid from a copy of the fill port
-set source rtl/pra_fill_port.sv
+# Drop the reset of fill_valid from a copy of the fill port that the list names
+set source ""
+foreach line [split $files \n] {
+    if {[string match */pra_fill_port.sv [string trim $line]] || [string trim $line] eq "pra_fill_port.sv"} {
+        set source [string trim $line]
+    }
+}
+if {$source eq ""} {
+    puts "unreset_fill_valid: $rtl_list names no pra_fill_port.sv"
+    exit 1
+}
 set handle [open $source]
 set text [read $handle]
 close $handle
