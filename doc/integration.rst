@@ -375,3 +375,103 @@ without the ``OVERLAP`` layer, and fails on an obstruction over the notch or
 a pin off the L's edges. It reads each SDC file against the netlist at its
 corner and fails on any message, an unmatched object among them.
 ``make handoff_fails`` shows both checks rejecting a bad input.
+
+Eight-lane derivative
+---------------------
+
+``portolan_pra_l8`` is the same block at eight lanes (:doc:`floorplan`,
+section "Eight-lane derivative"). Its ports, protocols, registers, pin edges,
+clocks, resets, test pins and supply are those of ``portolan_pra``, and
+everything above holds for it except what this section gives. Its cell name
+is ``portolan_pra_l8`` in the netlist, DEF, GDS, abstract, Liberty (libraries
+``portolan_pra_l8_slow`` and ``portolan_pra_l8_fast``) and flat SDC files, so
+one chip can carry slices of both kinds. No submodule name reaches a view,
+since both blocks are flat. ``make l8_handoff`` writes its views into
+``build/l8/handoff/``, with the same files and read-back checks as above
+under the derivative's name, and loads them into the small chip beside a
+``portolan_pra`` slice of release 1.1. The figures below are those of run 19
+in the run records.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die box is 204.12 by 136.08 um (27,776.6 um²), with the notch from
+(122.472, 74.79) to the northeast corner. The abstract draws the L and leaves
+the notch free, as for ``portolan_pra``. Every pin keeps its edge, layer,
+pitch and order, and the rows move with the outline:
+
+=================  =====  =====  ======================  ==============================================
+edge               layer  count  span (um)               pins
+=================  =====  =====  ======================  ==============================================
+west               M4     228    y 46.140 to 89.724      ``agg_*``, ``upd_*``
+notch, vertical    M4     133    y 76.812 to 114.828     ``fill_last``, ``fill_level``, ``fill_ready``,
+                                                         ``fill_valid`` and 123 bits of ``fill_data``
+notch, horizontal  M5     133    x 124.476 to 162.492    the other 133 bits of ``fill_data``
+south              M5     18     x 53.724 to 56.988      ``scan_en``, ``test_mode``, ``scan_in``,
+                                                         ``scan_out``
+south              M5     2      x 110.076 and 110.268   ``clk``, ``rst_n``
+south              M5     83     x 155.340 to 171.084    ``apb_clk``, ``apb_rst_n``, ``apb_p*``
+=================  =====  =====  ======================  ==============================================
+
+``fill_data[255:224]`` carries the eighth order's fill in this block, where
+``portolan_pra`` holds it at 0.
+
+Clocks
+~~~~~~
+
+The derivative's clock tree is built from RVT buffers, where the seven-lane
+tree uses SLVT ones (run 19's record), so its insertion delay is longer. The
+sessions that wrote the views give the mean arrival at the registers for an
+ideal edge at the pin, and sign-off measured the latency with a ``BUFx2`` on
+the pin:
+
+===========  ======  ====================  ====================
+clock        corner  mean arrival (ps)     sign-off latency (ps)
+===========  ======  ====================  ====================
+``clk``      slow    269.8                 287.1
+``clk``      fast    146.1                 --
+``apb_clk``  slow    80.5                  --
+``apb_clk``  fast    42.8                  --
+===========  ======  ====================  ====================
+
+Your tree must therefore reach the derivative's ``clk`` pin about 90 ps
+earlier at the slow corner than a ``portolan_pra`` slice's, to clock both
+slices' registers with your own.
+
+Supply feed and power
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's drop is signed off at the same phase of the bump lattice in
+its own axes as ``portolan_pra``'s: a VDD bump centred at (75, 17.5) um from
+the lower-left corner of its die. Its rule is :doc:`bump_placement_l8`, and
+its feed is ``signoff/portolan_pra_l8_power_sources.toml`` (VDD at 56 points
+under 8 pads, VSS at 54 under 10). A chip that places each kind of slice by
+its own rule puts both on one lattice. At that phase the drop is 0.96% on VDD
+and 0.57% on VSS (estimates).
+
+The block takes 52.192 mW on the sustained workload, of which 22.192 mW are
+the standard cells' and macros' Liberty power and 30 mW the estimates of
+3 mW for each of the ten macros. On one supply of 0.70 V that is 74.6 mA.
+Each bank takes 3.790 to 3.800 mW, the header 3.821 mW and the level table
+3.681 mW (``portolan_pra_l8_power.txt``).
+
+Timing views
+~~~~~~~~~~~~
+
+The views are written as for ``portolan_pra``, one corner a session. In the
+small chip beside a ``portolan_pra`` slice, all 597 signal pins of each block
+bind at both corners, and every group of pins is timed:
+
+=================  ==================  ==================
+pins               slow, setup / hold  fast, setup / hold
+=================  ==================  ==================
+``agg_data``       +907.5 / +150.3     +1069.0 / +77.9
+``upd_data``       +909.0 / +175.8     +1077.7 / +84.9
+``fill_data``      +953.9 / +70.6      +1087.5 / +28.2
+``fill_valid``     +1057.1 / +113.1    +1144.4 / +46.3
+``apb_p*``         +9206.7 / +64.1     +9621.4 / +25.9
+=================  ==================  ==================
+
+The trunk report gives 98.12% of the trunk wire on M6 and M7, and the scan
+report eight chains: six core chains of 1,595 flops, one of 1,593 and the APB
+chain of 82.

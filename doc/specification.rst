@@ -287,6 +287,14 @@ The fill beat keeps its eight entries, of which the last is always 0
 does not change. The RTL keeps ``LANES`` as a parameter from 6 to 8, and the
 testbench reads it from ``CONFIG``.
 
+The eight-lane count that the requirements plan is built as a derivative,
+``portolan_pra_l8``, for a product group with a deeper book: release 1.1's RTL
+with ``LANES`` = 8, ten macros and 1,024 orders, on its own outline beside
+the seven-lane block. Its synthesis gives 56,136 cells, 11,245 of them
+registers, and the outline at 53% is 204.12 by 136.08 um, a die box of
+27,776.6 um² (:doc:`floorplan`, section "Eight-lane derivative"). Every rule
+of this specification holds for it with ``LANES`` = 8.
+
 RTL freeze
 ----------
 

@@ -8,7 +8,10 @@ before the clock tree, so hold is only indicative there, and from sign-off's
 extracted timing where the stage is sign-off. Area is the design area with the
 macros. Overflow is in tracks over the global router's reserve, and the DRC
 count is the router's markers after the last routing stage. Runs 01 to 05
-had eight lanes, runs 06 to 12 six, and the later ones seven. Where the
+had eight lanes, runs 06 to 12 six, and runs 13 to 18 seven. Run 19 is the
+eight-lane derivative ``portolan_pra_l8`` on its own outline, and its
+overflow column for rows 19a and 19b is that of the global route that the
+trial reached. Where the
 stage is "routed", slack comes from the flow's own extraction. From run 17
 on, the row is the ECO layout, and the 1.0 layout that the same run rebuilds
 gives run 16's figures.
@@ -39,6 +42,11 @@ run  change                  stage reached  WNS     TNS      hold  overflow  DRC
 17   ECO 1 on run 16's       sign-off       +21.0   0        +6.6  0         0          12,568
      layout
 18   release build, 4300cb3  sign-off       +21.0   0        +6.6  0         0          12,568
+19a  eight lanes, south      placement      −85.6   −2268.9  −3.1  4         not run    not kept
+     pair at the leg's edge
+19b  eight lanes, SLVT       clock tree     +21.6   0        +5.1  1         not run    not kept
+     clock tree
+19   eight lanes             sign-off       +26.7   0        +5.8  0         0          14,100
 ===  ======================  =============  ======  =======  ====  ========  =========  ==========
 
 The bar at placement is −62 ps (5% of the period). Runs 04 and 05 took in
@@ -90,3 +98,6 @@ describes. Each run that decided something has a record beside this table:
 - Run 18, release build of 1.1: ``make signoff`` in a fresh clone of commit
   4300cb3, both layouts signed off, the hand-off views of both built and
   loaded, and CI, in ``18_release.rst``.
+- Run 19, the eight-lane derivative: the bench and upset fixes for eight
+  lanes, the placement trials of the floorplan, the first sign-off and the
+  table of seven against eight lanes, in ``19_eight_lanes.rst``.
