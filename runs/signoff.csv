@@ -29,3 +29,18 @@ portolan_pra_eco1,setup_slack_ns,0.020989
 portolan_pra_eco1,synth_cells,51208
 portolan_pra_eco1,timed_endpoints,44114
 portolan_pra_eco1,wire_length_um,392182
+portolan_pra_l8,bench_first_fill_cycles,22
+portolan_pra_l8,bench_orders_per_lane_cycle,1
+portolan_pra_l8,cell_area_um2,11108.4
+portolan_pra_l8,core_area_um2,26325.6
+portolan_pra_l8,die_area_um2,27776.6
+portolan_pra_l8,excepted_endpoints,3556
+portolan_pra_l8,exceptions,10
+portolan_pra_l8,hold_slack_ns,0.005804
+portolan_pra_l8,max_delays_ns,1.2412
+portolan_pra_l8,period_ns,1.2412
+portolan_pra_l8,power_mw,52.1916
+portolan_pra_l8,setup_slack_ns,0.026657
+portolan_pra_l8,synth_cells,56126
+portolan_pra_l8,timed_endpoints,48260
+portolan_pra_l8,wire_length_um,443146
