@@ -132,3 +132,18 @@ l8_check_floorplan_fails: $(L8_RTL_LIST)
 	    test $$status -ne 0
 	grep -q '9 banks and header do not form pairs' build/tests/floorplan_turned_header.log
 	@echo "l8_check_floorplan_fails: the turned header was rejected"
+
+# The chip load must reject a second block whose model has lost a pin of its abstract
+L8_BAD_LOAD := $(L8_HANDOFF_DIR)/checks/bad_beside
+.PHONY: l8_handoff_load_fails
+l8_handoff_load_fails: $(L8_HANDOFF_DIR)/$(L8_DESIGN).lef
+	rm -rf $(L8_BAD_LOAD)
+	mkdir -p $(L8_BAD_LOAD)
+	cp build/eco/handoff/portolan_pra.lef $(L8_BAD_LOAD)/
+	sed 's/pin("fill_valid")/pin("fill_valid_lost")/' build/eco/handoff/portolan_pra_slow.lib > $(L8_BAD_LOAD)/portolan_pra_slow.lib
+	! cmp -s build/eco/handoff/portolan_pra_slow.lib $(L8_BAD_LOAD)/portolan_pra_slow.lib
+	DESIGN=$(L8_DESIGN) HANDOFF_DIR=$(L8_HANDOFF_DIR) LOAD_BESIDE="portolan_pra=$(abspath $(L8_BAD_LOAD))" LOAD_CORNER=slow \
+	    LOAD_TECH_LEF=$(L8_HANDOFF_DIR)/checks/tech_overlap.lef LOAD_DIR=$(L8_BAD_LOAD) $(HANDOFF_OPENROAD) flow/handoff_load.tcl \
+	    > $(L8_BAD_LOAD)/load.log 2>&1; status=$$?; grep -a 'handoff_load: FAIL' $(L8_BAD_LOAD)/load.log; test $$status -ne 0
+	grep -a -q 'portolan_pra: pin fill_valid is in only one of the abstract and the model' $(L8_BAD_LOAD)/load.log
+	@echo "l8_handoff_load_fails: the second block with a lost pin was rejected"
