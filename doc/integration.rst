@@ -389,8 +389,8 @@ one chip can carry slices of both kinds. No submodule name reaches a view,
 since both blocks are flat. ``make l8_handoff`` writes its views into
 ``build/l8/handoff/``, with the same files and read-back checks as above
 under the derivative's name, and loads them into the small chip beside a
-``portolan_pra`` slice of release 1.1. The figures below are those of run 19
-in the run records.
+``portolan_pra`` slice of release 1.1. The figures below are those of the
+release build, run 20 in the run records, which equal run 19's.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~

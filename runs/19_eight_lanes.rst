@@ -79,6 +79,15 @@ global route  +14.5 ps   +5.0 ps    no gcell edge over its share; 52 clock
 routed        +14.7 ps   +5.1 ps    router and antenna checks clean
 ============  =========  =========  ======================================
 
+At placement the worst setup path is the planner's exact division by 100
+(``lmm_den[5]`` to ``pr_num[23]``, +7.8 ps), about 30 gates deep, which is
+set by the RTL and not by the floorplan; it was also the seven-lane block's
+worst placed path. The bank reads keep 281 ps or more. Global routing's
+congestion report puts its tightest gcells at (39.9, 100.3) um, at the foot
+of ``g_bank[2]`` on the street, at 109% of what detailed routing can fill,
+with 0.1% of the die above 100% and no edge over its share; the channel
+mouths and the notch's inner corner stay under it.
+
 Sign-off
 --------
 

@@ -12,9 +12,10 @@ had eight lanes, runs 06 to 12 six, and runs 13 to 18 seven. Run 19 is the
 eight-lane derivative ``portolan_pra_l8`` on its own outline, and its
 overflow column for rows 19a and 19b is that of the global route that the
 trial reached. Where the
-stage is "routed", slack comes from the flow's own extraction. From run 17
-on, the row is the ECO layout, and the 1.0 layout that the same run rebuilds
-gives run 16's figures.
+stage is "routed", slack comes from the flow's own extraction. Runs 17 and
+18 give the ECO layout, and the 1.0 layout that the same run rebuilds gives
+run 16's figures. Run 20 gives the derivative, and its seven-lane layouts
+give run 18's figures.
 
 ===  ======================  =============  ======  =======  ====  ========  =========  ==========
 run  change                  stage reached  WNS     TNS      hold  overflow  DRC count  area (um²)
@@ -47,6 +48,7 @@ run  change                  stage reached  WNS     TNS      hold  overflow  DRC
 19b  eight lanes, SLVT       clock tree     +21.6   0        +5.1  1         not run    not kept
      clock tree
 19   eight lanes             sign-off       +26.7   0        +5.8  0         0          14,100
+20   release build, 909d2a6  sign-off       +26.7   0        +5.8  0         0          14,100
 ===  ======================  =============  ======  =======  ====  ========  =========  ==========
 
 The bar at placement is −62 ps (5% of the period). Runs 04 and 05 took in
@@ -101,3 +103,8 @@ describes. Each run that decided something has a record beside this table:
 - Run 19, the eight-lane derivative: the bench and upset fixes for eight
   lanes, the placement trials of the floorplan, the first sign-off and the
   table of seven against eight lanes, in ``19_eight_lanes.rst``.
+- Run 20, release build of 2.0: ``make signoff`` in a fresh clone of commit
+  909d2a6, all three layouts signed off, the seven-lane DEFs equal to run
+  18's, the hand-off views of both blocks built and loaded into one chip,
+  the derivative's release check and CI, in ``20_release.rst``, with the
+  derivative's sign-off excerpted in ``20_signoff_l8.txt``.
