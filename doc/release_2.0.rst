@@ -11,7 +11,10 @@ own cell name in every view, so one chip can carry slices of both kinds.
 
 Nothing of release 1.1 was reopened. ``make`` still builds and signs off the
 1.0 layout and the ECO 1 layout, and their final DEFs equal run 18's byte for
-byte. The derivative's RTL is release 1.1's patched copy with
+byte. The shared scripts gained what the derivative needs (the floorplan's
+branch for an even bank count, the cell name taken from the design, the
+checks' bench files and cell-count window, the chip load of a second block),
+and the seven-lane builds run through them unchanged. The derivative's RTL is release 1.1's patched copy with
 ``l8/rtl.patch``, which renames the top and sets ``LANES`` to 8, and its
 bench is release 1.1's with ``l8/tb.patch``, which names the new top, checks
 for eight lanes in ``CONFIG`` and sets the upset run's orders from the lane
@@ -26,8 +29,14 @@ what              commit      note
 release 1.1       4300cb3     ``portolan_pra``'s release build, unchanged
 derivative plan   fd1ebe9     the plan, before the review and the floorplan
 release build     909d2a6     run 20 built and signed off every layout from a
-                              fresh clone with an empty build folder
+                              fresh clone with an empty build folder, and built
+                              and loaded the hand-off views
+load bad case     e7e9432     adds the chip load's bad case, run on run 20's
+                              build; no rule of ``make signoff`` changed
 ================  ==========  ==================================================
+
+Between 909d2a6 and this page only ``l8/l8.mk`` (a bad-case rule), the tools
+guide and documents changed.
 
 How the derivative is built
 ---------------------------
