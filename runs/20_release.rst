@@ -81,7 +81,9 @@ CI
 
 ``.ci/run`` from a fresh clone of 56a4154, which adds to 909d2a6 only the
 chip load's bad case and the tools guide, in an environment with an empty ``HOME`` and without the sign-off
-limits beside it: pass in 381 s (6 min 21 s). It ran sign-off's lock,
+limits beside it: pass in 381 s (6 min 21 s). The same from a fresh clone of
+8019723, which adds this record and the release documents: pass in 442 s.
+It ran sign-off's lock,
 design, bench, mutants and coverage groups on the 1.0 configuration, the
 lock, design and bench groups on the ECO and derivative configurations, the
 upset run, the flow through global placement with its checks, the
