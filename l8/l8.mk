@@ -147,3 +147,8 @@ l8_handoff_load_fails: $(L8_HANDOFF_DIR)/$(L8_DESIGN).lef
 	    > $(L8_BAD_LOAD)/load.log 2>&1; status=$$?; grep -a 'handoff_load: FAIL' $(L8_BAD_LOAD)/load.log; test $$status -ne 0
 	grep -a -q 'portolan_pra: pin fill_valid is in only one of the abstract and the model' $(L8_BAD_LOAD)/load.log
 	@echo "l8_handoff_load_fails: the second block with a lost pin was rejected"
+
+# The hand-off's read-back checks must reject their bad inputs on the derivative's views too
+.PHONY: l8_handoff_fails
+l8_handoff_fails: $(L8_FINAL_FILES)
+	$(MAKE) handoff_fails $(L8_VARS) HANDOFF_DIR=$(L8_HANDOFF_DIR) $(addprefix -o ,$(L8_FINAL_FILES))
