@@ -62,7 +62,9 @@ flat SDC, the netlist's module and the DEF's design), and none names
 ``portolan_pra``. ``make l8_checks_fail`` then showed every own check
 rejecting its bad input on the derivative. After a fast-forward of the clone
 to 56a4154, ``make l8_handoff_load_fails l8_check_floorplan_fails
-l8_upset_fails`` showed the three new bad cases rejected. ``git status`` in
+l8_upset_fails`` showed the three new bad cases rejected, and after one to
+3f12bdc, ``make l8_handoff_fails`` showed the abstract and constraint
+read-backs rejecting theirs on the derivative's views. ``git status`` in
 the clone showed no change after any of them.
 
 Release check

@@ -159,7 +159,7 @@ a scratch folder.
 | `make eco_gds`, `make eco_checks`, `make upset` | ECO 1 from the patched RTL to its GDS, the own checks on its layout, and its upset run |
 | `make l8_handoff` | the derivative's views, read back and loaded into a small chip beside the release 1.1 views (run `make eco_handoff` first) |
 | `make eco_handoff`, `make handoff`, `make handoff_load` | the views of the release 1.1 layout, read back and loaded into a small chip, and those of the 1.0 layout |
-| `make checks`, `make checks-fail`, `make l8_checks_fail` | the project's own checks, and their rejection of bad inputs, on the seven-lane layout and on the derivative (with `l8_check_floorplan_fails`, `l8_upset_fails` and `l8_handoff_load_fails`) |
+| `make checks`, `make checks-fail`, `make l8_checks_fail` | the project's own checks, and their rejection of bad inputs, on the seven-lane layout and on the derivative (with `l8_check_floorplan_fails`, `l8_upset_fails`, `l8_handoff_load_fails` and `l8_handoff_fails`) |
 
 ## Documents
 
