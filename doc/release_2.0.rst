@@ -35,7 +35,7 @@ load bad case     e7e9432     adds the chip load's bad case, run on run 20's
                               build; no rule of ``make signoff`` changed
 ================  ==========  ==================================================
 
-Between 909d2a6 and this page only ``l8/l8.mk`` (a bad-case rule), the tools
+Between 909d2a6 and this page only ``l8/l8.mk`` (two bad-case rules), the tools
 guide and documents changed.
 
 How the derivative is built
