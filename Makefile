@@ -51,6 +51,7 @@ include scripts/checks.mk
 include scripts/power.mk
 include eco/eco.mk
 include l8/l8.mk
+include l8/pr.mk
 
 $(PNR_DIR)/%.def $(PNR_DIR)/%.v: $(PNR_DIR)/%.odb ;
 

@@ -1,0 +1,1 @@
+# Flow settings of the recovered derivative
