@@ -518,3 +518,119 @@ new outline brings other pads into the L, so the seven-lane drop says nothing
 about the derivative. The drop is judged on the derivative's first routed
 layout, and its own supply feed and placement rule are written at the phase
 that signs off.
+
+Clock and power of the recovered derivative
+-------------------------------------------
+
+Release 2.1 recovers power on the eight-lane derivative without moving its
+outline, pins or macros, so a chip can drop it into release 2.0's slot. The
+cell keeps the name ``portolan_pra_l8``. It is built from the derivative's
+sources with the patch ``l8/power.patch`` into ``build/l8_pr`` and is signed
+off by ``signoff/portolan_pra_l8_pr.toml``, which freezes release 2.0's
+ports, pins, pin order and outline and bounds ``power_mw`` at 48.86 mW. That
+bound is release 2.0's 52.19 mW less 15% of the 22.19 mW that the design
+controls. The other 30 mW are the ten locked macro estimates of 3 mW, which no
+change can move. The baseline, measured on release 2.0's sign-off run, is run
+21 of the run records.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Of the 22.19 mW, 7.83 mW are sequential, 5.48 mW are the clock tree and its
+gates, 7.84 mW are the macros' own Liberty figures, and 1.05 mW is
+combinational logic. Three causes stand out:
+
+- About 7.4 mW are drawn by flops whose clock pin toggles in every cycle
+  although their value changes in under 1% of cycles. Synthesis infers a
+  clock gate from a register with an enable, but not from one that also has a
+  synchronous reset, so the 1,191 profile and counter flops of ``u_regs``
+  (1.5 mW) and the 256 row bitmaps of ``u_book_map`` (0.28 mW) are clocked in
+  every cycle. The row pipe's stage registers (lanes, prefix sums, clip,
+  write-back and the handle pipeline, about 5 mW) load in every cycle, valid
+  row or not, and the workload keeps the row pipe idle most of the time.
+- The placement stage upsizes every scan flop whose output slew passes 72 ps,
+  which left 4,411 ``SDFHx4`` flops. An x4 takes 0.81 fJ a cycle at its clock
+  pin against 0.51 fJ for an x1 or x2, and 0.63 fF of clock load against
+  0.47 fF.
+- The clock tree is the tree builder's stock call. It took 711 RVT buffers
+  (4.87 mW) and reaches the sinks after 287 ps at the slow corner, against the
+  seven-lane slice's 190 ps.
+
+The macros' clocks are already gated on their read and write enables, and
+each bank's read clock runs in about 16% of cycles and its write clock in 14%.
+
+Changes and their aims
+~~~~~~~~~~~~~~~~~~~~~~
+
+==  ================================================  =======================  ==========================
+#   change                                            consumer                 aim (sign-off, mW)
+==  ================================================  =======================  ==========================
+1   The reset joins the enable of the profile         ``u_regs``,              sequential −1.5, clock
+    registers and row bitmaps, and the event          ``u_book_map``           −0.2
+    counters count under their event, so synthesis
+    gates them. Their content is the same in every
+    cycle.
+2   Row-pipe stage registers load only when their     row pipe stages          sequential −2 to −3,
+    stage holds a row. Their value in an idle cycle                            clock −0.3
+    is read by no output and no other register.
+3   The flow caps the slew upsizing of flops at x2    flops                    sequential −0.3, clock
+    and lets repair buffer the heavier outputs.                                −0.1
+4   A planned clock tree (below).                     clock tree               clock −0.5 to −1
+5   A recovery stage downsizes and swaps the Vt of    logic, repair buffers    −0.1 to −0.3, and hot
+    cells with slack.                                                          leakage
+==  ================================================  =======================  ==========================
+
+Together the aims come to 4.5 to 6 mW against the 3.33 mW needed. Each change
+is judged at placement or after the tree by the flow's own power estimate,
+which reads the bench's workload activity, before it is routed. Changes 1 and
+2 alter no port in any cycle: a comparison of every output port, cycle by
+cycle, against release 2.0 across every run of the testbench must pass, and
+must fail on a patch that delays one fill by a cycle.
+
+Clock tree
+~~~~~~~~~~
+
+Both clocks keep one register tree from their pins on the south edge, and the
+macros' clock pins stay behind their own gates as sinks of it. The recovered
+derivative's tree is planned rather than left to the builder's defaults:
+
+- Buffers from one family, ``BUFx*`` in LVT, with the root and trunk on the
+  strong drives (``BUFx16f``, ``BUFx24``) and the leaves on ``BUFx8`` to
+  ``BUFx12f``. LVT is about 30 ps a stage faster than RVT at the slow corner,
+  for little leakage on some 500 cells, and SLVT stays in reserve for the data
+  paths (8.4% of cells in release 2.0 against the limit of 35%).
+- Clock wires are estimated on M5, the leaves' top layer, at its own
+  resistance, in place of the platform's default, which prices clock wire at
+  about 2.7 times that.
+- Sinks are clustered by the builder within a bounded diameter, so that a leaf
+  buffer drives nearby flops and gates. Every gated register now counts as one
+  sink at its gate, which shrinks the leaf level.
+- The latency aim is the seven-lane slice's, about 190 ps at the slow corner,
+  so that a chip that carries both slices has less to balance, unless the
+  measured clock power argues for a slower tree. The run record says which.
+- The slew aim stays 32 ps at the sinks after the tree, and 45 ps on global
+  routes, against the limit of 50 ps at every tree pin at both corners.
+- The trunk keeps the rule ``clock_trunk`` on M6 and M7, and the leaves stay
+  on M2 to M5, so at least 95% of the trunk's wire is on M6 and M7.
+
+Scan and test mode
+~~~~~~~~~~~~~~~~~~
+
+Every clock gate that synthesis infers gets its test enable on ``scan_en``
+when the flops are swapped for their scan twins, and the RTL's own gates take
+``scan_en`` through the clock-gate wrapper. With ``scan_en`` high every gate
+passes the clock whatever its enable, so every chain shifts through gated
+registers as before, and the scan shift check flushes every chain of the new
+layout. In capture the gates follow their enables, which are themselves
+scanned. ``test_mode`` only bypasses the reset synchronizers, and no new gate
+depends on it.
+
+Recovery stage
+~~~~~~~~~~~~~~
+
+After the tree and its repair, a stage of its own downsizes cells and swaps
+their threshold voltage where slack allows, with setup held at zero or more at
+the aged slow corner with 37 ps of uncertainty and hold at zero or more at the
+fast corner with 8 ps, both as the constraints state them. It runs before
+routing, where a resize costs no rerouting, and the routed repair then mends
+what extraction moves.
