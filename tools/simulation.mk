@@ -15,3 +15,12 @@ sim_scan_shift = $(SIM) -nospecify --timescale 1ns/1ps $(SIM_CELLS) $(SIM_MACROS
 
 # Run the reset check on the RTL: $(1) file list, $(2) log
 sim_xcheck = $(SIM) -f $(1) $(SIM_MACROS) $(SIM_CELLS) $(XCHECK_BENCH) --top xcheck_tb 2>&1 | tee $(2)
+
+# Build the bench with a trace module bound into its top, as a program that takes a run's plusargs and starts every
+# register at 0: $(1) file list, $(2) folder holding the bench as tb/, $(3) trace module, $(4) build folder
+sim_trace_build = poppy verilate --binary --timing --timescale 1ns/1ps -Wno-ZERODLY -Wno-SPECIFYIGN -j $(SIM_THREADS) \
+    --x-initial 0 --x-assign 0 --Mdir $(4) -o bench +incdir+$(2)/tb -f $(1) $(SIM_MACROS) \
+    $(2)/tb/portolan_pra_tb.sv $(3) $(SIM_CELLS) --top-module portolan_pra_tb
+
+# The program that sim_trace_build leaves in its build folder $(1)
+sim_trace_program = $(1)/bench
