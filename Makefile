@@ -52,6 +52,7 @@ include scripts/power.mk
 include eco/eco.mk
 include l8/l8.mk
 include l8/pr.mk
+include tests/compare/compare.mk
 
 $(PNR_DIR)/%.def $(PNR_DIR)/%.v: $(PNR_DIR)/%.odb ;
 
