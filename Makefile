@@ -124,7 +124,7 @@ check_floorplan_fails: $(CHECK_DEF)
 	@echo "check_floorplan_fails: the bad floorplan was rejected"
 
 # CI: sign-off's quick groups, the flow through global placement with its checks, equivalence and the early sign-off
-ci: signoff-ci ci-flow equivalence early upset
+ci: signoff-ci ci-flow equivalence early upset l8pr_compare l8pr_compare_fails
 	$(MAKE) check_floorplan_fails CHECK_DEF=$(PNR_DIR)/3_2_global.def
 
 # Sign-off: every level from the RTL to GDS, the sign-off command, then the project's own checks, on the 1.0
@@ -138,10 +138,11 @@ signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(POWER_SO
 	    $(MAKE) eco_checks || status=1; \
 	    $(MAKE) l8_signoff || status=1; exit $$status
 
-signoff-ci: $(ECO_RTL_LIST) $(L8_RTL_LIST)
+signoff-ci: $(ECO_RTL_LIST) $(L8_RTL_LIST) $(L8PR_RTL_LIST)
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 	signoff run $(ECO_SIGNOFF) -j $(THREADS) --only lock,design,bench --out build/signoff-ci-eco1
 	signoff run $(L8_SIGNOFF) -j $(THREADS) --only lock,design,bench --out build/signoff-ci-l8
+	signoff run $(L8PR_SIGNOFF) -j $(THREADS) --only lock,design,bench --out build/signoff-ci-l8pr
 
 ci-flow: global_place
 	$(MAKE) check_floorplan CHECK_DEF=$(PNR_DIR)/3_2_global.def
