@@ -238,3 +238,64 @@ cycles, the farthest read address reaches bank 5 at about 161 um, the channel
 mouths have tracks for their nets by count, the clock pin lies between the
 south pair and the leg's edge, the port structure that sets hold is
 unchanged, and every view takes the cell name from the design.
+
+The power recovery of the derivative (the floorplan guide, section "Clock and
+power of the recovered derivative") was reviewed before its layout was built,
+by a reviewer who had no part in it and who read the requirements, the plan,
+the RTL and flow scripts that it touches, release 2.0's sign-off figures and
+the first draft of the RTL patch. The reviewer worked missed writes, stale
+stage values, scan, hold and setup at the gates, the tree at the slew limit,
+the recovery stage's margins and the bench's runs through them, and
+recomputed the plan's aims. Findings P1 to P8 follow, and the plan was
+corrected.
+
+=====  ============================================  ==========  =================================================  ==================================
+id     failing case                                  severity    fix, or reason for none                            covered by
+=====  ============================================  ==========  =================================================  ==================================
+P1     The floorplan script sizes the outline from   drop-in     The recovered build gives the script release       sign-off ``frozen`` (ports, pins,
+       the netlist. The new gates add 226 um² of     broken      2.0's height of 136.08 um, so outline, rows,       pin order, outline) and
+       cells, which lifts the die to 137.70 by                   macro slots and pins are release 2.0's.            ``make l8pr_macros_kept`` on the
+       206.55 um, and pins and the north row move.                                                                  final layout
+P2     A 190 ps tree reaches the port registers      integration The latency aim stays, since the chip then has     integration notes, section on
+       about 97 ps (slow) and 37 to 52 ps (fast)     changed     less to balance. The integration notes give the    release 2.1; hand-off views
+       earlier than release 2.0's, which the chip                new latency at both corners and the offset that    written from the recovered layout
+       balanced by an early clock; port budgets                  replaces release 2.0's, and the timing views are
+       count from the mean and do not show it.                   written anew. The plan's 30 ps a stage for LVT is
+                                                                 corrected to 8 to 12 ps.
+P3     Capping flops at x2: the period-setting       target      The cap is dropped. Once the stage registers are   placed and signed-off setup slack
+       paths start at x4 flops with 5.3 to 7.5 fF,   broken      gated, most x4 flops no longer see every clock
+       where an x2 is about 30 ps slower, and the                edge.
+       clip path ends 3 to 6 ps under zero.
+P4     The aims do not add up and rest on a wrong    document    Restated from the baseline: about 7 mW of the      sign-off ``power`` and ``goals``
+       share (7.4 mW is flops under 1.7%, not 1%);   wrong       7.6 mW of ungated flops goes, the new gates'       on the recovered layout; the flow's
+       changes 1 and 2 alone should reach about                  clock pins take back about 1.1 mW of the tree's    own estimate at placement
+       45 mW.                                                    saving, and the other changes are kept small.
+P5     A register whose reset comes through the      document    The plan says why these registers were ungated,    synthesis log of the recovered
+       test-mode bypass and the reset pin's          wrong       and the patch clocks them through the clock-gate   netlist (gates and gated bits);
+       exceptions gets no inferred gate, with the                wrapper. The plan no longer says that no gate      scan shift of every chain
+       reset joined into the enable or not; and                  depends on ``test_mode``.
+       every new gate's enable carries the reset,
+       which ``test_mode`` takes from the pin.
+P6     A recovery stage that leaves paths at 0 ps    target at   The stage keeps 15 ps of setup slack and 5 ps of   sign-off ``slack`` at both corners
+       after the tree: release 2.0 lost 7.6 ps       risk        hold slack, and leaves the hold delay cells
+       between the tree and global routing, and                  alone.
+       downsizing delay cells removes the hold
+       margin.
+P7     The comparison's runs leave out the upset     test blind  The upset run joins the port comparison, and the   ``make l8pr_compare`` (twelve
+       run, the only one that counts row-sum                     rewritten registers are compared with release      runs) and ``make l8pr_regs_equal``
+       errors, and no run carries the counters'                  2.0's register by register.
+       halves.
+P8     Clock wire priced at M5 in the plan, where    document    The plan names the leaves' own layers.             the flow's tree trial in the run
+       only 6% of leaf wire lies on M5 (M3 44%).     wrong                                                          record
+=====  ============================================  ==========  =================================================  ==================================
+
+The reviewer also found holding: every gated stage register of the draft
+loads on the valid bit of the cycle in which its inputs are valid, and every
+reader of a stage is qualified by a valid bit; nothing stalls inside the pipe,
+so back-pressure holds no stage; every new gate is open during reset; the
+bitmaps keep set-over-clear priority, and one operation at a time means that
+a set and a clear of one index never meet; every gate takes ``scan_en``; the
+gate enables come off the paths that set the period; the draft passes all
+eleven runs of the port comparison and the upset run; release 2.0's worst
+tree pin has room under the 50 ps limit for LVT drivers; and the trunk share
+(98.12%) has room for the new gates.

@@ -540,14 +540,16 @@ Of the 22.19 mW, 7.83 mW are sequential, 5.48 mW are the clock tree and its
 gates, 7.84 mW are the macros' own Liberty figures, and 1.05 mW is
 combinational logic. Three causes stand out:
 
-- About 7.4 mW are drawn by flops whose clock pin toggles in every cycle
-  although their value changes in under 1% of cycles. Synthesis infers a
-  clock gate from a register with an enable, but not from one that also has a
-  synchronous reset, so the 1,191 profile and counter flops of ``u_regs``
-  (1.5 mW) and the 256 row bitmaps of ``u_book_map`` (0.28 mW) are clocked in
-  every cycle. The row pipe's stage registers (lanes, prefix sums, clip,
-  write-back and the handle pipeline, about 5 mW) load in every cycle, valid
-  row or not, and the workload keeps the row pipe idle most of the time.
+- Flops whose clock pin toggles in every cycle draw 7.6 mW, and 6.0 mW of
+  that goes to flops whose value changes in under 1% of cycles. The 1,191
+  profile and counter flops of ``u_regs`` (1.5 mW) and the 256 row bitmaps of
+  ``u_book_map`` (0.28 mW) have a synchronous reset beside their enable.
+  The reset reaches them through the test-mode bypass of the reset
+  synchronizer and the reset pin's timing exceptions, and synthesis infers no
+  clock gate for an enable that carries such a signal. The row pipe's stage
+  registers (lanes, prefix sums, clip, write-back and the handle pipeline,
+  about 5 mW) load in every cycle, valid row or not, while the workload keeps
+  a row in a stage in only 3.6% of cycles.
 - The placement stage upsizes every scan flop whose output slew passes 72 ps,
   which left 4,411 ``SDFHx4`` flops. An x4 takes 0.81 fJ a cycle at its clock
   pin against 0.51 fJ for an x1 or x2, and 0.63 fF of clock load against
@@ -565,27 +567,43 @@ Changes and their aims
 ==  ================================================  =======================  ==========================
 #   change                                            consumer                 aim (sign-off, mW)
 ==  ================================================  =======================  ==========================
-1   The reset joins the enable of the profile         ``u_regs``,              sequential −1.5, clock
-    registers and row bitmaps, and the event          ``u_book_map``           −0.2
-    counters count under their event, so synthesis
-    gates them. Their content is the same in every
+1   The profile registers, event counters and row     ``u_regs``,              sequential −1.6
+    bitmaps are clocked through the clock-gate        ``u_book_map``
+    wrapper on their write, event or reset. Their
+    content is the same as release 2.0's in every
     cycle.
-2   Row-pipe stage registers load only when their     row pipe stages          sequential −2 to −3,
-    stage holds a row. Their value in an idle cycle                            clock −0.3
+2   Row-pipe stage registers load only when their     row pipe stages          sequential −5
+    stage holds a row. Their value in an idle cycle
     is read by no output and no other register.
-3   The flow caps the slew upsizing of flops at x2    flops                    sequential −0.3, clock
-    and lets repair buffer the heavier outputs.                                −0.1
-4   A planned clock tree (below).                     clock tree               clock −0.5 to −1
-5   A recovery stage downsizes and swaps the Vt of    logic, repair buffers    −0.1 to −0.3, and hot
-    cells with slack.                                                          leakage
+3   The clock tree is planned (below). Leaves no      clock tree               clock −0.2 net of the
+    longer drive about 6,000 free-running flops,                               new gates' own clock
+    and each new gate adds its own clock pin.                                  pins, and more from the
+                                                                               tree's drivers
+4   A recovery stage downsizes and swaps the Vt of    logic, repair buffers    under −0.3, and hot
+    cells with slack, keeping margins for routing.                             leakage
 ==  ================================================  =======================  ==========================
 
-Together the aims come to 4.5 to 6 mW against the 3.33 mW needed. Each change
-is judged at placement or after the tree by the flow's own power estimate,
-which reads the bench's workload activity, before it is routed. Changes 1 and
-2 alter no port in any cycle: a comparison of every output port, cycle by
-cycle, against release 2.0 across every run of the testbench must pass, and
-must fail on a patch that delays one fill by a cycle.
+Changes 1 and 2 alone should leave about 45 mW against the bound of 48.86 mW,
+since about 7 mW of the 7.6 mW that ungated flops draw goes. Each change is
+judged at placement or after the tree by the flow's own power estimate, which
+reads the bench's workload activity, before it is routed. Changes 1 and 2
+alter no port in any cycle: a comparison of every output port, cycle by cycle,
+against release 2.0 across every run of the testbench and the upset run must
+pass, and must fail on a patch that delays one fill by a cycle. The
+registers of change 1 are compared with release 2.0's register by register.
+
+The placement stage upsizes every scan flop whose output slew passes 72 ps,
+which left 4,411 ``SDFHx4`` flops. An x4 takes 0.81 fJ a cycle at its clock
+pin against 0.51 fJ for an x1 or x2. Capping them at x2 was considered and
+dropped: the three paths that set the period start at x4 flops with 5 to
+7.5 fF of load, where an x2 loses about 30 ps, and once change 2 gates them
+most x4 flops no longer see every clock edge.
+
+The recovered layout keeps release 2.0's outline. The floorplan script sizes
+an outline from the netlist's area, and the new clock gates alone add about
+200 um² of cells, which would raise the die by one row pair. The recovered
+build therefore gives the script release 2.0's height (136.08 um), and its
+utilization at synthesis rises to about 54%.
 
 Clock tree
 ~~~~~~~~~~
@@ -596,18 +614,21 @@ derivative's tree is planned rather than left to the builder's defaults:
 
 - Buffers from one family, ``BUFx*`` in LVT, with the root and trunk on the
   strong drives (``BUFx16f``, ``BUFx24``) and the leaves on ``BUFx8`` to
-  ``BUFx12f``. LVT is about 30 ps a stage faster than RVT at the slow corner,
-  for little leakage on some 500 cells, and SLVT stays in reserve for the data
-  paths (8.4% of cells in release 2.0 against the limit of 35%).
-- Clock wires are estimated on M5, the leaves' top layer, at its own
-  resistance, in place of the platform's default, which prices clock wire at
-  about 2.7 times that.
+  ``BUFx12f``. LVT is 8 to 12 ps a stage faster than RVT at the slow corner
+  with a 30 ps input slew and 15 fF of load, for little leakage on some 500
+  cells, and SLVT stays in reserve for the data paths (8.4% of cells in
+  release 2.0 against the limit of 35%).
+- Clock wires are estimated at the resistance of the layers that the leaves
+  take (M2 to M5, most of it on M3) rather than the platform's default.
 - Sinks are clustered by the builder within a bounded diameter, so that a leaf
   buffer drives nearby flops and gates. Every gated register now counts as one
   sink at its gate, which shrinks the leaf level.
 - The latency aim is the seven-lane slice's, about 190 ps at the slow corner,
   so that a chip that carries both slices has less to balance, unless the
   measured clock power argues for a slower tree. The run record says which.
+  The chip reaches release 2.0's slice about 90 ps early to balance it, so
+  the integration notes give the new latency at both corners and the offset
+  that replaces that one, and the new timing views carry it.
 - The slew aim stays 32 ps at the sinks after the tree, and 45 ps on global
   routes, against the limit of 50 ps at every tree pin at both corners.
 - The trunk keeps the rule ``clock_trunk`` on M6 and M7, and the leaves stay
@@ -622,8 +643,9 @@ when the flops are swapped for their scan twins, and the RTL's own gates take
 passes the clock whatever its enable, so every chain shifts through gated
 registers as before, and the scan shift check flushes every chain of the new
 layout. In capture the gates follow their enables, which are themselves
-scanned. ``test_mode`` only bypasses the reset synchronizers, and no new gate
-depends on it.
+scanned. The enables of change 1 carry the core reset, which ``test_mode``
+takes straight from ``rst_n``. The tester holds both resets steady while the
+chains shift, and ``scan_en`` opens every gate whatever its enable.
 
 Recovery stage
 ~~~~~~~~~~~~~~
@@ -632,5 +654,7 @@ After the tree and its repair, a stage of its own downsizes cells and swaps
 their threshold voltage where slack allows, with setup held at zero or more at
 the aged slow corner with 37 ps of uncertainty and hold at zero or more at the
 fast corner with 8 ps, both as the constraints state them. It runs before
-routing, where a resize costs no rerouting, and the routed repair then mends
-what extraction moves.
+routing, where a resize costs no rerouting. Release 2.0 lost 7.6 ps of setup
+slack between the tree and global routing, so the stage leaves every path at
+least 15 ps of setup slack and 5 ps of hold slack, and it leaves the hold
+delay cells alone. The routed repair then mends what extraction moves.

@@ -45,6 +45,13 @@ set linear [expr {5.0 * $margin}]
 set constant [expr {4.0 * $margin * $margin - $l_area}]
 set height [expr {($linear + sqrt($linear * $linear - 4.0 * 1.23 * $constant)) / (2.0 * 1.23)}]
 set height [expr {ceil($height / (2 * $row_height)) * 2 * $row_height}]
+
+# Keep the outline of a released slice that this layout replaces
+# A drop-in replacement must keep its release's outline and pins, whatever its own netlist's area.
+if {[info exists ::env(FLOORPLAN_HEIGHT)]} {
+    puts [format "floorplan: height %.3f um from the netlist, %.3f um kept from the release" $height $::env(FLOORPLAN_HEIGHT)]
+    set height $::env(FLOORPLAN_HEIGHT)
+}
 set width [expr {1.5 * $height}]
 set notch_x [expr {0.6 * $width}]
 set notch_y [expr {$margin + round((0.55 * $height - $margin) / $row_height) * $row_height}]

@@ -9,8 +9,12 @@ L8PR_PNR := $(L8PR_DIR)/pnr
 L8PR_SIGNOFF := signoff/$(L8_DESIGN)_pr.toml
 L8PR_PATCHES := $(L8_PATCHES) l8/power.patch
 
+# Release 2.0's die height, which fixes its outline (204.12 x 136.08 um box)
+L8PR_HEIGHT := 136.08
+
 # Every make of the recovered derivative runs the common rules with these names and folders
-L8PR_VARS := DESIGN=$(L8_DESIGN) SYN_DIR=$(L8PR_SYN_DIR) PNR_DIR=$(L8PR_PNR) RTL_LIST=$(L8PR_RTL_LIST)
+L8PR_VARS := DESIGN=$(L8_DESIGN) SYN_DIR=$(L8PR_SYN_DIR) PNR_DIR=$(L8PR_PNR) RTL_LIST=$(L8PR_RTL_LIST) \
+    FLOORPLAN_HEIGHT=$(L8PR_HEIGHT)
 
 .PHONY: l8pr_sources l8pr_synth l8pr_floorplan l8pr_place l8pr_cts l8pr_global_route l8pr_layout
 
