@@ -239,6 +239,9 @@ mouths have tracks for their nets by count, the clock pin lies between the
 south pair and the leg's edge, the port structure that sets hold is
 unchanged, and every view takes the cell name from the design.
 
+Power recovery of the derivative
+--------------------------------
+
 The power recovery of the derivative (the floorplan guide, section "Clock and
 power of the recovered derivative") was reviewed before its layout was built,
 by a reviewer who had no part in it and who read the requirements, the plan,
