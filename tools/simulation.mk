@@ -22,5 +22,11 @@ sim_trace_build = poppy verilate --binary --timing --timescale 1ns/1ps -Wno-ZERO
     --x-initial 0 --x-assign 0 --Mdir $(4) -o bench +incdir+$(2)/tb -f $(1) $(SIM_MACROS) \
     $(2)/tb/portolan_pra_tb.sv $(3) $(SIM_CELLS) --top-module portolan_pra_tb
 
+# The same bench built with the order banks open to it, as ECO 1's upset run needs: arguments as sim_trace_build
+sim_trace_build_upset = $(call sim_trace_build,$(1),$(2),$(3),$(4)) +define+BANK_ACCESS
+
 # The program that sim_trace_build leaves in its build folder $(1)
 sim_trace_program = $(1)/bench
+
+# Run a bench of single modules on the kit's cell models: $(1) sources in compile order, $(2) top, $(3) log
+sim_unit_bench = $(SIM) --timescale 1ns/1ps $(SIM_CELLS) $(1) --top $(2) 2>&1 | tee $(3)
