@@ -53,6 +53,7 @@ include eco/eco.mk
 include l8/l8.mk
 include l8/pr.mk
 include tests/compare/compare.mk
+include tests/compare/regs_equal.mk
 
 $(PNR_DIR)/%.def $(PNR_DIR)/%.v: $(PNR_DIR)/%.odb ;
 

@@ -42,11 +42,11 @@ class Side:
         self.folder = folder
 
 
-def run_bench(side, name, plusargs, extra, timeout):
+def run_bench(side, program, name, plusargs, extra, timeout):
     prefix = os.path.join(side.folder, name)
     for stale in glob.glob(prefix + ".*"):
         os.remove(stale)
-    command = side.program + plusargs.split() + extra + [f"+port_trace={prefix}"]
+    command = program + plusargs.split() + extra + [f"+port_trace={prefix}"]
     start = time.monotonic()
     with open(prefix + ".log", "w") as log:
         log.write(" ".join(command) + "\n")
@@ -131,6 +131,9 @@ def main():
     parser.add_argument("--plusargs", default="", help="plusargs added to every run")
     parser.add_argument("--side", nargs=3, action="append", required=True, metavar=("LABEL", "PROGRAM", "FOLDER"),
                         help="reference first, then the build under test")
+    parser.add_argument("--extra-run", nargs=3, action="append", default=[],
+                        metavar=("PLUSARGS", "REFERENCE_PROGRAM", "PROGRAM"),
+                        help="a run on other builds of the two sides, after the runs of --runs")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=600, help="seconds a run")
     arguments = parser.parse_args()
@@ -140,14 +143,22 @@ def main():
     sides = [Side(*side) for side in arguments.side]
     labels = [side.label for side in sides]
     for side in sides:
-        if not os.access(side.program[0], os.X_OK):
-            say(f"FAIL: no program {side.program[0]} for {side.label}")
-            return 1
         os.makedirs(side.folder, exist_ok=True)
     runs = read_runs(arguments.runs)
     if not runs:
         say(f"FAIL: {arguments.runs} lists no runs")
         return 1
+
+    # Give every run the program of each side, the default one or that of its extra build
+    programs = [[side.program for side in sides] for _ in runs]
+    for plusargs, *extra_programs in arguments.extra_run:
+        runs.append(plusargs)
+        programs.append([shlex.split(program) for program in extra_programs])
+    for run_programs in programs:
+        for side, program in zip(sides, run_programs):
+            if not os.access(program[0], os.X_OK):
+                say(f"FAIL: no program {program[0]} for {side.label}")
+                return 1
     names = [run_name(index + 1, plusargs) for index, plusargs in enumerate(runs)]
     extra = arguments.plusargs.split()
 
@@ -155,8 +166,8 @@ def main():
     start = time.monotonic()
     say(f"{len(runs)} runs on {labels[0]} and {labels[1]}, {arguments.jobs} at a time")
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        futures = {(side_index, run_index): pool.submit(run_bench, side, names[run_index], runs[run_index], extra,
-                                                        arguments.timeout)
+        futures = {(side_index, run_index): pool.submit(run_bench, side, programs[run_index][side_index],
+                                                        names[run_index], runs[run_index], extra, arguments.timeout)
                    for run_index in range(len(runs)) for side_index, side in enumerate(sides)}
         results = {key: future.result() for key, future in futures.items()}
 
