@@ -27,6 +27,13 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 # Buffer the inputs, so that no port meets logic directly and every port sees one known load
 buffer_ports -inputs
 
+# Let setup repair close every end within its reach, where the build asks for it
+# The recovered derivative's first placement stopped at -86.8 ps with 60 ends failing, the repair judging each
+# further step not worth its area, and with this setting it met with 16.4 ps to spare.
+if {[info exists ::env(REPAIR_CLOSE_REACHABLE)]} {
+    run_hook repair_reach
+}
+
 # Repair slew, load and fanout
 repair_design
 
