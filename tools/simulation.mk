@@ -30,3 +30,9 @@ sim_trace_program = $(1)/bench
 
 # Run a bench of single modules on the kit's cell models: $(1) sources in compile order, $(2) top, $(3) log
 sim_unit_bench = $(SIM) --timescale 1ns/1ps $(SIM_CELLS) $(1) --top $(2) 2>&1 | tee $(3)
+
+# Record the toggles of the bench's sustained workload on the RTL as SAIF: $(1) file list, $(2) bench folder,
+# $(3) SAIF, $(4) log
+sim_activity = $(SIM) --timescale 1ns/1ps $(SIM_CELLS) $(SIM_MACROS) -f $(1) -I $(2) $(2)/pra_model.sv \
+    $(2)/portolan_pra_tb.sv --top portolan_pra_tb +test=workload +period_ns=1.2412 +vcd_arrays \
+    --activity $(3) --activity-scope portolan_pra_tb.dut 2>&1 | tee $(4)
