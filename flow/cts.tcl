@@ -13,7 +13,9 @@ unset_dont_use {ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 # Build both trees, with the rule for the trunk given below
 # The macro clock pins stay on their gates, which are sinks of the register tree, so they are balanced with the
 # registers rather than given a tree of their own.
-if {![run_hook cts_build]} {
+if {[info exists ::env(CTS_BUFFERS)]} {
+    source flow/cts_plan.tcl
+} elseif {![run_hook cts_build]} {
     clock_tree_synthesis -apply_ndr none
 }
 report_cts -out_file $pnr_dir/reports/4_1_cts.tree.rpt

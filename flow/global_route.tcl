@@ -3,7 +3,11 @@
 source flow/setup.tcl
 source flow/reports.tcl
 set ::clock_tree_built 1
-read_stage 4_cts
+set route_from 4_cts
+if {[info exists ::env(ROUTE_FROM)]} {
+    set route_from $::env(ROUTE_FROM)
+}
+read_stage $route_from
 
 # Route, keeping a quarter of the tracks below M6 for the detailed router and a tenth on M6 and M7
 # M6 and M7 carry long wires with few vias, and a quarter left 78 edges over their share on M6 over g_bank[5],
