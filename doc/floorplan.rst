@@ -550,10 +550,10 @@ combinational logic. Three causes stand out:
   registers (lanes, prefix sums, clip, write-back and the handle pipeline,
   about 5 mW) load in every cycle, valid row or not, while the workload keeps
   a row in a stage in only 3.6% of cycles.
-- The placement stage upsizes every scan flop whose output slew passes 72 ps,
-  which left 4,411 ``SDFHx4`` flops. An x4 takes 0.81 fJ a cycle at its clock
-  pin against 0.51 fJ for an x1 or x2, and 0.63 fF of clock load against
-  0.47 fF.
+- Placement upsizes every scan flop whose output slew passes 72 ps, and its
+  setup repair sizes more, which left 5,142 x4 flops. An x4 takes 0.81 fJ a
+  cycle at its clock pin against 0.51 fJ for an x1 or x2, and 0.63 fF of
+  clock load against 0.47 fF.
 - The clock tree is the tree builder's stock call. It took 711 RVT buffers
   (4.87 mW) and reaches the sinks after 287 ps at the slow corner, against the
   seven-lane slice's 190 ps.
@@ -592,9 +592,9 @@ against release 2.0 across every run of the testbench and the upset run must
 pass, and must fail on a patch that delays one fill by a cycle. The
 registers of change 1 are compared with release 2.0's register by register.
 
-The placement stage upsizes every scan flop whose output slew passes 72 ps,
-which left 4,411 ``SDFHx4`` flops. An x4 takes 0.81 fJ a cycle at its clock
-pin against 0.51 fJ for an x1 or x2. Capping them at x2 was considered and
+Placement upsizes every scan flop whose output slew passes 72 ps, and its
+setup repair sizes more, which left 5,142 x4 flops. An x4 takes 0.81 fJ a
+cycle at its clock pin against 0.51 fJ for an x1 or x2. Capping them at x2 was considered and
 dropped: the three paths that set the period start at x4 flops with 5 to
 7.5 fF of load, where an x2 loses about 30 ps, and once change 2 gates them
 most x4 flops no longer see every clock edge.

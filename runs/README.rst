@@ -108,3 +108,8 @@ describes. Each run that decided something has a record beside this table:
   18's, the hand-off views of both blocks built and loaded into one chip,
   the derivative's release check and CI, in ``20_release.rst``, with the
   derivative's sign-off excerpted in ``20_signoff_l8.txt``.
+- Run 21, power of release 2.0's derivative: run 20's sign-off of
+  ``portolan_pra_l8`` broken down by group, unit and kind of cell, with its
+  flops clocked in every cycle, its macro clocks and its leakage at the slow
+  corner's 100 C, in ``21_power_baseline.rst``. It measured a layout and
+  built none, so it has no row in the table.
