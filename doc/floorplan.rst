@@ -612,17 +612,19 @@ Both clocks keep one register tree from their pins on the south edge, and the
 macros' clock pins stay behind their own gates as sinks of it. The recovered
 derivative's tree is planned rather than left to the builder's defaults:
 
-- Buffers from one family, ``BUFx*`` in LVT, with the root and trunk on the
-  strong drives (``BUFx16f``, ``BUFx24``) and the leaves on ``BUFx8`` to
-  ``BUFx12f``. LVT is 8 to 12 ps a stage faster than RVT at the slow corner
-  with a 30 ps input slew and 15 fF of load, for little leakage on some 500
-  cells, and SLVT stays in reserve for the data paths (8.4% of cells in
-  release 2.0 against the limit of 35%).
-- Clock wires are estimated at the resistance of the layers that the leaves
-  take (M2 to M5, most of it on M3) rather than the platform's default.
-- Sinks are clustered by the builder within a bounded diameter, so that a leaf
-  buffer drives nearby flops and gates. Every gated register now counts as one
-  sink at its gate, which shrinks the leaf level.
+- Buffers from one family, ``BUFx4``, ``BUFx6f``, ``BUFx8`` and ``BUFx12f``
+  in SLVT, with a ``BUFx16f`` at the root, as the seven-lane slice's tree
+  took. A stage of these is 8 to 12 ps faster than RVT at the slow corner
+  with a 30 ps input slew and 15 fF of load. The tree's 540 or so cells add
+  under 1% of cells to the SLVT share (8.4% in release 2.0, against the
+  limit of 35%).
+- Clock wires are estimated at M5's resistance rather than the platform's
+  default, which prices every clock wire at 51 ohm/um, more than twice M5's.
+  The leaves route on M2 to M5, most of it on M3, whose resistance lies
+  nearer M5's than the default.
+- Sinks are clustered by the builder, 30 within 50 um, so that a leaf buffer
+  drives nearby flops and gates. Every gated register now counts as one sink
+  at its gate, which shrinks the leaf level.
 - The latency aim is the seven-lane slice's, about 190 ps at the slow corner,
   so that a chip that carries both slices has less to balance, unless the
   measured clock power argues for a slower tree. The run record says which.
@@ -658,3 +660,20 @@ routing, where a resize costs no rerouting. Release 2.0 lost 7.6 ps of setup
 slack between the tree and global routing, so the stage leaves every path at
 least 15 ps of setup slack and 5 ps of hold slack, and it leaves the hold
 delay cells alone. The routed repair then mends what extraction moves.
+
+The stage sizes down only flops on free-running leaves, and keeps 60 ps of
+output slew on them at placement. A flop behind a gate sees few clock edges,
+so its drive costs little power, and the first recovered layout sized 12,000
+flops down: global routing then buffered 657 of their outputs for the slew
+limit, and the notch's inner corner went one track over its share. Threshold
+swaps go from SLVT to LVT and from LVT to RVT on every cell but the tree's.
+
+Notch corner
+~~~~~~~~~~~~
+
+Both rows of fill pins turn their wires west into the gcells at the notch's
+inner corner. The recovered layout placed more of the fill logic there than
+release 2.0's, and global routing left one horizontal edge below the corner
+one track over its share. Its floorplan puts a soft blockage 6 um deep on the
+rows south and west of the corner, which keeps global placement off it while
+buffers can still go in beside the pins.

@@ -288,6 +288,24 @@ place_pin_row [lrange $fill_ports 0 [expr {$vertical_count - 1}]] M4 \
 place_pin_row [lrange $fill_ports $vertical_count end] M5 \
     [expr {$notch_x + $fill_start}] [expr {$notch_y - $fill_depth / 2}] $fill_pitch 0 $fill_depth
 
+# Keep global placement back from the notch's inner corner, where the build asks for it
+# The recovered derivative placed more of its fill logic at the corner, and global routing left one horizontal
+# gcell edge there one track over its share, among the wires that both rows of fill pins turn west. A soft
+# blockage on the rows south and west of the corner keeps the logic a few microns off, and its buffers can still go
+# in beside the pins.
+if {[info exists ::env(NOTCH_CORNER_KEEPOUT)]} {
+    set keepout $::env(NOTCH_CORNER_KEEPOUT)
+    set south_box [list [expr {$notch_x - $keepout}] [expr {$notch_y - $margin - $keepout}] \
+        [expr {$notch_x + $keepout}] [expr {$notch_y - $margin}]]
+    set west_box [list [expr {$notch_x - $margin - $keepout}] [expr {$notch_y - $margin}] \
+        [expr {$notch_x - $margin}] [expr {$notch_y + $keepout}]]
+    foreach box [list $south_box $west_box] {
+        set corner_blockage [odb::dbBlockage_create $block {*}[lmap value $box {expr {round($value * $dbu)}}]]
+        $corner_blockage setSoft
+    }
+    puts [format "floorplan: soft blockage %.1f um around the notch's inner corner" $keepout]
+}
+
 # Put the clock and core reset under the western leg east of the south pair, nearest the centre of the clock
 # sinks, and the test pins in the open south strip between the level table and the south pair
 # The sinks' centre lies near (97, 58). From the middle of the open strip the first trunk wire ran 80 um.

@@ -14,7 +14,7 @@ L8PR_HEIGHT := 136.08
 
 # Every make of the recovered derivative runs the common rules with these names and folders
 L8PR_VARS = DESIGN=$(L8_DESIGN) SYN_DIR=$(L8PR_SYN_DIR) PNR_DIR=$(L8PR_PNR) RTL_LIST=$(L8PR_RTL_LIST) \
-    FLOORPLAN_HEIGHT=$(L8PR_HEIGHT) REPAIR_CLOSE_REACHABLE=1 $(L8PR_FLOW_VARS)
+    FLOORPLAN_HEIGHT=$(L8PR_HEIGHT) NOTCH_CORNER_KEEPOUT=6 REPAIR_CLOSE_REACHABLE=1 $(L8PR_FLOW_VARS)
 
 .PHONY: l8pr_sources l8pr_synth l8pr_floorplan l8pr_place l8pr_cts l8pr_global_route l8pr_layout
 
