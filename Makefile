@@ -130,7 +130,7 @@ ci: signoff-ci ci-flow equivalence early upset l8pr_compare l8pr_compare_fails l
 	$(MAKE) check_floorplan_fails CHECK_DEF=$(PNR_DIR)/3_2_global.def
 
 # Sign-off: every level from the RTL to GDS, the sign-off command, then the project's own checks, on the 1.0
-# layout, on ECO 1 and on the eight-lane derivative
+# layout, on ECO 1, on the eight-lane derivative and on the recovered derivative
 SIGNOFF_JOBS := 4
 signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(POWER_SOURCES) $(BUMP_RULE) \
         $(ECO_PNR)/final.gds $(ECO_PNR)/final.def $(ECO_PNR)/final.v $(ECO_NETLIST)
@@ -138,7 +138,43 @@ signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(POWER_SO
 	    $(MAKE) -k checks report_paths || status=1; \
 	    signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) || status=1; \
 	    $(MAKE) eco_checks || status=1; \
-	    $(MAKE) l8_signoff || status=1; exit $$status
+	    $(MAKE) l8_signoff || status=1; \
+	    $(MAKE) l8pr_signoff || status=1; exit $$status
+
+# Release 2.1: the seven-lane block at its 1.1 layout and the recovered derivative, each built from the RTL and signed
+# off with the project's own checks; release 2.0's derivative is built too, as the recovered one's frozen start
+# The three layouts build two at a time, and the two sign-off runs one after the other, since each takes up to
+# 25 GB.
+.PHONY: release release_layouts released_defs released_defs_fails
+release:
+	$(MAKE) -j 2 release_layouts
+	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS); status=$$?; \
+	    $(MAKE) eco_checks || status=1; \
+	    $(MAKE) l8pr_signoff_run || status=1; \
+	    $(MAKE) released_defs || status=1; exit $$status
+
+release_layouts: $(ECO_PNR)/final.gds $(ECO_PNR)/final.def $(ECO_PNR)/final.v $(ECO_NETLIST) $(POWER_SOURCES) $(BUMP_RULE) \
+        l8_layout_for_release l8pr_layout
+
+.PHONY: l8_layout_for_release
+l8_layout_for_release: $(L8_RTL_LIST)
+	$(MAKE) l8_layout
+	$(MAKE) l8_power_sources
+
+# The released layouts that release 2.1 keeps or starts from are rebuilt byte for byte
+RELEASED_DEFS := runs/released_defs.md5
+released_defs:
+	md5sum -c $(RELEASED_DEFS)
+
+# The comparison must reject a DEF that differs by one character
+released_defs_fails:
+	@mkdir -p build/tests
+	sed '1s/^\(.\)/#\1/' build/l8/pnr/final.def > build/tests/changed_final.def
+	sed 's@ build/l8/pnr/final.def$$@ build/tests/changed_final.def@' $(RELEASED_DEFS) > build/tests/released_defs.md5
+	md5sum -c build/tests/released_defs.md5 > build/tests/released_defs.log 2>&1; status=$$?; \
+	    cat build/tests/released_defs.log; test $$status -ne 0
+	grep -q 'build/tests/changed_final.def: FAILED' build/tests/released_defs.log
+	@echo "released_defs_fails: the changed DEF was rejected"
 
 signoff-ci: $(ECO_RTL_LIST) $(L8_RTL_LIST) $(L8PR_RTL_LIST)
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff-ci
