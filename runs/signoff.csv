@@ -44,3 +44,18 @@ portolan_pra_l8,setup_slack_ns,0.026657
 portolan_pra_l8,synth_cells,56126
 portolan_pra_l8,timed_endpoints,48260
 portolan_pra_l8,wire_length_um,443146
+portolan_pra_l8_pr,bench_first_fill_cycles,22
+portolan_pra_l8_pr,bench_orders_per_lane_cycle,1
+portolan_pra_l8_pr,cell_area_um2,10989.6
+portolan_pra_l8_pr,core_area_um2,26325.6
+portolan_pra_l8_pr,die_area_um2,27776.6
+portolan_pra_l8_pr,excepted_endpoints,3586
+portolan_pra_l8_pr,exceptions,10
+portolan_pra_l8_pr,hold_slack_ns,0.00753
+portolan_pra_l8_pr,max_delays_ns,1.2412
+portolan_pra_l8_pr,period_ns,1.2412
+portolan_pra_l8_pr,power_mw,43.7621
+portolan_pra_l8_pr,setup_slack_ns,0.022099
+portolan_pra_l8_pr,synth_cells,57471
+portolan_pra_l8_pr,timed_endpoints,49828
+portolan_pra_l8_pr,wire_length_um,461199
