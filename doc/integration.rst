@@ -475,3 +475,74 @@ pins               slow, setup / hold  fast, setup / hold
 The trunk report gives 98.12% of the trunk wire on M6 and M7, and the scan
 report eight chains: six core chains of 1,595 flops, one of 1,593 and the APB
 chain of 82.
+
+Release 2.1
+-----------
+
+Release 2.1 replaces release 2.0's ``portolan_pra_l8`` with a layout of the
+same function that takes less power (:doc:`floorplan`, section "Clock and
+power of the recovered derivative"). It drops into 2.0's slot: the cell name
+is ``portolan_pra_l8`` in every view, and the outline, the notch, every pin's
+edge, layer, place and order, the macros' places, the supply pins and the
+bump phase are release 2.0's, so the section above on the derivative's
+outline, pins and supply feed holds as it stands. Sign-off holds the ports,
+pins, pin order and outline to release 2.0's final DEF. What changes for the
+chip is its power, its clock latency and its timing views. ``make
+l8pr_handoff`` writes the views into ``build/l8_pr/handoff/``, under the same
+file names as release 2.0's, and loads them into the small chip beside a
+``portolan_pra`` slice of release 1.1.
+
+Clocks
+~~~~~~
+
+The tree is now built from SLVT buffers, as the seven-lane slice's is, and
+its insertion delay comes close to ``portolan_pra``'s. The sessions that
+wrote the views give the mean arrival at the registers for an ideal edge at
+the pin, and sign-off measured the latency with a ``BUFx2`` on the pin:
+
+===========  ======  ===================  ===================  ======================
+clock        corner  mean arrival, 2.0    mean arrival, 2.1    sign-off latency, 2.1
+===========  ======  ===================  ===================  ======================
+``clk``      slow    269.8 ps             183.9 ps             201.6 ps
+``clk``      fast    146.1 ps             117.0 ps             125.1 ps
+``apb_clk``  slow    80.5 ps              43.6 ps              61.7 ps
+``apb_clk``  fast    42.8 ps              28.0 ps              36.2 ps
+===========  ======  ===================  ===================  ======================
+
+Your tree no longer needs to reach this slice's ``clk`` pin about 90 ps
+earlier than a ``portolan_pra`` slice's. The two mean arrivals now differ by
+2.7 ps at the slow corner and 4.1 ps at the fast one, so a chip that balanced
+release 2.0's slice by an early clock must take that offset out, and the
+block's timing views must be the new ones.
+
+Power
+~~~~~
+
+The block takes 43.762 mW on the sustained workload, of which 13.762 mW are
+the standard cells' and macros' Liberty power and 30 mW the estimates of
+3 mW for each of the ten macros (release 2.0: 52.192 mW). On one supply of
+0.70 V that is 62.5 mA. The macros take what they took in release 2.0, each
+bank 3.790 to 3.800 mW, the header 3.821 mW and the level table 3.681 mW
+(``portolan_pra_l8_power.txt``). At the bump phase of the derivative's rule
+the drop is 0.93% on VDD and 0.77% on VSS (estimates).
+
+Timing views
+~~~~~~~~~~~~
+
+In the small chip beside a ``portolan_pra`` slice, all 597 signal pins of
+each block bind at both corners, and every group of pins is timed:
+
+=================  ==================  ==================
+pins               slow, setup / hold  fast, setup / hold
+=================  ==================  ==================
+``agg_data``       +888.6 / +142.4     +1044.2 / +74.5
+``upd_data``       +943.7 / +161.9     +1092.3 / +76.7
+``fill_data``      +949.6 / +79.4      +1086.7 / +35.6
+``fill_valid``     +1043.3 / +133.6    +1132.5 / +61.6
+``apb_p*``         +9255.4 / +66.5     +9644.7 / +26.5
+=================  ==================  ==================
+
+The trunk report gives 98.91% of the trunk wire on M6 and M7, and the scan
+report eight chains: six core chains of 1,596 flops, one of 1,594 and the APB
+chain of 82. The chains are ordered anew, so a chip's scan patterns for
+release 2.0's slice do not apply.
