@@ -15,7 +15,8 @@ trial reached. Where the
 stage is "routed", slack comes from the flow's own extraction. Runs 17 and
 18 give the ECO layout, and the 1.0 layout that the same run rebuilds gives
 run 16's figures. Run 20 gives the derivative, and its seven-lane layouts
-give run 18's figures.
+give run 18's figures. Run 22 is the derivative laid out anew for power into
+``build/l8_pr`` (``portolan_pra_l8_pr``).
 
 ===  ======================  =============  ======  =======  ====  ========  =========  ==========
 run  change                  stage reached  WNS     TNS      hold  overflow  DRC count  area (um²)
@@ -49,6 +50,14 @@ run  change                  stage reached  WNS     TNS      hold  overflow  DRC
      clock tree
 19   eight lanes             sign-off       +26.7   0        +5.8  0         0          14,100
 20   release build, 909d2a6  sign-off       +26.7   0        +5.8  0         0          14,100
+22a  recovered RTL, first    placement      −86.8   −1645.2  +1.5  not run   not run    not kept
+     placement
+22b  recovery of 12,000      global route   −0.9    −0.9     +0.8  3         not run    not kept
+     flops
+22c  recovery on free        global route   −11.8   −141.3   −3.3  1         not run    not kept
+     leaves only
+22   notch corner kept       sign-off       +22.1   0        +7.5  0         0          13,982
+     clear
 ===  ======================  =============  ======  =======  ====  ========  =========  ==========
 
 The bar at placement is −62 ps (5% of the period). Runs 04 and 05 took in
@@ -108,6 +117,12 @@ describes. Each run that decided something has a record beside this table:
   18's, the hand-off views of both blocks built and loaded into one chip,
   the derivative's release check and CI, in ``20_release.rst``, with the
   derivative's sign-off excerpted in ``20_signoff_l8.txt``.
+- Run 22, power recovery of the derivative: the RTL patch that gates idle
+  registers, the planned tree, the recovery stage, what failed first at
+  placement and global routing, the trials and release 2.0 against the
+  recovered layout, in ``22_power_recovery.rst``. Rows 22b and 22c give the
+  first estimate on global routes, before that stage's repair, and the edges
+  left over after it.
 - Run 21, power of release 2.0's derivative: run 20's sign-off of
   ``portolan_pra_l8`` broken down by group, unit and kind of cell, with its
   flops clocked in every cycle, its macro clocks and its leakage at the slow
