@@ -52,7 +52,7 @@ run  change                  stage reached  WNS     TNS      hold  overflow  DRC
 20   release build, 909d2a6  sign-off       +26.7   0        +5.8  0         0          14,100
 22a  recovered RTL, first    placement      −86.8   −1645.2  +1.5  not run   not run    not kept
      placement
-22b  recovery of 12,000      global route   −0.9    −0.9     +0.8  3         not run    not kept
+22b  recovery of 12,000      global route   −0.9    −0.9     +1.4  3         not run    not kept
      flops
 22c  recovery on free        global route   −11.8   −141.3   −3.3  1         not run    not kept
      leaves only
