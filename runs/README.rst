@@ -58,6 +58,7 @@ run  change                  stage reached  WNS     TNS      hold  overflow  DRC
      leaves only
 22   notch corner kept       sign-off       +22.1   0        +7.5  0         0          13,982
      clear
+23   release build, 07ca5cb  sign-off       +22.1   0        +7.5  0         0          13,982
 ===  ======================  =============  ======  =======  ====  ========  =========  ==========
 
 The bar at placement is −62 ps (5% of the period). Runs 04 and 05 took in
@@ -117,6 +118,11 @@ describes. Each run that decided something has a record beside this table:
   18's, the hand-off views of both blocks built and loaded into one chip,
   the derivative's release check and CI, in ``20_release.rst``, with the
   derivative's sign-off excerpted in ``20_signoff_l8.txt``.
+- Run 23, release build of 2.1 from 07ca5cb: ``make release`` in a fresh
+  clone, the kept DEFs equal to run 20's and the recovered one to run 22's,
+  both hand-offs, CI and the derivative's release check, in
+  ``23_release.rst``. Its row gives the recovered derivative, and its
+  seven-lane layout gives run 18's figures.
 - Run 22, power recovery of the derivative: the RTL patch that gates idle
   registers, the planned tree, the recovery stage, what failed first at
   placement and global routing, the trials and release 2.0 against the
