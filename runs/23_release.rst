@@ -74,5 +74,11 @@ Release check
 -------------
 
 ``signoff run signoff/portolan_pra_l8_pr.toml --release`` ran on the same
-layout in the work tree (final DEF MD5 9ff103de...), with its own ``--out``.
-Its result is recorded in run 24.
+layout in the work tree (final DEF MD5 9ff103de...), with its own ``--out``,
+and found nothing open (``report.json``: verdict PASS, release true)::
+
+    PASS  drc          3 of 3 items passed, 1608 s
+    PASS  mutants      2 of 2 items passed, 1793 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS portolan_pra_l8_pr: 30 passed; not applicable: antenna, rebuilt, levels, faults
