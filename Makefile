@@ -52,6 +52,7 @@ include scripts/power.mk
 include eco/eco.mk
 include l8/l8.mk
 include l8/pr.mk
+include scripts/drc_windows.mk
 include scripts/power_report.mk
 include tests/compare/compare.mk
 include tests/compare/regs_equal.mk

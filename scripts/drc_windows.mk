@@ -1,0 +1,52 @@
+# DRC on every window of the die, over several draws of sign-off's windows
+
+DRC_DIR := build/drc
+DRC_JOBS := 6
+DRC_SEEDS := runs/drc_seeds.txt
+
+.PHONY: drc_windows_portolan_pra_eco1 drc_windows_portolan_pra_l8_pr drc_windows_fails
+
+# Seeds of one layout, from its line in the seed list
+drc_seeds = $(shell awk '$$1 == "$(1)" { for (i = 2; i <= NF; i++) print $$i }' $(DRC_SEEDS))
+
+# Run the drc group for each seed, one run at a time, then tabulate the windows that the runs drew.
+# A run whose report is newer than the layout is kept. The layout is not a prerequisite, so that
+# this target never starts a rebuild of it. Arguments: name, configuration, GDS, DEF.
+define drc_windows
+	$(if $(call drc_seeds,$(1)),,$(error no seeds for $(1) in $(DRC_SEEDS)))
+	test -f $(3) && test -f $(4)
+	@mkdir -p $(DRC_DIR)/$(1)
+	@for seed in $(call drc_seeds,$(1)); do \
+	    folder=$(DRC_DIR)/$(1)/seed_$$seed; \
+	    if [ $$folder/report.json -nt $(3) ] && [ $$folder/report.json -nt $(4) ]; then \
+	        echo "drc_windows: $(1) seed $$seed is up to date"; continue; fi; \
+	    echo "drc_windows: $(1) seed $$seed started $$(date +%T)"; \
+	    start=$$(date +%s); \
+	    signoff run $(2) --only drc --seed $$seed -j $(DRC_JOBS) --out $$folder > $$folder.log 2>&1; \
+	    echo "drc_windows: $(1) seed $$seed: $$(tail -n 1 $$folder.log), $$(( $$(date +%s) - start )) s wall" | tee -a $$folder.log; \
+	done
+	python3 scripts/drc_windows.py --layout $(3) --squares runs/drc_windows_$(1).csv --seeds runs/drc_runs_$(1).csv \
+	    $(foreach seed,$(call drc_seeds,$(1)),$(DRC_DIR)/$(1)/seed_$(seed))
+endef
+
+drc_windows_portolan_pra_eco1:
+	$(call drc_windows,portolan_pra_eco1,$(ECO_SIGNOFF),$(ECO_PNR)/final.gds,$(ECO_PNR)/final.def)
+
+drc_windows_portolan_pra_l8_pr:
+	$(call drc_windows,portolan_pra_l8_pr,$(L8PR_SIGNOFF),$(L8PR_PNR)/final.gds,$(L8PR_PNR)/final.def)
+
+# The table must fail on the first run alone, which leaves most squares undrawn, and on a run folder
+# that holds no report
+DRC_CASES := $(DRC_DIR)/cases
+DRC_FIRST_RUN = $(DRC_DIR)/portolan_pra_eco1/seed_$(firstword $(call drc_seeds,portolan_pra_eco1))
+drc_windows_fails:
+	@mkdir -p $(DRC_CASES)/seed_1
+	python3 scripts/drc_windows.py --layout $(ECO_PNR)/final.gds --squares $(DRC_CASES)/one_run.csv \
+	    --seeds $(DRC_CASES)/one_run_seeds.csv $(DRC_FIRST_RUN) > $(DRC_CASES)/one_run.log 2>&1; \
+	    status=$$?; grep 'FAIL' $(DRC_CASES)/one_run.log; test $$status -eq 1
+	grep -q 'squares never drawn' $(DRC_CASES)/one_run.log
+	python3 scripts/drc_windows.py --layout $(ECO_PNR)/final.gds --squares $(DRC_CASES)/no_report.csv \
+	    --seeds $(DRC_CASES)/no_report_seeds.csv $(DRC_FIRST_RUN) $(DRC_CASES)/seed_1 > $(DRC_CASES)/no_report.log 2>&1; \
+	    status=$$?; grep 'FAIL' $(DRC_CASES)/no_report.log; test $$status -eq 1
+	grep -q 'seed_1: no report.json' $(DRC_CASES)/no_report.log
+	@echo "drc_windows_fails: both bad inputs were rejected"
