@@ -295,6 +295,14 @@ registers, and the outline at 53% is 204.12 by 136.08 um, a die box of
 27,776.6 um² (:doc:`floorplan`, section "Eight-lane derivative"). Every rule
 of this specification holds for it with ``LANES`` = 8.
 
+Release 2.1's derivative keeps that function, those registers and the cycle
+timing at every port, and clocks its idle registers less: the profile
+registers, event counters and row bitmaps run on gates that open on their
+write, event or reset, and the row pipe's stage registers load only when the
+stage before holds a row. A stage register can therefore hold an older row's
+value in an idle cycle, which no output and no other register reads
+(:doc:`floorplan`, section "Clock and power of the recovered derivative").
+
 RTL freeze
 ----------
 
