@@ -171,8 +171,30 @@ trunk on M6 and M7                  98.12%         98.91%
 static drop, VDD / VSS              0.96% / 0.57%  0.93% / 0.77%
 ==================================  =============  =============
 
-By unit, the flops' share went almost entirely: ``u_row_pipe`` fell from
-5.72 to 0.38 mW and ``u_regs`` from 1.52 to 0.01 mW. The clock gates rose
+By unit (mW, from ``make power_report`` on both sign-off runs):
+
+======================================  ===========  =========
+unit                                    release 2.0  recovered
+======================================  ===========  =========
+``u_row_pipe``                          5.719        0.377
+top level, clock buffers and inverters  4.872        3.222
+``u_regs``                              1.516        0.013
+``u_header``                            0.824        0.823
+``g_bank[0]`` to ``g_bank[7]``, each    0.793 to     0.792 to
+                                        0.803        0.802
+``u_level``                             0.682        0.682
+top level, clock gates                  0.579        1.124
+top level, repair buffers               0.556        0.494
+top level, logic                        0.459        0.392
+``u_book_map``                          0.303        0.008
+``u_book_update``                       0.157        0.145
+``u_agg_ctrl``                          0.115        0.101
+top level, hold buffers                 0.032        0.012
+others                                  0.015        0.013
+======================================  ===========  =========
+
+The flops' share went almost entirely: ``u_row_pipe`` fell from 5.72 to
+0.38 mW and ``u_regs`` from 1.52 to 0.01 mW. The clock gates rose
 from 0.60 to 1.15 mW (1,661 gates against 891), and the tree's buffers fell
 from 4.87 to 3.22 mW. The macros are unchanged (7.84 mW by Liberty, each bank
 about 0.79 mW, its read clock in 16% of cycles and its write clock in 14%).
