@@ -118,6 +118,10 @@ describes. Each run that decided something has a record beside this table:
   18's, the hand-off views of both blocks built and loaded into one chip,
   the derivative's release check and CI, in ``20_release.rst``, with the
   derivative's sign-off excerpted in ``20_signoff_l8.txt``.
+- Run 24, DRC on every window of release 2.1's layouts: sign-off's drc group
+  on 15 and 19 draws of windows, with the tables of the windows that each
+  drew (``drc_windows_*.csv``, ``drc_runs_*.csv``), in ``24_drc_windows.rst``.
+  It checked layouts and built none, so it has no row in the table.
 - Run 23, release build of 2.1 from 07ca5cb: ``make release`` in a fresh
   clone, the kept DEFs equal to run 20's and the recovered one to run 22's,
   both hand-offs, CI and the derivative's release check, in
