@@ -1,10 +1,12 @@
 # Portolan-PRA
 
-Release 2.0 holds two blocks: `portolan_pra` at its release 1.1 layout, and
-the new eight-lane derivative `portolan_pra_l8`. Both were built and signed
-off from commit 909d2a6 (run 20), as the [release notes](doc/release_2.0.rst)
-show. Release 1.1 was built from commit 4300cb3 (run 18) and release 1.0 from
-commit 977dacb (run 16), and `make` still builds and signs off both layouts.
+Release 2.1 holds two blocks: `portolan_pra` at its release 1.1 layout, and
+the eight-lane derivative `portolan_pra_l8`, laid out anew for power as a
+drop-in for release 2.0's slice. Both were built and signed off from commit
+07ca5cb (run 23), as the [release notes](doc/release_2.1.rst) show. Release
+2.0 was built from commit 909d2a6 (run 20), release 1.1 from 4300cb3 (run
+18) and release 1.0 from 977dacb (run 16), and `make` still builds those
+layouts byte for byte.
 
 Portolan-PRA is the split FIFO and pro-rata allocator of a futures matching
 chip, one slice per product group. It holds the resting orders of one group
@@ -17,56 +19,68 @@ fast corner. `portolan_pra` has seven allocation lanes, nine SRAM macros and
 for a product group with a deeper book, on an outline of its own. Both check
 every row that a pass reads against the row sum in its header (ECO 1,
 [doc/eco_1.rst](doc/eco_1.rst)), and both keep the same ports, protocols,
-registers and pin edges, so one chip can carry slices of both kinds.
+registers and pin edges, so one chip can carry slices of both kinds. Release
+2.1's derivative gates the clocks of registers that cannot change and of the
+row pipe's idle stages, and takes 43.76 mW on the sustained workload against
+release 2.0's 52.19 mW.
 
-![Routed layout of portolan_pra_l8](doc/portolan_pra_l8.png)
+![Routed layout of portolan_pra_l8, release 2.1](doc/portolan_pra_l8_pr.png)
 
 ## Targets and results
 
-Every figure comes from run 20, `make signoff` in a fresh clone of commit
-909d2a6 with an empty build folder and an empty `HOME`. It rebuilt and
-signed off the 1.0 layout, applied ECO 1 and signed off the release 1.1
-layout, and built and signed off the derivative, each with SIGNOFF PASS with
-every locked limit and goal, and every own check passed on all three. The
-1.0 and 1.1 final DEFs equal run 18's byte for byte. The run records in
-[runs/](runs/README.rst) hold the report excerpts.
+Every figure comes from run 23, `make release` in a fresh clone of commit
+07ca5cb with an empty build folder and an empty `HOME`. It rebuilt the 1.0
+layout, applied ECO 1 and signed off the release 1.1 layout, rebuilt release
+2.0's derivative as the recovered one's frozen start, and built and signed
+off the recovered derivative, each with SIGNOFF PASS with every locked limit
+and goal, and every own check passed on both. The final DEFs of the 1.0, 1.1
+and 2.0 layouts equal run 20's byte for byte, and the recovered derivative's
+equals run 22's. The DRC rows come from run 24, further draws of sign-off's
+windows on the same layouts. The run records in [runs/](runs/README.rst)
+hold the report excerpts.
 
-### portolan_pra_l8 (eight lanes)
+### portolan_pra_l8 (eight lanes, release 2.1)
 
-| target | limit | measured (run 20) | from |
+| target | limit | measured (run 23) | from |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C, aged, 37 ps uncertainty | slack ≥ 0 at 1241.2 ps | +26.7 ps | sign-off `slack` |
-| hold at FF, 8 ps uncertainty | slack ≥ 0 | +5.8 ps | sign-off `slack` |
+| power on the sustained workload | ≤ 48.86 mW | 43.76 mW (release 2.0: 52.19 mW) | sign-off `power`, `goals` |
+| setup at SS 0.63 V 100 C, aged, 37 ps uncertainty | slack ≥ 0 at 1241.2 ps | +22.1 ps | sign-off `slack` |
+| hold at FF, 8 ps uncertainty | slack ≥ 0 | +7.5 ps | sign-off `slack` |
 | data transition | ≤ 80 ps | met | sign-off `electrical` |
-| clock transition at every tree pin | ≤ 50 ps | 47.4 ps (SS), 33.3 ps (FF) | `make signoff`, own check |
-| clock trunk on M6 and M7 | ≥ 95% | 98.1% | `make signoff`, own check |
-| SLVT cells | ≤ 35% | 8.4% | `make signoff`, own check |
-| static IR drop per rail, at the bump phase that the chip keeps | ≤ 2% | VDD 0.96%, VSS 0.57% (estimate) | sign-off `ir` |
+| clock transition at every tree pin | ≤ 50 ps | 43.4 ps (SS), 34.1 ps (FF) | `make release`, own check |
+| clock trunk on M6 and M7 | ≥ 95% | 98.9% | `make release`, own check |
+| SLVT cells | ≤ 35% | 9.9% | `make release`, own check |
+| static IR drop per rail, at the bump phase that the chip keeps | ≤ 2% | VDD 0.93%, VSS 0.77% (estimate) | sign-off `ir` |
 | first fill after acceptance | ≤ 24 cycles | 22 | sign-off `goals`, `bench` |
 | order slots per lane and cycle | ≥ 1.0 | 1.0 | sign-off `goals`, `bench` |
 | die area | ≤ 28,500 um² | 27,776.6 um² (204.12 × 136.08 um box) | sign-off `goals`, `placement` |
-| utilization at synthesis | 53% ± 1 | 52.9% | `make signoff`, own floorplan check |
-| placed timing before the clock tree | within about 5% of the period | +7.8 ps | flow, run 19 |
-| size | ≤ 115,000 cells | 56,126 cells at synthesis, 65,694 placed | sign-off `size`, `placement` |
+| ports, pins, pin order and outline of release 2.0 | kept | kept | sign-off `frozen` |
+| macro places and orientations of release 2.0 | kept | kept | `make release`, own check |
+| every output port against release 2.0, cycle by cycle | equal | equal in 12 runs, 396,544 cycles | `make ci`, own check |
+| size | ≤ 115,000 cells | 57,471 cells at synthesis, 66,614 placed | sign-off `size`, `placement` |
 | port budgets, derates, uncertainty | as specified | met | sign-off `sdc`, `clocks` |
 | routing rules, router's check over the whole die | clean | 0 violations | sign-off `routing` |
-| DRC, kit's deck on the windows that sign-off draws | no judged marker | 0 judged markers in 59 of 294 windows | sign-off `drc` |
+| DRC, kit's deck, on every window that holds shapes | no judged marker | 0 judged markers in 246 of 246 windows, 19 draws | sign-off `drc`, run 24 |
 | opens and shorts, GDS against netlist | none | none | sign-off `lvs`, `routing` |
-| mutants, all and control logic | ≥ 85%, ≥ 70% | 29 of 30, 16 of 20 | sign-off `mutants` |
-| coverage, lines and branches | ≥ 90% | 99.8%, 99.5% | sign-off `coverage` |
-| scan shift through every chain | all | 8 chains | `make signoff`, own check |
-| upset run: counts as the model predicts | passes | passes | `make signoff`, own check |
+| mutants, all and control logic | ≥ 85%, ≥ 70% | 29 of 30, 15 of 20 | sign-off `mutants` |
+| coverage, lines and branches | ≥ 90% | 99.5%, 99.0% | sign-off `coverage` |
+| scan shift through every chain | all | 8 chains | `make release`, own check |
+| upset run: counts as the model predicts | passes | passes | `make release`, own check |
+
+Reported without a bound: hot leakage 2.52 mW at SS 100 C (2.35 mW in release
+2.0), clock latency 201.6 ps at the slow corner and 125.1 ps at the fast one
+(287.1 and 153.8 ps), skew 33.1 ps.
 
 ### portolan_pra (seven lanes, release 1.1)
 
-| target | limit | measured (run 20) | from |
+| target | limit | measured (run 23) | from |
 |---|---|---|---|
 | setup at SS 0.63 V 100 C, aged, 37 ps uncertainty | slack ≥ 0 at 1241.2 ps | +21.0 ps | sign-off `slack` |
 | hold at FF, 8 ps uncertainty | slack ≥ 0 | +6.6 ps | sign-off `slack` |
 | data transition | ≤ 80 ps | met | sign-off `electrical` |
-| clock transition at every tree pin | ≤ 50 ps | 44.2 ps (SS), 36.0 ps (FF) | `make signoff`, own check |
-| clock trunk on M6 and M7 | ≥ 95% | 98.1% | `make signoff`, own check |
-| SLVT cells | ≤ 35% | 9.5% | `make signoff`, own check |
+| clock transition at every tree pin | ≤ 50 ps | 44.2 ps (SS), 36.0 ps (FF) | `make release`, own check |
+| clock trunk on M6 and M7 | ≥ 95% | 98.1% | `make release`, own check |
+| SLVT cells | ≤ 35% | 9.5% | `make release`, own check |
 | static IR drop per rail, at the bump phase that the chip keeps | ≤ 2% | VDD 1.46%, VSS 0.83% (estimate) | sign-off `ir` |
 | first fill after acceptance | ≤ 24 cycles | 22 | sign-off `goals`, `bench` |
 | order slots per lane and cycle | ≥ 1.0 | 1.0 | sign-off `goals`, `bench` |
@@ -76,9 +90,9 @@ every locked limit and goal, and every own check passed on all three. The
 | cells added by the ECO | ≤ 1,520 (twice the plan's 760) | 1,039 | sign-off `frozen`, `goals` |
 | ports, pins, outline, placement and clock tree of 1.0 | kept | kept, but the new registers and removed gates that the configuration names | sign-off `frozen` |
 | routing rules, router's check over the whole die | clean | 0 violations | sign-off `routing` |
-| DRC, kit's deck on the windows that sign-off draws | no judged marker | 0 judged markers in 52 of 260 windows | sign-off `drc` |
-| scan shift through every chain | all | 8 chains | `make signoff`, own check |
-| upset run: counts as the model predicts | passes | passes | `make signoff`, own check |
+| DRC, kit's deck, on every window that holds shapes | no judged marker | 0 judged markers in 224 of 224 windows, 15 draws | sign-off `drc`, run 24 |
+| scan shift through every chain | all | 8 chains | `make release`, own check |
+| upset run: counts as the model predicts | passes | passes | `make release`, own check |
 
 The IR figures are estimates, because the macros have typical-only views and
 their power is the Liberty figure plus 3 mW each. Each holds at the one phase
@@ -88,46 +102,55 @@ keep for every slice of it ([portolan_pra](doc/bump_placement.rst),
 rests on the same typical-only views, derated by 10% beyond the cells. The
 kit has no LVS deck, so sign-off traces the GDS's metal and vias to the
 cells' pins and extracts no device, and it has no antenna rules. The
-[release notes](doc/release_2.0.rst) give both blocks' figures side by side,
-and those of 1.1 give the 1.0 layout's.
+[release notes of 2.1](doc/release_2.1.rst) give the derivative's figures
+against release 2.0's, and those of 1.1 give the 1.0 layout's.
 
 ## Hand-off
 
-`make l8_handoff` builds the derivative's views into `build/l8/handoff/`,
-and `make eco_handoff` those of release 1.1 into `build/eco/handoff/`, each
-from its final layout and the sign-off run that judged it: the routed
-database (ODB, DEF), the GDS, an abstract whose outline is an L and which
-leaves the notch free, Liberty and SPEF at the slow and fast corners, the
-netlist, a standalone flat SDC for each mode and corner, the macro power
-figures, the trunk-layer report and the scan chains. `make l8_handoff` then
-loads both blocks into one small chip, where every pin of each binds at both
-corners. The integration notes, [doc/integration.rst](doc/integration.rst),
-say what each view holds, what the block needs of the chip and what the
-derivative changes: outline, pin positions, bump phase, power and timing
-views.
+`make l8pr_handoff` builds the recovered derivative's views into
+`build/l8_pr/handoff/`, and `make eco_handoff` those of release 1.1 into
+`build/eco/handoff/`, each from its final layout and the sign-off run that
+judged it: the routed database (ODB, DEF), the GDS, an abstract whose outline
+is an L and which leaves the notch free, Liberty and SPEF at the slow and fast
+corners, the netlist, a standalone flat SDC for each mode and corner, the
+macro power figures, the trunk-layer report and the scan chains. `make
+l8pr_handoff` then loads both blocks into one small chip, where every pin of
+each binds at both corners. The integration notes,
+[doc/integration.rst](doc/integration.rst), say what each view holds, what the
+block needs of the chip and, in section "Release 2.1", what the recovered
+derivative changes for the chip: power, clock latency at both corners, timing
+views and scan order, with outline, pins and bump phase unchanged.
 
 ## Closed and open
 
-Closed: all three layouts sign off with every locked limit and goal,
-`--release` finds nothing open on the derivative, the own checks pass on all
-three, global routing ends with no overflow, and the seven-lane layouts are
-unchanged.
+Closed: both layouts of release 2.1 sign off with every locked limit and
+goal, the recovered derivative meets the power goal, `--release` finds
+nothing open on it, the own checks pass on both, global routing ends with no
+overflow, every output port equals release 2.0's in every cycle of every run
+of the bench and the upset run, and the layouts of releases 1.0, 1.1 and 2.0
+are rebuilt byte for byte.
 
 Open, with each reason and record in the release notes of
-[2.0](doc/release_2.0.rst), [1.1](doc/release_1.1.rst) and
-[1.0](doc/release_1.0.rst):
+[2.1](doc/release_2.1.rst), [2.0](doc/release_2.0.rst),
+[1.1](doc/release_1.1.rst) and [1.0](doc/release_1.0.rst):
 
+- One mutant of the recovered derivative survives the locked bench: the
+  row-sum counter's full flag stuck at 0 where its high half counts, which
+  only 65,536 row-sum errors show. The upset run catches it, and it stands in
+  `tb/pending`.
+- Hot leakage of the recovered derivative rose from 2.35 to 2.52 mW, since
+  its 770 new clock gates and its tree are SLVT.
 - Each block's drop is judged at one phase of the bump lattice, a VDD bump at
   (75, 17.5) um in its own axes. The chip must keep that phase for every
   slice, as the bump placement rules state, and no other phase is judged.
-- The derivative's tree is built from RVT buffers, so its clock arrives
-  about 95 ps later than `portolan_pra`'s; its worst tree pin is 47.4 ps,
-  2.6 ps inside the limit.
-- Hold keeps +5.8 ps in the derivative and +6.6 ps in `portolan_pra`.
-- The kit's DRC deck runs on the windows that sign-off draws (59 of 294 and
-  52 of 260), so the others are covered only by the router's own rule check.
+- Hold keeps +7.5 ps in the recovered derivative and +6.6 ps in
+  `portolan_pra`.
+- The kit's DRC deck ran on every window of both layouts that holds shapes
+  (run 24). The windows of the notch hold none, and their cuts are alike, so
+  that each of them was drawn rests on an evaluation of sign-off's draw that
+  is not part of the project.
 - The upset run writes the banks' memory models, which the sign-off bench
-  must not reach, so it runs beside sign-off in `make signoff` and CI. The
+  must not reach, so it runs beside sign-off in `make release` and CI. The
   check sees a changed word only in a row that a pass reads, and not two
   changes in one row that cancel out.
 - The 24-cycle first-fill bound holds for aggressors whose first walked row
@@ -152,18 +175,24 @@ a scratch folder.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage groups, the lock, design and bench groups of ECO 1 and of the derivative, the upset run, the flow through global placement with its stage checks, equivalence of that netlist with the RTL, the early sign-off run, and the floorplan check on a good and a bad design |
+| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage groups, the lock, design and bench groups of ECO 1, of the derivative and of the recovered derivative, the upset run, the flow through global placement with its stage checks, equivalence of that netlist with the RTL, the early sign-off run, the floorplan check on a good and a bad design, and the recovered derivative's port comparison and register equality with their bad cases |
 | `make synth` ... `make final` | the flow stage by stage (synthesis, floorplan, grid, stitch, placement, clock tree, routing, repair, fill, GDS) |
-| `make signoff` | the release command: rebuilds every stage to GDS, writes the supply feeds and the bump placement rules, and runs the whole sign-off, the project's own checks and the path report, on the 1.0 layout, on ECO 1 and on the derivative |
+| `make release` | the release command of 2.1: rebuilds the 1.0 layout, ECO 1, release 2.0's derivative and the recovered derivative from the RTL, and runs the whole sign-off, the project's own checks and the path report on ECO 1 and on the recovered derivative, and compares the kept DEFs with `runs/released_defs.md5` |
+| `make signoff` | the same on every layout, the 1.0 layout and release 2.0's derivative signed off too |
+| `make l8pr_layout`, `make l8pr_signoff`, `make l8pr_checks`, `make l8pr_upset`, `make l8pr_macros_kept` | the recovered derivative from its patched RTL to its GDS, its sign-off with its own checks, and those checks alone |
+| `make l8pr_compare`, `make l8pr_regs_equal` | every output port of the recovered derivative against release 2.0's in every cycle, and its rewritten registers against release 2.0's; each with a `_fails` bad case |
+| `make l8pr_power POWER_STAGE=4_cts`, `make power_report` | the flow's own power estimate of a stage with the workload's activity, and the breakdown and hot leakage of a sign-off run |
+| `make drc_windows_portolan_pra_eco1`, `make drc_windows_portolan_pra_l8_pr` | sign-off's DRC on the listed draws of windows, and the table of the windows that they cover |
 | `make l8_layout`, `make l8_signoff`, `make l8_checks`, `make l8_upset` | the derivative from its patched RTL to its GDS, its sign-off with its own checks and upset run, and those checks alone |
 | `make eco_gds`, `make eco_checks`, `make upset` | ECO 1 from the patched RTL to its GDS, the own checks on its layout, and its upset run |
-| `make l8_handoff` | the derivative's views, read back and loaded into a small chip beside the release 1.1 views (run `make eco_handoff` first) |
+| `make l8pr_handoff`, `make l8_handoff` | the recovered derivative's views, and release 2.0's, read back and loaded into a small chip beside the release 1.1 views (run `make eco_handoff` first) |
 | `make eco_handoff`, `make handoff`, `make handoff_load` | the views of the release 1.1 layout, read back and loaded into a small chip, and those of the 1.0 layout |
 | `make checks`, `make checks-fail`, `make l8_checks_fail` | the project's own checks, and their rejection of bad inputs, on the seven-lane layout and on the derivative (with `l8_check_floorplan_fails`, `l8_upset_fails`, `l8_handoff_load_fails` and `l8_handoff_fails`) |
 
 ## Documents
 
-- [doc/release_2.0.rst](doc/release_2.0.rst),
+- [doc/release_2.1.rst](doc/release_2.1.rst),
+  [doc/release_2.0.rst](doc/release_2.0.rst),
   [doc/release_1.1.rst](doc/release_1.1.rst) and
   [doc/release_1.0.rst](doc/release_1.0.rst): the releases, their commits,
   targets, hand-off views and open items.
@@ -178,6 +207,7 @@ a scratch folder.
   grade and the hand-off to the chip, with the chip's bump placement rules
   for [portolan_pra](doc/bump_placement.rst) and
   [portolan_pra_l8](doc/bump_placement_l8.rst). The floorplan guide's
-  section "Eight-lane derivative" plans the derivative.
+  sections "Eight-lane derivative" and "Clock and power of the recovered
+  derivative" plan the derivative and its power recovery.
 - [doc/design_review.rst](doc/design_review.rst): the review tables.
 - [tb/README.rst](tb/README.rst): the testbench and its runs.
