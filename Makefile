@@ -127,7 +127,8 @@ check_floorplan_fails: $(CHECK_DEF)
 	@echo "check_floorplan_fails: the bad floorplan was rejected"
 
 # CI: sign-off's quick groups, the flow through global placement with its checks, equivalence and the early sign-off
-ci: signoff-ci ci-flow equivalence early upset l8pr_compare l8pr_compare_fails l8pr_regs_equal l8pr_regs_equal_fails
+ci: signoff-ci ci-flow equivalence early upset l8pr_upset l8pr_upset_fails l8pr_compare l8pr_compare_fails l8pr_regs_equal \
+        l8pr_regs_equal_fails
 	$(MAKE) check_floorplan_fails CHECK_DEF=$(PNR_DIR)/3_2_global.def
 
 # Sign-off: every level from the RTL to GDS, the sign-off command, then the project's own checks, on the 1.0

@@ -125,7 +125,9 @@ Open
 
 - The mutant ``row_sum_error_low_full`` stuck at 0 in the row-sum counter's
   high half survives the locked bench, which never reaches 65,536 row-sum
-  errors. The upset run catches it. It is listed in ``tb/pending``.
+  errors. The upset run catches it; since the release, ``make
+  l8pr_upset_fails`` shows that in CI (testbench guide, section on mutants),
+  and sign-off's mutant check still counts it a survivor.
 - The open items of releases 2.0, 1.1 and 1.0 stand as their notes list
   them, but for the DRC coverage below and the derivative's tree, which is no
   longer RVT.

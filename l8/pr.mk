@@ -57,6 +57,25 @@ l8pr_upset: $(L8PR_RTL_LIST)
 	grep -q 'BENCH PASS' $(L8PR_UPSET_DIR)/sim.log || { echo "l8pr_upset: FAIL (no BENCH PASS in $(L8PR_UPSET_DIR)/sim.log)"; exit 1; }
 	@echo "l8pr_upset: PASS"
 
+# The upset run must kill the row-sum mutant that sign-off's bench leaves alive: the high half of the error count
+# never takes the low half's carry, so the count reads 34 after the run's 65,661 errors
+L8PR_UPSET_CASE := build/checks_l8_pr/cases/upset_low_full
+L8PR_UPSET_PATCH := tests/cases/upset/row_sum_low_full_stuck_0.patch
+.PHONY: l8pr_upset_fails
+l8pr_upset_fails: $(L8PR_RTL_LIST) $(L8PR_UPSET_PATCH)
+	rm -rf $(L8PR_UPSET_CASE)
+	mkdir -p $(L8PR_UPSET_CASE)
+	cp -r $(L8PR_SRC) $(L8PR_UPSET_CASE)/src
+	patch -s -p1 -d $(L8PR_UPSET_CASE)/src < $(L8PR_UPSET_PATCH)
+	! cmp -s $(L8PR_SRC)/rtl/pra_regs.sv $(L8PR_UPSET_CASE)/src/rtl/pra_regs.sv
+	sed 's@^$(L8PR_SRC)/@$(L8PR_UPSET_CASE)/src/@' $(L8PR_RTL_LIST) > $(L8PR_UPSET_CASE)/files.f
+	! grep -q '^$(L8PR_SRC)/' $(L8PR_UPSET_CASE)/files.f
+	$(call sim_upset,$(L8PR_UPSET_CASE)/files.f,$(L8PR_UPSET_CASE)/src,$(L8PR_UPSET_CASE)/sim.log) > /dev/null || true
+	! grep -a -q 'BENCH PASS' $(L8PR_UPSET_CASE)/sim.log
+	grep -a 'BENCH FAIL' $(L8PR_UPSET_CASE)/sim.log
+	grep -a 'register 118 reads 34, expected 65661' $(L8PR_UPSET_CASE)/sim.log
+	@echo "l8pr_upset_fails: the upset run killed the row-sum mutant that sign-off's bench leaves alive"
+
 # The project's checks on the recovered layout, its netlist, its sign-off run and its RTL
 L8PR_FINAL_FILES := $(addprefix $(L8PR_PNR)/final.,odb def v gds)
 L8PR_CHECK_VARS = $(L8PR_VARS) CHECKS_DIR=build/checks_l8_pr CHECKS_SIGNOFF=build/signoff/$(L8_DESIGN)_pr \

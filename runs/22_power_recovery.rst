@@ -49,8 +49,10 @@ the port comparison (the bench's eleven and the upset run, 396,544 core
 cycles), the rewritten registers are proved equal to release 2.0's at their
 ports after reset and equal register by register over 320,000 cycles of a
 lockstep simulation, and the bench, coverage and mutant groups pass (29 of 30
-and 15 of 20). The one survivor that the locked bench cannot catch is listed
-in ``tb/pending`` and the testbench guide.
+and 15 of 20). The one survivor that the locked bench cannot catch was
+listed in ``tb/pending`` and the testbench guide; after the release the
+testbench guide gives the check that the upset run kills it (``make
+l8pr_upset_fails``, in CI), and the pending row was taken out.
 
 What failed first
 -----------------

@@ -134,10 +134,11 @@ Open, with each reason and record in the release notes of
 [2.1](doc/release_2.1.rst), [2.0](doc/release_2.0.rst),
 [1.1](doc/release_1.1.rst) and [1.0](doc/release_1.0.rst):
 
-- One mutant of the recovered derivative survives the locked bench: the
-  row-sum counter's full flag stuck at 0 where its high half counts, which
-  only 65,536 row-sum errors show. The upset run catches it, and it stands in
-  `tb/pending`.
+- One mutant of the recovered derivative survives sign-off's mutant check,
+  whose bench may not write the order banks: the row-sum counter's full flag
+  stuck at 0 where its high half counts, which only 65,536 row-sum errors
+  show. The upset run kills it, and CI runs that check (`make
+  l8pr_upset_fails`, testbench guide, section on mutants).
 - Hot leakage of the recovered derivative rose from 2.35 to 2.52 mW, since
   its 770 new clock gates and its tree are SLVT.
 - Each block's drop is judged at one phase of the bump lattice, a VDD bump at
