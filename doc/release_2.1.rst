@@ -107,9 +107,11 @@ layout                  draws       windows with shapes      judged markers
 ======================  ==========  =======================  ==============
 
 The other windows, 36 and 48, lie in the notch and hold no shape that the deck
-reads. The runs cut windows there too, but their cuts are alike, so which of
-them each run drew rests on an evaluation of sign-off's draw that is not part
-of the project.
+reads. The runs cut windows there too, but their cuts are alike, so the runs
+do not show that each of them was drawn, and that stays open. The seeds were
+chosen with a copy of sign-off's draw made outside the project, which the
+project's rules do not allow; the copy was deleted and serves no figure (run
+24).
 
 What the chip sees
 ------------------

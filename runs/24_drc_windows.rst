@@ -24,10 +24,11 @@ alone (``make drc_windows_fails``).
 
 The draw weighs each window by its signal wire, so windows with little wire
 are drawn in under 1% of seeds, and counting seeds from 1 would take hundreds
-of runs. The seeds were therefore chosen ahead of the runs by evaluating
-sign-off's draw outside the project, and that evaluation reproduced the
-seed-0 draws of release 2.0's runs window for window. It is not part of the
-project, and the tables rest only on what the runs wrote.
+of runs. The seeds were therefore chosen ahead of the runs with a copy of
+sign-off's window draw, written outside the project. The project's rules allow
+no copy of a check that sign-off makes, so that copy was deleted after these
+runs and serves no figure below: the tables rest only on what the runs wrote,
+as ``scripts/drc_windows.py`` reads it.
 
 Results
 -------
@@ -65,20 +66,20 @@ square beside it on the seven-lane block. A window cut there holds only the
 outline, the notch's box and the one tap that the cut adds, so it can carry no
 marker, and the cuts of different empty windows are alike. The runs drew 39
 windows in empty squares of the seven-lane block and 49 in those of the
-derivative (``in_empty_squares`` in the run tables), and the evaluation says
-that together they drew every empty window of both dies. The
-tables cannot show which empty window each of those was, so the empty windows
-stand as "empty" in them, and their coverage rests on the evaluation alone.
+derivative (``in_empty_squares`` in the run tables), but the runs cannot show
+which empty window each of those was. That every empty window was drawn is
+therefore not shown: the empty windows stand as "empty" in the tables, and
+their coverage is an open item.
 
 Notes
 -----
 
-- The derivative's first 12 draws covered every window with shapes and, by
-  the evaluation, 19 of its 48 empty windows, and 7 more draws were run for
-  the rest.
+- The derivative's first 12 draws covered every window with shapes, and 7
+  more draws were run for the notch's empty windows, which the runs cannot
+  tell apart.
 - The runs read the work tree's GDS. Run 23's fresh clone streamed a GDS from
   the same final DEF (MD5 9ff103de... for the derivative, cade97ad... for the
   1.1 layout) that differs only in the header's date, and the script binds a
   table to the GDS that its runs read.
-- The seeds suit these layouts only: a layout whose routing changes needs its
-  seeds chosen again.
+- The seeds suit these layouts only: a layout whose routing changes needs
+  further draws until the script finds every square that holds shapes drawn.

@@ -148,8 +148,9 @@ Open, with each reason and record in the release notes of
   `portolan_pra`.
 - The kit's DRC deck ran on every window of both layouts that holds shapes
   (run 24). The windows of the notch hold none, and their cuts are alike, so
-  that each of them was drawn rests on an evaluation of sign-off's draw that
-  is not part of the project.
+  the runs do not show that each of them was drawn. The seeds came from a
+  copy of sign-off's draw made outside the project, which the project's rules
+  do not allow; it was deleted and serves no figure.
 - The upset run writes the banks' memory models, which the sign-off bench
   must not reach, so it runs beside sign-off in `make release` and CI. The
   check sees a changed word only in a row that a pass reads, and not two
