@@ -177,7 +177,7 @@ a scratch folder.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage groups, the lock, design and bench groups of ECO 1, of the derivative and of the recovered derivative, the upset run, the flow through global placement with its stage checks, equivalence of that netlist with the RTL, the early sign-off run, the floorplan check on a good and a bad design, and the recovered derivative's port comparison and register equality with their bad cases |
+| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage groups, the lock, design and bench groups of ECO 1, of the derivative and of the recovered derivative, the upset run of ECO 1 and of the recovered derivative, the latter's kill of the row-sum mutant that sign-off's bench leaves alive, the flow through global placement with its stage checks, equivalence of that netlist with the RTL, the early sign-off run, the floorplan check on a good and a bad design, and the recovered derivative's port comparison and register equality with their bad cases |
 | `make synth` ... `make final` | the flow stage by stage (synthesis, floorplan, grid, stitch, placement, clock tree, routing, repair, fill, GDS) |
 | `make release` | the release command of 2.1: rebuilds the 1.0 layout, ECO 1, release 2.0's derivative and the recovered derivative from the RTL, and runs the whole sign-off, the project's own checks and the path report on ECO 1 and on the recovered derivative, and compares the kept DEFs with `runs/released_defs.md5` |
 | `make signoff` | the same on every layout, the 1.0 layout and release 2.0's derivative signed off too |
