@@ -677,3 +677,169 @@ release 2.0's, and global routing left one horizontal edge below the corner
 one track over its share. Its floorplan puts a soft blockage 6 um deep on the
 rows south and west of the corner, which keeps global placement off it while
 buffers can still go in beside the pins.
+
+Spare cells and the busiest stretch
+-----------------------------------
+
+Release 2.2 turns both layouts of release 2.1, ``portolan_pra`` at 1.1 and
+the recovered ``portolan_pra_l8``, into the base layers that a chip would
+tape out. Each gets spare cells, so that a later change of function can be
+made in metal alone, and each is judged for power and static drop at the
+busiest stretch of the bench's runs as well as on the sustained workload.
+The netlists, the RTL and ``REVISION`` stay those of release 2.1. This
+section is the plan, written before the stage's script and corrected by its
+review (rows S1 onward of :doc:`design_review`).
+
+Spare mix
+~~~~~~~~~
+
+The mix follows what a late fix to this RTL needs. ECO 1 added 853 cells:
+154 inverters, 188 XOR and XNOR gates (the row-sum compare and its adder),
+138 flops (the counter and the check's registers), 107 OR2, 82 MAJ (the
+counter's carries), and AND-OR gates for the status decode, nearly all of
+them RVT at the smallest drive that the flow allows. Every cluster therefore
+holds the same 16 spares, all RVT at that drive:
+
+==============  =====  ==========================================  ==========
+cell            count  serves                                      width (um)
+==============  =====  ==========================================  ==========
+``SDFHx1``      2      a register bit, with its scan twin's pins   1.350
+``ICGx1``       1      a clock gate for a new register field       0.972
+``INVx1``       2      polarity, a constant 1 from a tied input    0.162
+``BUFx2``       1      a longer hook-up wire                       0.270
+``NAND2x1``     1      decode                                      0.324
+``NOR2x1``      1      decode                                      0.324
+``AND2x2``      1      enable, decode                              0.324
+``OR2x2``       1      enable, decode                              0.324
+``XOR2x2``      1      compare bit, counter sum                    0.594
+``XNOR2x2``     1      compare bit                                 0.594
+``MAJx2``       1      counter or adder carry                      0.486
+``AO22x1``      1      mux select (the kit has no mux cell)        0.486
+``OA211x2``     1      decode with an enable                       0.432
+``AO32x1``      1      status select                               0.432
+==============  =====  ==========================================  ==========
+
+A cluster is 8.6 um of row, plus two tie cells. The flops and gates are RVT
+because a spare's threshold voltage is fixed in the base layers, and three
+quarters of the blocks' cells and nearly every cell of ECO 1's logic are RVT.
+
+Clusters
+~~~~~~~~
+
+Every standard cell must lie within 20 um of a cluster that holds every kind,
+measured from the cell's centre to the centre of the cluster's farthest
+spare. The stage keeps each cluster within 3 um of its centre where the fill
+allows it, so the centres must cover every cell within 17 um. A greedy cover
+of release 2.1's placed cells at that radius needs about 45 centres on each
+block, so each block gets about 45 clusters and 720 spares, 1.1% of its
+59,333 and 66,614 placed cells.
+
+Cluster centres are chosen among the places that lie off every placement
+blockage, hard or soft, and off every macro and its halo. That keeps spares
+out of the notch, the macro channels' soft blockages and the notch's inner
+corner. The lane fences of the first placements are not in the released
+databases, so nothing else bounds a cluster.
+
+Ties and outputs
+~~~~~~~~~~~~~~~~
+
+Every spare input is tied low. Each cluster has two ``TIELOx1`` cells of its
+own, named ``spare_tie*``, each on one net (``spare_tie*``) that reaches only
+spare inputs, about 21 of them. No spare input shares a tie cell or a net
+with the functional logic, so a later hook-up that lifts a spare's input off
+its tie changes no functional net. A low input leaves every spare at a
+defined state, and the inverters then give a constant 1. Spare outputs are
+left unconnected.
+
+Spare flops
+~~~~~~~~~~~
+
+A spare flop's clock pin is tied low with its other inputs, like its scan
+enable, scan input and data. On a tree leaf each spare flop would take about
+0.5 fF of clock load and 0.51 fJ a cycle at its clock pin, 0.4 uW at the
+core clock and about 37 uW for the 90 spare flops of a block, and each leaf
+that took one would move its skew. The released tree is also signed off, and
+hanging spares on it would change it. A later hook-up then costs a short
+route from the nearest leaf net of the core clock, within 20 um because every
+cluster lies that close to the cell that the change feeds, and the leaf that
+takes the flop gains one sink, whose skew and hold the change must judge
+again.
+
+A spare flop that a later change uses joins a scan chain in metal: its scan
+input takes the net of the chain's nearest flop's scan input, that flop's
+scan input moves to the spare's output, and its scan enable moves to that
+flop's ``scan_en`` net. The chain grows by one flop, which the scan shift
+check then counts. ``SDFHx1`` has only an inverted output, as every flop of
+the chains has.
+
+Where the stage runs
+~~~~~~~~~~~~~~~~~~~~
+
+There are two ways to put spares in:
+
+- After global placement, as sign-off's guide on closing describes, in a new
+  layout of each block from release 2.1's netlist. Clusters could then
+  stand on a regular grid, and placement, the tree, repair and routing are
+  built around them. Nothing of release 2.1's placement, tree, routing or
+  timing is kept, and each block must close setup, hold, slew, trunk and
+  power again, with release 2.1's thin hold margins (+7.5 and +6.6 ps) at
+  risk.
+- In the fill sites of the routed layouts of release 2.1. Every cell of the
+  release keeps its place and size, the tree is the signed-off tree, and
+  only the new tie nets are routed. The router may move the wires of a few
+  neighbouring nets, so timing is judged again, and power rises only by the
+  spares' leakage.
+
+Release 2.2 takes the second way, because it is the one that a chip team would
+tape out from a signed-off database: the layout, its timing, tree and power
+are kept, and only fill gives way. About 6,900 um² (derivative) and
+6,200 um² (seven-lane block) of fill stand in the released layouts, and the
+clusters take about 110 um² of it.
+
+The stage, ``flow/spares.tcl``, reads release 2.1's final database of each
+block and writes a new one in a folder of its own (``build/sp`` and
+``build/l8_sp``). It takes out exactly the fill cells whose sites a spare
+takes, places each spare on a run of whole fill cells of its own width, so
+that no fill cell is cut and no other cell moves, creates the ties and their
+nets, and routes those nets incrementally. It writes a list of the spares
+(instance, kind, place, cluster and tie) beside the database. Spares and ties
+are created after every repair step, so no tree builder, repair or recovery
+step sees them. The existing scripts are not changed, so the 1.0, 1.1, 2.0
+and 2.1 layouts rebuild byte for byte.
+
+Decap
+~~~~~
+
+No decap cell is placed. The kit's decap cells have a LEF and no Liberty
+view, so sign-off's timing, power and netlist checks could not read them, and
+their leakage, which is not small for a thin-oxide decap, would go uncounted.
+The static drop that sign-off judges does not depend on decap. The free
+sites stay fill, which also leaves room for a later change's buffers. What
+this leaves unjudged is the dynamic supply noise of the busiest stretch, which
+no check of the project or of sign-off measures.
+
+Sign-off of the spare layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each layout has a configuration of its own, ``portolan_pra_sp`` and
+``portolan_pra_l8_sp``, with the locked limits, the supply feed of its block
+and a ``[frozen]`` table that starts from release 2.1's final DEF. It keeps
+ports, pins, pin order, outline, placement, clock tree and logic, except the
+spares and their ties. Sign-off's structure check may read a spare as a
+cell with constant outputs and the equivalence check may read a spare flop
+as an extra register; the review below records how each is answered. An
+own check counts the spares by kind and cluster, measures every cell's
+distance to a full cluster, and checks that every spare input is on a spare
+tie, that every spare output is unloaded and that no spare was resized or
+buffered after the stage.
+
+Busiest stretch
+~~~~~~~~~~~~~~~
+
+A script of the project's own runs the bench's runs, counts the order banks'
+reads in each core cycle and finds the stretch of at least 1,000 cycles with
+the most reads a cycle. Sign-off's ``power`` and ``ir`` checks run again on
+each spare layout with that stretch as the workload's window
+(``portolan_pra_sp_peak`` and ``portolan_pra_l8_sp_peak``). A static drop
+over 2% on either rail is fixed in the grid on M8 and M9, which holds no cell
+and no signal.
