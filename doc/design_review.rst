@@ -302,3 +302,87 @@ gate enables come off the paths that set the period; the draft passes all
 eleven runs of the port comparison and the upset run; release 2.0's worst
 tree pin has room under the 50 ps limit for LVT drivers; and the trunk share
 (98.12%) has room for the new gates.
+
+Spare cells and the busiest stretch
+-----------------------------------
+
+The plan for release 2.2 (the floorplan guide, section "Spare cells and the
+busiest stretch") was reviewed before the stage's script was kept, by a
+reviewer who had no part in it and who read the requirements, the plan, the
+flow and sign-off scripts and release 2.1's layouts and reports. The reviewer
+measured fill runs, free tracks, clock slews and drop on the released layouts,
+and worked shared ties, blocked clusters, spare flops, sign-off's logic checks,
+moved cells and the busiest stretch through the plan. Findings T1 to T19
+follow, and the plan was corrected.
+
+=====  ============================================  ==========  =================================================  ==================================
+id     failing case                                  severity    fix, or reason for none                            covered by
+=====  ============================================  ==========  =================================================  ==================================
+T1     Fill puts its two-site cells first and one    target      A spare takes a run of whole fill cells of its     the stage's distance measurement;
+       one-site cell last, so a spare of an odd      broken      width or one site more, and a one-site fill cell   ``check_spares`` item b; sign-off
+       site count fits only at the end of an odd                 of the replaced fill's flavour takes the site      ``placement``
+       run; 143 and 161 cells then lie over 20 um                left. Every cell is then within reach on both
+       from any place that holds a full cluster.                 blocks.
+T2     ``scan_shift`` and the floorplan check count  target      Both checks count spare flops (named ``spare*``,   ``make sp_checks``,
+       every ``SDFH`` cell, and the 90 unchained     broken      every input on a spare tie net) apart, and still   ``make l8sp_checks`` and their
+       spare flops fail them.                                    fail on any other flop off the chains.             bad case
+T3     A spare flop with its clock tied low is a     target at   Judged by a trial sign-off of the derivative's     sign-off ``constrained``,
+       register clock pin with no clock, which       risk        spare layout before the release build; see the     ``structure``, ``equiv``,
+       sign-off's ``constrained`` check may count.               run record of the spare layouts.                   ``crossings``, ``frozen``
+T4     No script of the project maps a change onto   target at   The plan states the mapping for the change that    not covered in release 2.2: the
+       spares: the change derivation stops on the    risk        follows: derivation leaves ``spare*`` out, each    metal-only change that follows
+       90 spare flops missing from a new netlist,                added gate takes a free spare of its kind within   is its first test
+       and ECO 1's script creates cells.                         20 um and is reconnected in place, and that
+                                                                 change's ``[frozen]`` keeps ``base_layers``.
+T5     A 20 um hook-up onto the worst leaf of the    target at   The hand-off spare list gives each cluster's       the hand-off spare list; the
+       1.1 layout (42.9 ps at the slow corner)       risk        nearest free-running core-clock leaves with their  change's own clock slew check
+       takes it to about 52.6 ps.                                distance, and a new flop takes a leaf with slew
+                                                                 room, two at most on a leaf, none on a leaf that
+                                                                 clocks a port register, as in ECO 1.
+T6     Free M3 and M4 through-tracks across 5 um     target at   The spare check measures the free M2, M3 and M4    ``check_spares`` item f on both
+       windows are as few as 1 to 8 at the channel   risk        tracks across every cluster and fails below two    spare layouts
+       mouths and the notch corner; 1.1 has no                   on M3 or M4. The plan states that only the
+       soft blockage at its notch corner.                        derivative has the corner's soft blockage.
+T7     M8 and M9 are at their widest and densest,    document    A drop over 2% is fixed on M6 over the macros,     sign-off ``ir`` on
+       so a drop over 2% cannot be fixed there.      wrong       where each new strap adds crossings to the macro   ``portolan_pra_sp_peak``
+                                                                 grid's M5 and M7 straps (run 26).
+T8     Counting order-bank reads leaves out the      test blind  The window follows the stated rule, bank reads,    the peak sign-off runs and the
+       header, the level table and the writes,                   and the record gives the header's reads and the    run record of the busiest stretch
+       while the header is the 1.1 layout's hot                  banks' writes in it.
+       spot.
+T9     Sign-off's DRC draws a fifth of the windows   test blind  The ``drc`` group runs with release 2.1's seeds    the DRC run record of release 2.2
+       a run, and the stock rules that a dropped-in              and more until every window that holds shapes has
+       cell could break are not judged.                          been drawn; the windows that hold spares are
+                                                                 compared with release 2.1's by marker count.
+T10    Nothing bounds what the router moves.         test blind  Each spare configuration bounds ``nets_rerouted``  sign-off ``goals``; the trunk and
+                                                                 by a goal, and the trunk and clock slew checks     clock slew checks on both
+                                                                 run on both spare layouts.                         spare layouts
+T11    The mix does not follow ECO 1's proportions,  document    The mix takes ECO 1's proportions (two XOR to one  document
+       and ECO 1 itself would need 2.4 times the     wrong       XNOR, OA21 in, NOR2 and BUF out) and the plan
+       spares near its cells.                                    states the size of change that it serves.
+T12    Distance is not defined; Manhattan distance   document    Distance is straight-line, centre to centre, and   ``check_spares`` item b
+       would need 67 and 70 clusters.                wrong       the plan says that a hook-up wire may run up to
+                                                                 1.4 times as far.
+T13    The nearest chain flop for a used spare       document    A core flop joins a chain of the core clock,       the scan shift check of the
+       flop can be on the APB clock's chain.         wrong       never the APB chain, and never next to a           change that uses it
+                                                                 synchronizer's first stage.
+T14    The plan defers the answer on structure and   document    No entry is written for the spares; sign-off's     sign-off ``structure`` and
+       equivalence.                                  wrong       ``structure`` and ``equiv`` pass without one.      ``equiv`` on both spare layouts
+T15    The rows' prefix S is taken.                  document    The rows are T1 to T19.                            document
+T16    The clock cost of a spare flop on a leaf      low         Corrected to 0.6 to 1.3 uW a flop, 55 to 115 uW    document
+       counts only its pin's internal energy.                    for a block's 90.
+T17    The peak configurations' goals are not        low         They judge ``ir`` and report power, run with       the peak sign-off runs
+       stated.                                                   ``--only power,ir``; the power bound stays on
+                                                                 the sustained workload.
+T18    New cells have no supply connection.          low         The stage connects them (``global_connect``).      sign-off ``grid``
+T19    Some fill spots have no free M2 track over    low         The router connected every tie net with no         the stage's route log
+       them.                                                     marker on both blocks.
+=====  ============================================  ==========  =================================================  ==================================
+
+The reviewer also found holding: the cluster's width (8.59 um of row and
+0.32 um of ties) and its 42 tied inputs, the fill area of both layouts, no
+functional tie shared, no stage after the spares that sizes or moves them,
+no threshold-voltage rule beyond the kit's overlap rule, no spare on a tap,
+no lane fence in the released databases, no rows in the macro halos, the
+bench's replay of the window in sign-off's power run, the window's time base,
+and the reasons for placing no decap.

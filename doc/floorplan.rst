@@ -688,89 +688,109 @@ made in metal alone, and each is judged for power and static drop at the
 busiest stretch of the bench's runs as well as on the sustained workload.
 The netlists, the RTL and ``REVISION`` stay those of release 2.1. This
 section is the plan, written before the stage's script and corrected by its
-review (rows S1 onward of :doc:`design_review`).
+review (rows T1 to T19 of :doc:`design_review`).
 
 Spare mix
 ~~~~~~~~~
 
 The mix follows what a late fix to this RTL needs. ECO 1 added 853 cells:
-154 inverters, 188 XOR and XNOR gates (the row-sum compare and its adder),
-138 flops (the counter and the check's registers), 107 OR2, 82 MAJ (the
-counter's carries), and AND-OR gates for the status decode, nearly all of
-them RVT at the smallest drive that the flow allows. Every cluster therefore
-holds the same 16 spares, all RVT at that drive:
+155 inverters, 140 XOR2 and 48 XNOR2 gates (the row-sum compare and its
+adder), 137 flops (the counter and the check's registers), 107 OR2, 82 MAJ
+(the counter's carries), and AND-OR gates for the status decode, nearly all
+of them RVT at the smallest drive that the flow allows. Every cluster
+therefore holds the same 16 spares in about those proportions, all RVT at
+that drive:
 
 ==============  =====  ==========================================  ==========
 cell            count  serves                                      width (um)
 ==============  =====  ==========================================  ==========
 ``SDFHx1``      2      a register bit, with its scan twin's pins   1.350
 ``ICGx1``       1      a clock gate for a new register field       0.972
-``INVx1``       2      polarity, a constant 1 from a tied input    0.162
-``BUFx2``       1      a longer hook-up wire                       0.270
-``NAND2x1``     1      decode                                      0.324
-``NOR2x1``      1      decode                                      0.324
-``AND2x2``      1      enable, decode                              0.324
-``OR2x2``       1      enable, decode                              0.324
-``XOR2x2``      1      compare bit, counter sum                    0.594
+``XOR2x2``      2      compare bit, counter sum                    0.594
 ``XNOR2x2``     1      compare bit                                 0.594
 ``MAJx2``       1      counter or adder carry                      0.486
 ``AO22x1``      1      mux select (the kit has no mux cell)        0.486
 ``OA211x2``     1      decode with an enable                       0.432
 ``AO32x1``      1      status select                               0.432
+``OA21x2``      1      enable, decode                              0.378
+``AND2x2``      1      enable, decode                              0.324
+``OR2x2``       1      enable, decode                              0.324
+``NAND2x1``     1      decode                                      0.324
+``INVx1``       2      polarity, buffering, a constant 1           0.162
 ==============  =====  ==========================================  ==========
 
-A cluster is 8.6 um of row, plus two tie cells. The flops and gates are RVT
-because a spare's threshold voltage is fixed in the base layers, and three
-quarters of the blocks' cells and nearly every cell of ECO 1's logic are RVT.
+A cluster is 8.8 um of row, plus two tie cells. It serves a change of about
+a dozen gates and two flops near one place, and about 700 gates and 90 flops
+over the die. A change of ECO 1's size would still need new base layers. The
+flops and gates are RVT because a spare's threshold voltage is fixed in the
+base layers, and three quarters of the blocks' cells and nearly every cell of
+ECO 1's logic are RVT.
 
 Clusters
 ~~~~~~~~
 
 Every standard cell must lie within 20 um of a cluster that holds every kind,
-measured from the cell's centre to the centre of the cluster's farthest
-spare. The stage keeps each cluster within 3 um of its centre where the fill
-allows it, so the centres must cover every cell within 17 um. A greedy cover
-of release 2.1's placed cells at that radius needs about 45 centres on each
-block, so each block gets about 45 clusters and 720 spares, 1.1% of its
-59,333 and 66,614 placed cells.
+measured in a straight line from the cell's centre to the centre of the
+cluster's farthest spare. A hook-up wire runs along the tracks, so it may be
+up to 1.4 times as long, and longer where it must go around a macro. The
+stage chooses cluster centres by a greedy cover of the placed cells at 17 um,
+builds each cluster on the fill nearest its centre, measures the real
+distances, and adds clusters for any cell still out of reach. About 45
+clusters and 720 spares then serve each block, 1.2% of the seven-lane
+block's 59,333 placed cells and 1.1% of the derivative's 66,614.
 
-Cluster centres are chosen among the places that lie off every placement
-blockage, hard or soft, and off every macro and its halo. That keeps spares
-out of the notch, the macro channels' soft blockages and the notch's inner
-corner. The lane fences of the first placements are not in the released
-databases, so nothing else bounds a cluster.
+Cluster centres are chosen among the places that lie off every macro and its
+halo, off the notch, and off the soft blockage at the notch's inner corner,
+which only the derivative has. The soft blockages of the macro channels are
+open to spares, because cells deep in a channel lie over 20 um from any place
+outside it. The lane fences of the first placements are not in the released
+databases, so nothing else bounds a cluster. The own check of the spares
+measures the free M2, M3 and M4 tracks across a 5 um square at every cluster.
 
 Ties and outputs
 ~~~~~~~~~~~~~~~~
 
 Every spare input is tied low. Each cluster has two ``TIELOx1`` cells of its
-own, named ``spare_tie*``, each on one net (``spare_tie*``) that reaches only
+own, named ``spare_tie*``, each on one net (``spare_low*``) that reaches only
 spare inputs, about 21 of them. No spare input shares a tie cell or a net
 with the functional logic, so a later hook-up that lifts a spare's input off
 its tie changes no functional net. A low input leaves every spare at a
-defined state, and the inverters then give a constant 1. Spare outputs are
-left unconnected.
+defined state, and an inverter then gives a constant 1. Spare outputs are
+left unconnected. No sign-off entry is written for the spares, since
+sign-off's structure and equivalence checks read neither tied inputs nor
+unloaded outputs of cells as faults.
 
 Spare flops
 ~~~~~~~~~~~
 
 A spare flop's clock pin is tied low with its other inputs, like its scan
-enable, scan input and data. On a tree leaf each spare flop would take about
-0.5 fF of clock load and 0.51 fJ a cycle at its clock pin, 0.4 uW at the
-core clock and about 37 uW for the 90 spare flops of a block, and each leaf
+enable, scan input and data. On a tree leaf each spare flop would cost 0.6 to
+1.3 uW at the core clock (its pin's 0.51 fJ a cycle, its 0.45 fF and the
+wire to it), 55 to 115 uW for the 90 spare flops of a block, and each leaf
 that took one would move its skew. The released tree is also signed off, and
-hanging spares on it would change it. A later hook-up then costs a short
-route from the nearest leaf net of the core clock, within 20 um because every
-cluster lies that close to the cell that the change feeds, and the leaf that
-takes the flop gains one sink, whose skew and hold the change must judge
-again.
+hanging spares on it would change it. A later hook-up then costs a route from
+a free-running leaf net of the core clock. A new flop takes a leaf with slew
+room at the slow corner, at most two new sinks a leaf and none on a leaf that
+clocks a port register, as ECO 1 did. A new register of a gated field joins
+that field's gated clock net. The hand-off's spare list gives each cluster's
+nearest free-running leaves with their distance.
 
-A spare flop that a later change uses joins a scan chain in metal: its scan
-input takes the net of the chain's nearest flop's scan input, that flop's
-scan input moves to the spare's output, and its scan enable moves to that
-flop's ``scan_en`` net. The chain grows by one flop, which the scan shift
-check then counts. ``SDFHx1`` has only an inverted output, as every flop of
-the chains has.
+A spare flop that a later change uses joins a chain of the core clock in
+metal, never the APB clock's chain and never beside a synchronizer's first
+stage: its scan input takes the net of the nearest such flop's scan input,
+that flop's scan input moves to the spare's output, and its scan enable
+moves to that flop's ``scan_en`` net. The chain grows by one flop, which the
+scan shift check then counts. ``SDFHx1`` has only an inverted output, as
+every flop of the chains has.
+
+Using the spares
+~~~~~~~~~~~~~~~~
+
+A later change is derived as ECO 1 was, with the spares left out of the
+comparison, and each added gate then takes a free spare of its kind (or one
+that it can be rewritten as) within 20 um and is reconnected in place rather
+than created. Its sign-off configuration keeps ``base_layers`` against the
+release 2.2 layout. Release 2.2 has no script for this step.
 
 Where the stage runs
 ~~~~~~~~~~~~~~~~~~~~
@@ -794,18 +814,20 @@ Release 2.2 takes the second way, because it is the one that a chip team would
 tape out from a signed-off database: the layout, its timing, tree and power
 are kept, and only fill gives way. About 6,900 um² (derivative) and
 6,200 um² (seven-lane block) of fill stand in the released layouts, and the
-clusters take about 110 um² of it.
+clusters take about 110 um² of each.
 
 The stage, ``flow/spares.tcl``, reads release 2.1's final database of each
 block and writes a new one in a folder of its own (``build/sp`` and
-``build/l8_sp``). It takes out exactly the fill cells whose sites a spare
-takes, places each spare on a run of whole fill cells of its own width, so
-that no fill cell is cut and no other cell moves, creates the ties and their
-nets, and routes those nets incrementally. It writes a list of the spares
-(instance, kind, place, cluster and tie) beside the database. Spares and ties
-are created after every repair step, so no tree builder, repair or recovery
-step sees them. The existing scripts are not changed, so the 1.0, 1.1, 2.0
-and 2.1 layouts rebuild byte for byte.
+``build/l8_sp``). It places each spare on a run of whole fill cells of its
+own width, or of one site more. Most fill is two sites wide, so a spare of an
+odd site count often leaves one site, which takes a one-site fill cell of the
+replaced fill's flavour, named after the spare. No other cell moves. The
+stage then creates the ties and their nets, routes those nets incrementally
+and writes a list of the spares (instance, kind, place, cluster and tie)
+beside the database. Spares and ties are created after every repair step,
+so no tree builder, repair or recovery step sees them, and they are marked
+do-not-touch for any later one. The existing scripts are not changed, so the
+1.0, 1.1, 2.0 and 2.1 layouts rebuild byte for byte.
 
 Decap
 ~~~~~
@@ -825,13 +847,11 @@ Each layout has a configuration of its own, ``portolan_pra_sp`` and
 ``portolan_pra_l8_sp``, with the locked limits, the supply feed of its block
 and a ``[frozen]`` table that starts from release 2.1's final DEF. It keeps
 ports, pins, pin order, outline, placement, clock tree and logic, except the
-spares and their ties. Sign-off's structure check may read a spare as a
-cell with constant outputs and the equivalence check may read a spare flop
-as an extra register; the review below records how each is answered. An
+cells named ``spare*``, and a goal bounds the nets that the router moved. An
 own check counts the spares by kind and cluster, measures every cell's
-distance to a full cluster, and checks that every spare input is on a spare
-tie, that every spare output is unloaded and that no spare was resized or
-buffered after the stage.
+distance to a full cluster and the free tracks at every cluster, and checks
+that every spare input is on a spare tie, that every spare output is unloaded
+and that no spare was resized, moved or buffered after the stage.
 
 Busiest stretch
 ~~~~~~~~~~~~~~~
@@ -840,6 +860,15 @@ A script of the project's own runs the bench's runs, counts the order banks'
 reads in each core cycle and finds the stretch of at least 1,000 cycles with
 the most reads a cycle. Sign-off's ``power`` and ``ir`` checks run again on
 each spare layout with that stretch as the workload's window
-(``portolan_pra_sp_peak`` and ``portolan_pra_l8_sp_peak``). A static drop
-over 2% on either rail is fixed in the grid on M8 and M9, which holds no cell
-and no signal.
+(``portolan_pra_sp_peak`` and ``portolan_pra_l8_sp_peak``, with ``--only
+power,ir``). They judge the drop and report the power; the power bound stays
+on the sustained workload.
+
+M8 and M9 are at their widest and densest, so a drop over 2% is fixed lower.
+On the seven-lane block the header, at the die's north-west corner and
+farthest from the supply bumps, reads 2.11% at the busiest stretch on release
+2.1's grid. The stage therefore adds an M6 strap of each rail half a pitch
+from each core M6 strap, over each macro of the north row, with vias to the
+macro grid's M5 and M7 straps. That doubles the crossings through which the
+macros draw current, at the cost of about 80 of the 525 M6 tracks over each macro (run
+26). The derivative reads 1.38% and keeps its grid.
