@@ -105,12 +105,10 @@ if {![dict size $fill_rows]} {
         set y [$box yMin]
         set spans [lsort -integer -index 0 [expr {[dict exists $occupied $y] ? [dict get $occupied $y] : {}}]]
         set x [$box xMin]
-        set index 0
         foreach span [concat $spans [list [list [$box xMax] [$box xMax]]]] {
             lassign $span from to
-            for {} {$x + $site_width <= $from} {incr x $site_width} {
-                dict lappend fill_rows $y [list $x $site_width site_${y}_$index]
-                incr index
+            for {} {$x + $site_width <= min($from, [$box xMax])} {incr x $site_width} {
+                dict lappend fill_rows $y [list $x $site_width site_${y}_$x]
             }
             set x [expr {max($x, $to)}]
         }
@@ -199,7 +197,106 @@ foreach y $row_ys {
     }
 }
 
-# Offer as centres the bins that hold cells, lie off the keep-out boxes and have room for two clusters within 3 um
+# Mark the M3 and M4 tracks that routed wires and vias take, in 1 um pieces along each track
+# A later hook-up needs free tracks at the cluster, so a centre must leave a few of each layer free across 5 um.
+set room_layers {M3 M4}
+set room_window [expr {5 * $dbu}]
+set room_least 6
+set room_bin $dbu
+set tech [ord::get_db_tech]
+foreach layer $room_layers {
+    set grid [$block findTrackGrid [$tech findLayer $layer]]
+    set room_horizontal($layer) [expr {[[$tech findLayer $layer] getDirection] eq "HORIZONTAL"}]
+    set room_lines($layer) [lsort -integer -unique [expr {$room_horizontal($layer) ? [$grid getGridY] : [$grid getGridX]}]]
+}
+array set room_taken {}
+proc mark_room {layer x_min y_min x_max y_max} {
+    if {$layer ni $::room_layers} return
+    if {$::room_horizontal($layer)} {
+        lassign [list $y_min $y_max $x_min $x_max] low high along_min along_max
+    } else {
+        lassign [list $x_min $x_max $y_min $y_max] low high along_min along_max
+    }
+    set lines $::room_lines($layer)
+    set first [expr {[lsearch -integer -sorted -bisect $lines $low] + 1}]
+    for {set index $first} {$index < [llength $lines] && [lindex $lines $index] < $high} {incr index} {
+        for {set piece [expr {$along_min / $::room_bin}]} {$piece <= $along_max / $::room_bin} {incr piece} {
+            set ::room_taken($layer,$index,$piece) 1
+        }
+    }
+}
+proc mark_room_via {via x y} {
+    foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL"} continue
+        mark_room [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] \
+            [expr {$y + [$box yMax]}]
+    }
+}
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        $path_iterator begin $wire
+        while {[$path_iterator getNextPath $path]} {
+            while {[$path_iterator getNextShape $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    mark_room_via $via {*}[$shape getViaXY]
+                } else {
+                    mark_room [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+                }
+            }
+        }
+    }
+    foreach special_wire [$net getSWires] {
+        foreach box [$special_wire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                mark_room_via $via {*}[$box getViaXY]
+            } else {
+                mark_room [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+        }
+    }
+}
+puts "spares: [array size room_taken] track pieces of M3 and M4 taken"
+
+# Count the free tracks of a layer across the window around a point
+proc free_tracks {layer x y} {
+    set half [expr {$::room_window / 2}]
+    if {$::room_horizontal($layer)} {
+        lassign [list $y $x] across along
+    } else {
+        lassign [list $x $y] across along
+    }
+    set lines $::room_lines($layer)
+    set first [expr {[lsearch -integer -sorted -bisect $lines [expr {$across - $half}]] + 1}]
+    set free 0
+    for {set index $first} {$index < [llength $lines] && [lindex $lines $index] < $across + $half} {incr index} {
+        set clear 1
+        for {set piece [expr {($along - $half) / $::room_bin}]} {$piece <= ($along + $half) / $::room_bin} {incr piece} {
+            if {[info exists ::room_taken($layer,$index,$piece)]} {
+                set clear 0
+                break
+            }
+        }
+        incr free $clear
+    }
+    return $free
+}
+
+# Offer as centres the bins that hold cells, lie off the keep-out boxes, have room for two clusters within 3 um and
+# leave free tracks for a hook-up
 set cluster_width 0
 foreach {kind count} $mix {
     incr cluster_width [expr {$count * [[master_of $kind] getWidth]}]
@@ -222,10 +319,12 @@ proc centre_candidates {keys span} {
         }
         if {$room < 2 * $::cluster_width} continue
         if {[overlaps_keep_out [expr {$x - $::bin}] [expr {$y - $::bin}] [expr {$x + $::bin}] [expr {$y + $::bin}]]} continue
+        if {$::route_room && ([free_tracks M3 $x $y] < $::room_least || [free_tracks M4 $x $y] < $::room_least)} continue
         lappend candidates [list $bx $by]
     }
     return $candidates
 }
+set route_room [expr {[array size room_taken] > 0}]
 set candidates [centre_candidates [lsort -dictionary [array names bin_cells]] 1]
 puts "spares: [llength $candidates] candidate centres, cluster width [format %.2f [expr {double($cluster_width) / $dbu}]] um"
 

@@ -20,7 +20,7 @@ reason = "the spare cells, their tie cells and the one-site fill beside odd spar
 figure = "cells_moved"
 max = 0
 
-# The router moves few nets: the 94 tie nets and the neighbours that the router moved (218 in the first build)
+# The router moves few nets: the 98 tie nets and the neighbours that the router moved (226 when the goal was set)
 [[goal]]
 figure = "nets_rerouted"
 max = 250

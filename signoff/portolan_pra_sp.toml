@@ -20,7 +20,7 @@ reason = "the spare cells, their tie cells and the one-site fill beside odd spar
 figure = "cells_moved"
 max = 0
 
-# The router moves few nets: the 90 tie nets, the 163 nets moved off the north row's new M6 straps and the neighbours that the router moved (450 in the first build)
+# The router moves few nets: the 82 tie nets, the 163 nets moved off the north row's new M6 straps and the neighbours that the router moved (462 when the goal was set)
 [[goal]]
 figure = "nets_rerouted"
 max = 500
