@@ -52,10 +52,13 @@ include scripts/power.mk
 include eco/eco.mk
 include l8/l8.mk
 include l8/pr.mk
+include flow/spares.mk
+include scripts/spares_checks.mk
 include scripts/drc_windows.mk
 include scripts/power_report.mk
 include tests/compare/compare.mk
 include tests/compare/regs_equal.mk
+include tests/peak/peak.mk
 
 $(PNR_DIR)/%.def $(PNR_DIR)/%.v: $(PNR_DIR)/%.odb ;
 
@@ -128,11 +131,11 @@ check_floorplan_fails: $(CHECK_DEF)
 
 # CI: sign-off's quick groups, the flow through global placement with its checks, equivalence and the early sign-off
 ci: signoff-ci ci-flow equivalence early upset l8pr_upset l8pr_upset_fails l8pr_compare l8pr_compare_fails l8pr_regs_equal \
-        l8pr_regs_equal_fails
+        l8pr_regs_equal_fails ci_spares peak_window peak_window_fails
 	$(MAKE) check_floorplan_fails CHECK_DEF=$(PNR_DIR)/3_2_global.def
 
 # Sign-off: every level from the RTL to GDS, the sign-off command, then the project's own checks, on the 1.0
-# layout, on ECO 1, on the eight-lane derivative and on the recovered derivative
+# layout, on ECO 1, on the eight-lane derivative, on the recovered derivative and on both spare layouts
 SIGNOFF_JOBS := 4
 signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(POWER_SOURCES) $(BUMP_RULE) \
         $(ECO_PNR)/final.gds $(ECO_PNR)/final.def $(ECO_PNR)/final.v $(ECO_NETLIST)
@@ -141,18 +144,23 @@ signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(POWER_SO
 	    signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) || status=1; \
 	    $(MAKE) eco_checks || status=1; \
 	    $(MAKE) l8_signoff || status=1; \
-	    $(MAKE) l8pr_signoff || status=1; exit $$status
+	    $(MAKE) l8pr_signoff || status=1; \
+	    $(MAKE) sp_layout l8sp_layout || status=1; \
+	    $(MAKE) sp_signoff_run || status=1; \
+	    $(MAKE) l8sp_signoff_run || status=1; \
+	    $(MAKE) peak_signoff || status=1; exit $$status
 
-# Release 2.1: the seven-lane block at its 1.1 layout and the recovered derivative, each built from the RTL and signed
-# off with the project's own checks; release 2.0's derivative is built too, as the recovered one's frozen start
-# The three layouts build two at a time, and the two sign-off runs one after the other, since each takes up to
-# 25 GB.
+# Release 2.2: the seven-lane block's 1.1 layout and the recovered derivative of release 2.1, each built from the RTL,
+# then each with its spare cells, signed off with the project's own checks and judged at the busiest stretch
+# The three layouts of release 2.1 build two at a time, and the sign-off runs one after the other, since each takes
+# up to 25 GB.
 .PHONY: release release_layouts released_defs released_defs_fails
 release:
 	$(MAKE) -j 2 release_layouts
-	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS); status=$$?; \
-	    $(MAKE) eco_checks || status=1; \
-	    $(MAKE) l8pr_signoff_run || status=1; \
+	$(MAKE) -j 2 sp_layout l8sp_layout
+	$(MAKE) sp_signoff_run; status=$$?; \
+	    $(MAKE) l8sp_signoff_run || status=1; \
+	    $(MAKE) peak_signoff || status=1; \
 	    $(MAKE) released_defs || status=1; exit $$status
 
 release_layouts: $(ECO_PNR)/final.gds $(ECO_PNR)/final.def $(ECO_PNR)/final.v $(ECO_NETLIST) $(POWER_SOURCES) $(BUMP_RULE) \
@@ -163,7 +171,7 @@ l8_layout_for_release: $(L8_RTL_LIST)
 	$(MAKE) l8_layout
 	$(MAKE) l8_power_sources
 
-# The released layouts that release 2.1 keeps or starts from are rebuilt byte for byte
+# The released layouts that release 2.2 keeps or starts from are rebuilt byte for byte
 RELEASED_DEFS := runs/released_defs.md5
 released_defs:
 	md5sum -c $(RELEASED_DEFS)
@@ -183,6 +191,10 @@ signoff-ci: $(ECO_RTL_LIST) $(L8_RTL_LIST) $(L8PR_RTL_LIST)
 	signoff run $(ECO_SIGNOFF) -j $(THREADS) --only lock,design,bench --out build/signoff-ci-eco1
 	signoff run $(L8_SIGNOFF) -j $(THREADS) --only lock,design,bench --out build/signoff-ci-l8
 	signoff run $(L8PR_SIGNOFF) -j $(THREADS) --only lock,design,bench --out build/signoff-ci-l8pr
+	signoff run signoff/$(DESIGN)_sp.toml -j $(THREADS) --only lock,design --out build/signoff-ci-sp
+	signoff run signoff/$(L8_DESIGN)_sp.toml -j $(THREADS) --only lock,design --out build/signoff-ci-l8sp
+	signoff run signoff/$(DESIGN)_sp_peak.toml -j $(THREADS) --only lock,design --out build/signoff-ci-sp-peak
+	signoff run signoff/$(L8_DESIGN)_sp_peak.toml -j $(THREADS) --only lock,design --out build/signoff-ci-l8sp-peak
 
 ci-flow: global_place
 	$(MAKE) check_floorplan CHECK_DEF=$(PNR_DIR)/3_2_global.def

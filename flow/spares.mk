@@ -26,3 +26,41 @@ $(SP_PNR)/final.gds: $(SP_PNR)/final.def flow/stream_gds.py
 
 $(L8SP_PNR)/final.gds: $(L8SP_PNR)/final.def flow/stream_gds.py
 	DESIGN=$(L8_DESIGN) STREAM_DEF=$< STREAM_GDS=$@ QT_QPA_PLATFORM=offscreen klayout -zz -r flow/stream_gds.py
+
+# Hand-off views of both spare layouts, each with its spare list, loaded side by side into the small test chip
+.PHONY: sp_handoff l8sp_handoff
+SP_HANDOFF_DIR := build/sp/handoff
+L8SP_HANDOFF_DIR := build/l8_sp/handoff
+SP_LAYOUT_FILES := $(addprefix $(SP_PNR)/final.,odb def v gds)
+L8SP_LAYOUT_FILES := $(addprefix $(L8SP_PNR)/final.,odb def v gds)
+
+# List every spare, and each cluster's nearest free-running clock leaves: $(1) layout folder, $(2) list
+spare_list = SPARE_ODB=$(1)/final.odb SPARE_TSV=$(1)/spares.tsv SPARE_CLUSTERS=$(1)/spare_clusters.tsv SPARE_LIST=$(2) \
+    $(PNR) scripts/spare_list.tcl 2>&1 | tee $(2:.txt=.log)
+
+sp_handoff: $(SP_LAYOUT_FILES)
+	$(MAKE) handoff PNR_DIR=$(SP_PNR) HANDOFF_DIR=$(SP_HANDOFF_DIR) HANDOFF_SIGNOFF=build/signoff/$(DESIGN)_sp \
+	    $(addprefix -o ,$(SP_LAYOUT_FILES))
+	$(call spare_list,$(SP_PNR),$(SP_HANDOFF_DIR)/$(DESIGN)_spares.txt)
+
+l8sp_handoff: $(L8SP_LAYOUT_FILES) sp_handoff
+	$(MAKE) handoff handoff_load $(filter-out PNR_DIR=%,$(L8PR_VARS)) PNR_DIR=$(L8SP_PNR) HANDOFF_DIR=$(L8SP_HANDOFF_DIR) \
+	    HANDOFF_SIGNOFF=build/signoff/$(L8_DESIGN)_sp LOAD_BESIDE="$(DESIGN)=$(abspath $(SP_HANDOFF_DIR))" \
+	    $(addprefix -o ,$(L8SP_LAYOUT_FILES))
+	$(call spare_list,$(L8SP_PNR),$(L8SP_HANDOFF_DIR)/$(L8_DESIGN)_spares.txt)
+
+# Sign off each spare layout, then run the project's own checks on it
+.PHONY: sp_signoff_run l8sp_signoff_run peak_signoff
+sp_signoff_run:
+	signoff run signoff/$(DESIGN)_sp.toml -j $(SIGNOFF_JOBS); status=$$?; \
+	    $(MAKE) sp_checks sp_check_spares sp_check_spares_fails sp_scan_spare_fails || status=1; exit $$status
+
+l8sp_signoff_run:
+	signoff run signoff/$(L8_DESIGN)_sp.toml -j $(SIGNOFF_JOBS); status=$$?; \
+	    $(MAKE) l8sp_checks l8sp_check_spares l8sp_check_spares_fails || status=1; exit $$status
+
+# Judge power and drop at the busiest stretch of the bench's runs
+peak_signoff:
+	signoff run signoff/$(DESIGN)_sp_peak.toml --only power,ir -j $(SIGNOFF_JOBS) --out build/signoff-sp-peak; status=$$?; \
+	    signoff run signoff/$(L8_DESIGN)_sp_peak.toml --only power,ir -j $(SIGNOFF_JOBS) --out build/signoff-l8sp-peak \
+	        || status=1; exit $$status

@@ -341,12 +341,34 @@ proc next_in_chain {net} {
     return {}
 }
 
+# Set apart the spare flops, named spare* with every input on a spare tie net
+proc is_spare_flop {inst} {
+    if {![string match spare* [$inst getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![string match spare_low* [$net getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Follow each chain from scan_in through SI and QN to scan_out
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[is_spare_flop $inst]} {
+        incr spare_flops
+    } else {
         incr scan_flops
     }
+}
+if {$spare_flops} {
+    pass "$spare_flops spare flops, off the chains"
 }
 set chained 0
 for {set index 0} {$index < 8} {incr index} {

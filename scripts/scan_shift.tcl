@@ -107,12 +107,32 @@ proc clock_port {net} {
     return ""
 }
 
+# Set apart the spare flops, named spare* with every input on a spare tie net
+proc is_spare_flop {name} {
+    if {![string match spare* [string trimleft $name \\]]} {
+        return 0
+    }
+    foreach pin {CLK D SE SI} {
+        if {![dict exists $::pins $name $pin] || ![string match spare_low* [dict get $::pins $name $pin]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Trace each chain from scan_in to scan_out; every SDFH flop inverts, since it has only QN
 set scan_flops 0
+set spare_flops 0
 dict for {name cell} $cells {
-    if {[string match SDFH* $cell]} {
+    if {![string match SDFH* $cell]} continue
+    if {[is_spare_flop $name]} {
+        incr spare_flops
+    } else {
         incr scan_flops
     }
+}
+if {$spare_flops} {
+    puts "scan_shift: $spare_flops spare flops, off the chains"
 }
 set failures 0
 set chained 0
