@@ -26,13 +26,13 @@ CELL_KINDS = [
 NAMED_KINDS = [
     ("clock buffers and inverters", re.compile(r"^clkbuf_\w+$"), re.compile(r"^(BUF|INV|CKINVDC)\w*_ASAP7")),
     ("hold buffers", re.compile(r"^hold\d+$"), re.compile(r"^(HB|BUF)\w*_ASAP7")),
-    ("repair buffers", re.compile(r"^(load_slew|input|output)\d+$"), re.compile(r"^(HB|BUF)\w*_ASAP7")),
-    ("logic", re.compile(r"^(_\d+_|u_[a-z_]+)$"), STANDARD_CELL),
+    ("repair buffers", re.compile(r"^(load_slew|input|output|rebuffer|inv_)\d+$"), re.compile(r"^(HB|BUF|INV)\w*_ASAP7")),
+    ("logic", re.compile(r"^(_\d+_|u_[a-z_]+|\d+)$"), STANDARD_CELL),
 ]
 REGISTER_FORMS = {"DFF": "no enable", "DFFE": "enable", "SDFF": "synchronous reset",
                   "SDFFE": "synchronous reset and enable"}
 KIND_ORDER = ["clock buffers and inverters", "clock gates", "flops", "hold buffers", "repair buffers", "logic",
-              "macros", "tie cells", "fillers and taps"]
+              "macros", "tie cells", "spare cells", "fillers and taps"]
 
 
 def fail(text):
@@ -50,11 +50,17 @@ def leaf_name(instance):
 
 
 def kind_of(instance, cell):
+    if leaf_name(instance).startswith("spare_"):
+        return "spare cells"
     for kind, cell_pattern in CELL_KINDS:
         if cell_pattern.match(cell):
             return kind
+    # Cells that ECO 1's repair added carry its prefix
+    name = leaf_name(instance)
+    if name.startswith("eco1_"):
+        name = name[len("eco1_"):]
     for kind, name_pattern, cell_pattern in NAMED_KINDS:
-        if name_pattern.match(leaf_name(instance)) and cell_pattern.match(cell):
+        if name_pattern.match(name) and cell_pattern.match(cell):
             return kind
     return None
 

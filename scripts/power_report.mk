@@ -47,12 +47,12 @@ power_report_fails:
 	ln -s $(BREAKDOWN_SOURCE)/report.json $(BREAKDOWN_CASES)/unparsed_row/report.json
 	sed '100s/\t[^\t]*$$//' $(BREAKDOWN_SOURCE)/power/instances.tsv > $(BREAKDOWN_CASES)/unparsed_row/power/instances.tsv
 	ln -s $(BREAKDOWN_SOURCE)/report.json $(BREAKDOWN_CASES)/unknown_cell/report.json
-	sed '100s/^[^\t]*\t[^\t]*/rebuffer7\tBUFx2_ASAP7_75t_R/' $(BREAKDOWN_SOURCE)/power/instances.tsv \
+	sed '100s/^[^\t]*\t[^\t]*/stray7\tBUFx2_ASAP7_75t_R/' $(BREAKDOWN_SOURCE)/power/instances.tsv \
 	    > $(BREAKDOWN_CASES)/unknown_cell/power/instances.tsv
 	grep -v 'u_row_pipe' $(BREAKDOWN_SOURCE)/activity/activity.tcl > $(BREAKDOWN_CASES)/no_row_pipe_activity.tcl
 	$(call power_case,no_figures,python3 scripts/power_breakdown.py $(BREAKDOWN_CASES)/no_figures,lacks the power figures .*power_mw)
 	$(call power_case,unparsed_row,python3 scripts/power_breakdown.py $(BREAKDOWN_CASES)/unparsed_row,has unparsed rows .1.)
-	$(call power_case,unknown_cell,python3 scripts/power_breakdown.py $(BREAKDOWN_CASES)/unknown_cell,fit no kind of cell .1.*rebuffer7)
+	$(call power_case,unknown_cell,python3 scripts/power_breakdown.py $(BREAKDOWN_CASES)/unknown_cell,fit no kind of cell .1.*stray7)
 	$(call power_case,no_row_pipe_activity,LEAKAGE_DEF=$(BREAKDOWN_DEF) \
 	    LEAKAGE_ACTIVITY=$(BREAKDOWN_CASES)/no_row_pipe_activity.tcl LEAKAGE_TABLE=$(BREAKDOWN_CASES)/leakage.tsv \
 	    $(BREAKDOWN_OPENROAD) scripts/hot_leakage.tcl,[0-9]+ pins have no activity from the power run)
