@@ -151,16 +151,16 @@ signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(POWER_SO
 	    $(MAKE) peak_signoff || status=1; exit $$status
 
 # Release 2.2: the seven-lane block's 1.1 layout and the recovered derivative of release 2.1, each built from the RTL,
-# then each with its spare cells, signed off with the project's own checks and judged at the busiest stretch
-# The three layouts of release 2.1 build two at a time, and the sign-off runs one after the other, since each takes
-# up to 25 GB.
+# then each with its spare cells, signed off with the release bars and the project's own checks, and judged at the
+# busiest stretch
+# The three layouts of release 2.1 build two at a time, and the two sign-off runs one after the other, since each
+# takes up to 25 GB; the runs at the busiest stretch go beside the second.
 .PHONY: release release_layouts released_defs released_defs_fails
 release:
 	$(MAKE) -j 2 release_layouts
 	$(MAKE) -j 2 sp_layout l8sp_layout
-	$(MAKE) sp_signoff_run; status=$$?; \
-	    $(MAKE) l8sp_signoff_run || status=1; \
-	    $(MAKE) peak_signoff || status=1; \
+	$(MAKE) sp_signoff_run SP_SIGNOFF_FLAGS=--release; status=$$?; \
+	    $(MAKE) -j 2 l8sp_signoff_run peak_signoff SP_SIGNOFF_FLAGS=--release || status=1; \
 	    $(MAKE) released_defs || status=1; exit $$status
 
 release_layouts: $(ECO_PNR)/final.gds $(ECO_PNR)/final.def $(ECO_PNR)/final.v $(ECO_NETLIST) $(POWER_SOURCES) $(BUMP_RULE) \

@@ -49,14 +49,15 @@ l8sp_handoff: $(L8SP_LAYOUT_FILES) sp_handoff
 	    $(addprefix -o ,$(L8SP_LAYOUT_FILES))
 	$(call spare_list,$(L8SP_PNR),$(L8SP_HANDOFF_DIR)/$(L8_DESIGN)_spares.txt)
 
-# Sign off each spare layout, then run the project's own checks on it
+# Sign off each spare layout, then run the project's own checks on it; the release adds --release
 .PHONY: sp_signoff_run l8sp_signoff_run peak_signoff
+SP_SIGNOFF_FLAGS ?=
 sp_signoff_run:
-	signoff run signoff/$(DESIGN)_sp.toml -j $(SIGNOFF_JOBS); status=$$?; \
+	signoff run signoff/$(DESIGN)_sp.toml -j $(SIGNOFF_JOBS) $(SP_SIGNOFF_FLAGS); status=$$?; \
 	    $(MAKE) sp_checks sp_check_spares sp_check_spares_fails sp_scan_spare_fails || status=1; exit $$status
 
 l8sp_signoff_run:
-	signoff run signoff/$(L8_DESIGN)_sp.toml -j $(SIGNOFF_JOBS); status=$$?; \
+	signoff run signoff/$(L8_DESIGN)_sp.toml -j $(SIGNOFF_JOBS) $(SP_SIGNOFF_FLAGS); status=$$?; \
 	    $(MAKE) l8sp_checks l8sp_check_spares l8sp_check_spares_fails || status=1; exit $$status
 
 # Judge power and drop at the busiest stretch of the bench's runs

@@ -59,3 +59,33 @@ portolan_pra_l8_pr,setup_slack_ns,0.022099
 portolan_pra_l8_pr,synth_cells,57471
 portolan_pra_l8_pr,timed_endpoints,49828
 portolan_pra_l8_pr,wire_length_um,461199
+portolan_pra_l8_sp,bench_first_fill_cycles,22
+portolan_pra_l8_sp,bench_orders_per_lane_cycle,1
+portolan_pra_l8_sp,cell_area_um2,11112.4
+portolan_pra_l8_sp,core_area_um2,26325.6
+portolan_pra_l8_sp,die_area_um2,27776.6
+portolan_pra_l8_sp,excepted_endpoints,3586
+portolan_pra_l8_sp,exceptions,10
+portolan_pra_l8_sp,hold_slack_ns,0.00753
+portolan_pra_l8_sp,max_delays_ns,1.2412
+portolan_pra_l8_sp,period_ns,1.2412
+portolan_pra_l8_sp,power_mw,43.7626
+portolan_pra_l8_sp,setup_slack_ns,0.02169
+portolan_pra_l8_sp,synth_cells,57471
+portolan_pra_l8_sp,timed_endpoints,49828
+portolan_pra_l8_sp,wire_length_um,461969
+portolan_pra_sp,bench_first_fill_cycles,22
+portolan_pra_sp,bench_orders_per_lane_cycle,1
+portolan_pra_sp,cell_area_um2,9973.08
+portolan_pra_sp,core_area_um2,23609.5
+portolan_pra_sp,die_area_um2,24984.7
+portolan_pra_sp,excepted_endpoints,3552
+portolan_pra_sp,exceptions,10
+portolan_pra_sp,hold_slack_ns,0.006612
+portolan_pra_sp,max_delays_ns,1.2412
+portolan_pra_sp,period_ns,1.2412
+portolan_pra_sp,power_mw,46.7275
+portolan_pra_sp,setup_slack_ns,0.020973
+portolan_pra_sp,synth_cells,51208
+portolan_pra_sp,timed_endpoints,44114
+portolan_pra_sp,wire_length_um,392860
