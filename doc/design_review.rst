@@ -259,7 +259,7 @@ P1     The floorplan script sizes the outline from   drop-in     The recovered b
        the netlist. The new gates add 226 um² of     broken      2.0's height of 136.08 um, so outline, rows,       pin order, outline) and
        cells, which lifts the die to 137.70 by                   macro slots and pins are release 2.0's.            ``make l8pr_macros_kept`` on the
        206.55 um, and pins and the north row move.                                                                  final layout
-P2     A 190 ps tree reaches the port registers      integration The latency aim stays, since the chip then has     integration notes, section on
+P2     A 190 ps tree reaches the port registers      chip-level  The latency aim stays, since the chip then has     integration notes, section on
        about 97 ps (slow) and 37 to 52 ps (fast)     changed     less to balance. The integration notes give the    release 2.1; hand-off views
        earlier than release 2.0's, which the chip                new latency at both corners and the offset that    written from the recovered layout
        balanced by an early clock; port budgets                  replaces release 2.0's, and the timing views are

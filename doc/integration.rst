@@ -546,3 +546,89 @@ The trunk report gives 98.91% of the trunk wire on M6 and M7, and the scan
 report eight chains: six core chains of 1,596 flops, one of 1,594 and the APB
 chain of 82. The chains are ordered anew, so a chip's scan patterns for
 release 2.0's slice do not apply.
+
+Release 2.2
+-----------
+
+Release 2.2 makes both slices of release 2.1 into base layers for tape-out:
+``portolan_pra`` at its 1.1 layout and the recovered ``portolan_pra_l8``
+each get spare cells in their fill, so that a later change of function can be
+made in metal alone (:doc:`floorplan`, section "Spare cells and the busiest
+stretch"). No cell of release 2.1 moved or changed, and the netlist is
+release 2.1's with the spares added. The cell names, outlines, notches,
+every pin's edge, layer, place and order, the macros' places, the supply
+pins and the bump phase are release 2.1's, so every section above holds as
+it stands. Sign-off holds ports, pins, pin order, outline, placement, clock
+tree and logic to release 2.1's final DEFs. ``make sp_handoff`` and ``make
+l8sp_handoff`` write the views into ``build/sp/handoff/`` and
+``build/l8_sp/handoff/`` under release 2.1's file names, and the second loads
+both slices side by side into the small chip.
+
+Spares
+~~~~~~
+
+===========================  ==================  ===================
+                             ``portolan_pra``    ``portolan_pra_l8``
+===========================  ==================  ===================
+clusters                     41                  49
+spares                       656                 784
+tie cells (``TIELOx1``)      82                  98
+spare and tie area           102.8 um²           122.9 um²
+worst distance to a cluster  19.33 um            19.50 um
+===========================  ==================  ===================
+
+Each cluster holds two ``SDFHx1``, an ``ICGx1``, two ``XOR2x2``, two
+``INVx1`` and one each of ``XNOR2x2``, ``MAJx2``, ``AO22x1``, ``OA211x2``,
+``AO32x1``, ``OA21x2``, ``AND2x2``, ``OR2x2`` and ``NAND2x1``, all RVT. Every
+spare input, clock pins included, is tied low on its cluster's own net
+(``spare_low*``), and every spare output is open. The spares take no power
+but their leakage (0.13 uW at TT and 1.6 uW at SS 100 C on the derivative).
+The spare list (``portolan_pra_spares.txt``, ``portolan_pra_l8_spares.txt``)
+gives every spare's instance, cell, place, orientation, cluster and tie, and
+each cluster's three nearest free-running leaves of the core clock with
+their distance. A change that uses a spare flop hooks its clock to such a
+leaf, or to the gated net of the field that it joins, and stitches it into a
+core clock chain; the floorplan guide's section on spare flops gives the
+rules.
+
+The seven-lane slice also gains M6 straps of both rails over the macros of
+its north row, between the core grid's, which hold its drop at the busiest
+stretch under 2%. They lie below M8 and M9 and change no supply pin.
+
+Power
+~~~~~
+
+Each slice's power on the sustained workload and over the busiest stretch of
+the bench's runs, 1,000 cycles of a full level walked row after row, in
+which each order bank is read in 64% of the cycles against about 16% on the
+workload (run 26 of the run records). Each macro counts 3 mW beyond its
+Liberty figure in every column, so these are estimates:
+
+========================  ========  ========  ==========================  =======================
+slice                     average   busiest   drop at busiest, VDD / VSS  of which macro estimate
+========================  ========  ========  ==========================  =======================
+``portolan_pra``          46.73 mW  64.39 mW  1.93% / 1.12%               27 mW
+``portolan_pra_l8``       43.76 mW  67.74 mW  1.38% / 0.91%               30 mW
+12 × ``portolan_pra``     560.7 mW  772.7 mW  --                          324 mW
+12 × ``portolan_pra_l8``  525.2 mW  812.9 mW  --                          360 mW
+========================  ========  ========  ==========================  =======================
+
+At 0.70 V twelve slices draw up to 1.16 A when all of them walk a full level
+at once, which the bench shows only as a bound. Plan the chip's supply and
+thermal budget on the busiest column, and the ten-year energy on the average.
+
+Clocks and timing views
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The trees are release 2.1's, and sign-off's latency and skew moved by under
+0.1 ps. The timing views are written anew from the spare layouts, with the
+same file names, and every pin of both slices binds at both corners in the
+small chip. The offsets that release 2.1 gave for balancing the two kinds of
+slice hold.
+
+Scan
+~~~~
+
+The spare flops lie off the chains, so both slices keep release 2.1's eight
+chains and their order. A change that uses a spare flop adds it to one core
+clock chain, and that chain's length and the chip's patterns change with it.
