@@ -65,3 +65,9 @@ peak_signoff:
 	signoff run signoff/$(DESIGN)_sp_peak.toml --only power,ir -j $(SIGNOFF_JOBS) --out build/signoff-sp-peak; status=$$?; \
 	    signoff run signoff/$(L8_DESIGN)_sp_peak.toml --only power,ir -j $(SIGNOFF_JOBS) --out build/signoff-l8sp-peak \
 	        || status=1; exit $$status
+
+# Picture of the derivative's spare layout for the README
+.PHONY: l8sp_picture
+l8sp_picture: $(L8SP_LAYOUT_FILES)
+	PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" $(MAKE) picture $(filter-out PNR_DIR=%,$(L8PR_VARS)) PNR_DIR=$(L8SP_PNR) \
+	    PICTURE_DEF=$(L8SP_PNR)/final.def PICTURE_PNG=doc/$(L8_DESIGN)_sp.png $(addprefix -o ,$(L8SP_LAYOUT_FILES))

@@ -57,3 +57,22 @@ drc_windows_fails:
 	    status=$$?; grep 'FAIL' $(DRC_CASES)/no_report.log; test $$status -eq 1
 	grep -q 'seed_1: no report.json' $(DRC_CASES)/no_report.log
 	@echo "drc_windows_fails: both bad inputs were rejected"
+
+# Compare the markers of the squares that hold spares with release 2.1's draws of the same squares
+.PHONY: drc_spare_windows drc_spare_windows_fails
+drc_spare_windows:
+	python3 scripts/drc_spare_windows.py --before runs/drc_windows_portolan_pra_eco1.csv \
+	    --after runs/drc_windows_portolan_pra_sp.csv --spares $(SP_PNR)/spares.tsv
+	python3 scripts/drc_spare_windows.py --before runs/drc_windows_portolan_pra_l8_pr.csv \
+	    --after runs/drc_windows_portolan_pra_l8_sp.csv --spares $(L8SP_PNR)/spares.tsv
+
+# The comparison must fail where a square that holds a spare was not drawn
+drc_spare_windows_fails:
+	@mkdir -p $(DRC_CASES)
+	awk -F, -v OFS=, '/^#/ || NR == 2 { print; next } $$1 == 0 && $$2 == 4 { $$7 = "never" } { print }' \
+	    runs/drc_windows_portolan_pra_eco1.csv > $(DRC_CASES)/square_undrawn.csv
+	python3 scripts/drc_spare_windows.py --before runs/drc_windows_portolan_pra_eco1.csv \
+	    --after $(DRC_CASES)/square_undrawn.csv --spares $(SP_PNR)/spares.tsv > $(DRC_CASES)/square_undrawn.log 2>&1; \
+	    status=$$?; cat $(DRC_CASES)/square_undrawn.log; test $$status -ne 0
+	grep -q 'square 0:4 is never after the spares' $(DRC_CASES)/square_undrawn.log
+	@echo "drc_spare_windows_fails: the undrawn square was rejected"
