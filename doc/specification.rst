@@ -303,6 +303,10 @@ stage before holds a row. A stage register can therefore hold an older row's
 value in an idle cycle, which no output and no other register reads
 (:doc:`floorplan`, section "Clock and power of the recovered derivative").
 
+Release 2.2 changes no function: both blocks keep release 2.1's netlists, and
+the spare cells that it adds are tied off and read by nothing
+(:doc:`floorplan`, section "Spare cells and the busiest stretch").
+
 RTL freeze
 ----------
 
