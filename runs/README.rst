@@ -16,7 +16,10 @@ stage is "routed", slack comes from the flow's own extraction. Runs 17 and
 18 give the ECO layout, and the 1.0 layout that the same run rebuilds gives
 run 16's figures. Run 20 gives the derivative, and its seven-lane layouts
 give run 18's figures. Run 22 is the derivative laid out anew for power into
-``build/l8_pr`` (``portolan_pra_l8_pr``).
+``build/l8_pr`` (``portolan_pra_l8_pr``). Run 25a is the seven-lane 1.1
+layout with spares (``portolan_pra_sp``), and runs 25 and 28 the recovered
+derivative with spares (``portolan_pra_l8_sp``); their overflow column is
+that of the incremental route of the tie nets.
 
 ===  ======================  =============  ======  =======  ====  ========  =========  ==========
 run  change                  stage reached  WNS     TNS      hold  overflow  DRC count  area (um²)
@@ -59,6 +62,11 @@ run  change                  stage reached  WNS     TNS      hold  overflow  DRC
 22   notch corner kept       sign-off       +22.1   0        +7.5  0         0          13,982
      clear
 23   release build, 07ca5cb  sign-off       +22.1   0        +7.5  0         0          13,982
+25a  spares in the 1.1       sign-off       +21.0   0        +6.6  0         0          12,671
+     layout's fill
+25   spares in the 2.1       sign-off       +21.7   0        +7.5  0         0          14,104
+     derivative's fill
+28   release build, 161dc63  sign-off       +21.7   0        +7.5  0         0          14,104
 ===  ======================  =============  ======  =======  ====  ========  =========  ==========
 
 The bar at placement is −62 ps (5% of the period). Runs 04 and 05 took in
@@ -138,3 +146,21 @@ describes. Each run that decided something has a record beside this table:
   flops clocked in every cycle, its macro clocks and its leakage at the slow
   corner's 100 C, in ``21_power_baseline.rst``. It measured a layout and
   built none, so it has no row in the table.
+- Run 25, spare cells in release 2.1's layouts: the stage, what failed first
+  and its cause, the spare check's figures and release 2.1 against 2.2 for
+  both blocks, in ``25_spare_layouts.rst``.
+- Run 26, power and drop at the busiest stretch: the search over the bench's
+  runs, the trial on release 2.1's layouts, where the seven-lane block read
+  2.11% on VDD, the M6 straps that fixed it, and twelve slices' power, in
+  ``26_busiest_stretch.rst``. It built no layout of its own, so it has no
+  row in the table.
+- Run 27, DRC on every window of release 2.2's layouts: sign-off's drc group
+  on release 2.1's seeds, with the tables of the windows that each drew and
+  the markers of the squares that hold spares against release 2.1's, in
+  ``27_drc_windows.rst``. It checked layouts and built none, so it has no
+  row in the table.
+- Run 28, release build of 2.2 from 161dc63: ``make release`` in a fresh
+  clone, the kept DEFs equal to runs 20 and 23 and the spare DEFs to run
+  25's, both spare layouts signed off with ``--release``, the busiest-stretch
+  runs, both hand-offs and CI, in ``28_release.rst``. Its row gives the
+  derivative, and its seven-lane spare layout gives run 25a's figures.
