@@ -737,7 +737,9 @@ stage chooses cluster centres by a greedy cover of the placed cells at 17 um,
 builds each cluster on the fill nearest its centre, measures the real
 distances, and adds clusters for any cell still out of reach. About 45
 clusters and 720 spares then serve each block, 1.2% of the seven-lane
-block's 59,333 placed cells and 1.1% of the derivative's 66,614.
+block's 59,333 placed cells and 1.1% of the derivative's 66,614. With the
+centres also held to free tracks (below), the stage built 41 and 49
+clusters, 656 and 784 spares (run 25).
 
 Cluster centres are chosen among the places that lie off every macro and its
 halo, off the notch, and off the soft blockage at the notch's inner corner,
