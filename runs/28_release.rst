@@ -94,7 +94,7 @@ both spare configurations and both peak configurations, the spare stage on
 the placed 1.0 layout with the spare check, its bad cases and the scan
 trace's bad case, and the busiest-stretch search with its bad cases, beside
 release 2.1's contents. It passed again in 875 s on 97cefef, which adds
-only run records to 8aa8adb.
+only documents and run records to 8aa8adb.
 
 Notes
 -----
