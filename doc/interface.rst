@@ -312,12 +312,14 @@ address     name                 type  content
 0x10C       ``ADD_ZERO``         ro    adds refused for quantity 0
 0x110       ``CONFIG``           ro    3:0 ``LANES`` (7, or 8 in the
                                        derivative); 7:4
-                                       ``REVISION``, which reads 1 (0 in
-                                       release 1.0)
+                                       ``REVISION``, which reads 2 (1 in
+                                       releases 1.1 to 2.2, 0 in release 1.0)
 0x114       ``FREE_ROWS``        ro    8:0 rows not in use, 0 to 128
 0x118       ``ROW_SUM_ERROR``    ro    rows read by a pass whose header sum
                                        disagreed with their orders (section
                                        "Row-sum check")
+0x11C       ``CONTROL``          rw    0 ``HALT``: while 1, ``agg_ready``
+                                       stays low (section "Trading halt")
 ==========  ===================  ====  ==========================================
 
 Bits that the table does not name read 0 and are ignored on writes. The
@@ -329,7 +331,7 @@ applies both words at once, so an aggressor never sees half a profile. A
 read of either word returns the profile in effect, not a held ``PROF_TOP``.
 
 After a core reset every profile is: top disabled, cap 0, LMM 0%, FIFO 100%,
-minimum 1, and every held ``PROF_TOP`` word is 0.
+minimum 1, and every held ``PROF_TOP`` word is 0. ``HALT`` is 0.
 
 A transfer ends with ``apb_pslverr`` = 1, and changes nothing, when:
 
@@ -341,6 +343,39 @@ A transfer ends with ``apb_pslverr`` = 1, and changes nothing, when:
 Refused transfers end in their first access cycle. Others take the
 crossing's wait states, normally four to six ``apb_clk`` cycles.
 
+Trading halt
+~~~~~~~~~~~~
+
+``HALT`` lets the chip stop one product group at its slice, as a circuit
+breaker, while book updates and the registers carry on. A write of
+``CONTROL`` takes effect at one ``clk`` edge, edge *W*, at which ``HALT``
+takes bit 0 of the written word. Edge *W* comes at most 6 ``clk`` cycles
+after the first ``apb_clk`` edge at which ``apb_psel`` and ``apb_penable``
+are both high, and at least 16 ``clk`` cycles before ``apb_pready`` rises
+for it, so a halt is in force by the time its write ends.
+
+With ``HALT`` set to 1 at edge *W*:
+
+- ``agg_ready`` is low at every edge from *W* + 1 on, so no aggressor is
+  taken at edge *W* + 2 or later. One taken at edge *W* + 1 or earlier runs
+  to its summary with all its fills.
+- ``agg_valid`` and ``agg_data`` are left waiting. A beat is never withdrawn:
+  the sender holds it, as the handshake requires, until it is taken after
+  the halt ends.
+- Updates on the book update port are taken as before, and fills, profiles
+  and counters are unchanged. A halt never withdraws a fill.
+
+With ``HALT`` cleared at edge *W*, ``agg_ready`` can rise again at edge
+*W* + 1, and the waiting aggressor is taken at edge *W* + 2 at the earliest.
+A write that does not change ``HALT`` changes nothing. Outside a halt the
+engine keeps its throughput of one order slot per lane and cycle (section
+"Latency and throughput").
+
+A read of ``CONTROL`` returns ``HALT`` in bit 0 and 0 elsewhere. Bits 31:1
+of a write are ignored. A ``CONTROL`` access is refused, as any other, while
+the core is in reset or in the three ``apb_clk`` cycles after it; a refused
+write leaves ``HALT`` unchanged.
+
 Resets
 ------
 
@@ -349,14 +384,14 @@ reset              effect
 =================  ============================================================
 ``rst_n``          empties the book, clears every pipeline and the fill
                    output, restores the default profiles and clears the
-                   counters. ``agg_ready``, ``upd_ready`` and ``fill_valid``
+                   counters and ``HALT``. ``agg_ready``, ``upd_ready`` and ``fill_valid``
                    are low from the third ``clk`` edge after ``rst_n`` falls
                    until at least the third edge after it rises. A beat in flight is
                    withdrawn.
 ``apb_rst_n``      returns the APB slave to idle, with ``apb_pready`` and
-                   ``apb_pslverr`` low. The book, the profiles and the
-                   counters keep their state. A write in flight takes effect
-                   completely or not at all.
+                   ``apb_pslverr`` low. The book, the profiles, the
+                   counters and ``HALT`` keep their state. A write in flight
+                   takes effect completely or not at all.
 =================  ============================================================
 
 Minimum lengths:
@@ -388,6 +423,18 @@ fills it                                 a time, so the cancel sees the book
 profile write during an aggressor        the aggressor keeps the profile of
                                          its acceptance (see "Aggressor")
 two writes to one profile                the later ``PROF_MIX`` wins whole
+``HALT`` write while ``agg_valid`` is    taken at edge *W* + 1 if the engine
+high                                     raised ``agg_ready`` at edge *W*;
+                                         otherwise it waits for the halt to
+                                         end
+``HALT`` write during an aggressor       the aggressor completes; the next
+                                         one waits
+``HALT`` write and an update together    the update is taken as without a
+                                         halt
+``rst_n`` during a ``CONTROL`` write     ``HALT`` is 0 after the reset; the
+                                         write is refused or has no effect
+``apb_rst_n`` during a ``CONTROL``       ``HALT`` takes the written value or
+write                                    keeps its old one, never another
 add to a full book                       refused, ``ADD_NO_ROW``
 add past the level total                 refused, ``ADD_OVERFLOW``
 =======================================  ======================================

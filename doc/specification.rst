@@ -244,8 +244,10 @@ module                 job
 ``pra_fill_*``         fill compactor, fill buffer, fill port register
 ``pra_book_update``    adds, cancels, row merges and refusals
 ``pra_book_map``       occupancy and free-row bitmaps
-``pra_arbiter``        ready generation, update first
-``pra_regs``           profiles and counters, core half of the APB crossing
+``pra_arbiter``        ready generation, update first, no aggressor while
+                       halted
+``pra_regs``           profiles, counters and ``HALT``, core half of the APB
+                       crossing
 ``pra_apb_slave``      APB protocol and refusals, APB half of the crossing
 ``pra_*_mem``          macro wrappers with their clock gates
 ``pra_clock_gate``     ICG cell wrapper
@@ -306,6 +308,13 @@ value in an idle cycle, which no output and no other register reads
 Release 2.2 changes no function: both blocks keep release 2.1's netlists, and
 the spare cells that it adds are tied off and read by nothing
 (:doc:`floorplan`, section "Spare cells and the busiest stretch").
+
+Release 2.3 adds one function to both blocks, as ECO 2 (:doc:`eco_2`): the
+``CONTROL`` register at 0x11C, whose ``HALT`` bit holds ``agg_ready`` low so
+that the chip can stop a product group at its slice, and ``REVISION`` 2 in
+``CONFIG`` (:doc:`interface`, section "Trading halt"). Every other rule of
+this specification holds as before, and a halted block takes updates and
+finishes every aggressor that it took before the halt.
 
 RTL freeze
 ----------
