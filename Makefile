@@ -53,6 +53,7 @@ include eco/eco.mk
 include l8/l8.mk
 include l8/pr.mk
 include flow/spares.mk
+include eco/eco2.mk
 include scripts/spares_checks.mk
 include scripts/drc_windows.mk
 include scripts/power_report.mk

@@ -1,0 +1,103 @@
+# ECO 2: the CONTROL register with HALT and REVISION 2, in metal on both blocks' release 2.2 layouts
+
+ECO2_DIR := build/eco2
+ECO2_SRC := $(ECO2_DIR)/src
+ECO2_RTL_LIST := $(ECO2_DIR)/files.f
+ECO2_SYN_DIR := $(ECO2_DIR)/syn
+ECO2_NETLIST := $(ECO2_SYN_DIR)/$(DESIGN).v
+ECO2_PATCHES := $(ECO_PATCHES) eco/eco2_rtl.patch eco/eco2_tb.patch
+L8ECO2_DIR := build/l8_eco2
+L8ECO2_SRC := $(L8ECO2_DIR)/src
+L8ECO2_RTL_LIST := $(L8ECO2_DIR)/files.f
+L8ECO2_SYN_DIR := $(L8ECO2_DIR)/syn
+L8ECO2_NETLIST := $(L8ECO2_SYN_DIR)/$(L8_DESIGN).v
+L8ECO2_PATCHES := $(L8PR_PATCHES) eco/eco2_l8_rtl.patch eco/eco2_tb.patch
+
+.PHONY: eco2_sources l8eco2_sources eco2_synth l8eco2_synth
+
+# Copy the sources of a release and apply its patches and ECO 2's: $(1) folder, $(2) patches
+# Only files whose content differs replace the copy, so that a changed bench patch does not start synthesis again.
+define eco2_copy
+	rm -rf $(1)/src.new
+	mkdir -p $(1)/src.new/tests $(1)/src
+	cp -r rtl tb $(1)/src.new/
+	cp -r tests/scan $(1)/src.new/tests/
+	for patch_file in $(2); do patch -s -p1 -d $(1)/src.new < $$patch_file || exit 1; done
+	cd $(1)/src && find . -type f | while read -r file; do test -e ../src.new/$$file || rm $$file; done
+	cd $(1)/src.new && find . -type f | while read -r file; do \
+	    cmp -s $$file ../src/$$file || { mkdir -p ../src/$$(dirname $$file) && cp $$file ../src/$$file; }; done
+	rm -rf $(1)/src.new
+	sed 's@^rtl/@$(1)/src/rtl/@' $(1)/src/rtl/files.f > $(1)/files.f.new
+	cmp -s $(1)/files.f.new $(1)/files.f && rm $(1)/files.f.new || mv $(1)/files.f.new $(1)/files.f
+endef
+
+eco2_sources: $(ECO2_RTL_LIST)
+$(ECO2_RTL_LIST): $(ECO2_PATCHES) $(L8_BASE_FILES)
+	$(call eco2_copy,$(ECO2_DIR),$(ECO2_PATCHES))
+
+l8eco2_sources: $(L8ECO2_RTL_LIST)
+$(L8ECO2_RTL_LIST): $(L8ECO2_PATCHES) $(L8_BASE_FILES)
+	$(call eco2_copy,$(L8ECO2_DIR),$(L8ECO2_PATCHES))
+
+# Synthesize each patched copy with its release's script and settings; these netlists are the ECO's references
+eco2_synth: $(ECO2_RTL_LIST)
+	$(MAKE) synth SYN_DIR=$(ECO2_SYN_DIR) RTL_LIST=$(ECO2_RTL_LIST)
+
+l8eco2_synth: $(L8ECO2_RTL_LIST)
+	$(MAKE) synth $(filter-out SYN_DIR=% RTL_LIST=%,$(L8PR_VARS)) SYN_DIR=$(L8ECO2_SYN_DIR) RTL_LIST=$(L8ECO2_RTL_LIST)
+
+# Map the change onto each block's release 2.2 spares: $(1) block, $(2) start database, $(3) anchors, $(4) folder
+ECO2_MAP_SCRIPTS := flow/eco2_map.tcl eco/eco2_change.tcl $(FLOW_LIBRARY)
+eco2_map = mkdir -p $(4) && DESIGN=$(1) PNR_DIR=$(4) ECO2_START=$(2) ECO2_ANCHORS=$(3) ECO2_CHANGE=eco/eco2_change.tcl \
+    $(PNR) flow/eco2_map.tcl 2>&1 | tee $(4)/eco2_map.log
+
+ECO2_PNR := $(ECO2_DIR)/pnr
+L8ECO2_PNR := $(L8ECO2_DIR)/pnr
+
+$(ECO2_PNR)/eco2_map.odb $(ECO2_PNR)/eco2_map.v &: $(SP_PNR)/final.odb eco/eco2_anchors_portolan_pra.tcl $(ECO2_MAP_SCRIPTS)
+	$(call eco2_map,$(DESIGN),$(SP_PNR)/final.odb,eco/eco2_anchors_portolan_pra.tcl,$(ECO2_PNR))
+
+$(L8ECO2_PNR)/eco2_map.odb $(L8ECO2_PNR)/eco2_map.v &: $(L8SP_PNR)/final.odb eco/eco2_anchors_portolan_pra_l8.tcl \
+        $(ECO2_MAP_SCRIPTS)
+	$(call eco2_map,$(L8_DESIGN),$(L8SP_PNR)/final.odb,eco/eco2_anchors_portolan_pra_l8.tcl,$(L8ECO2_PNR))
+
+# Route each block's changed nets on the plan's layers, every other wire held: $(1) block, $(2) folder
+ECO2_BOTTOM_LAYER := M2
+ECO2_TOP_LAYER := M4
+eco2_route = DESIGN=$(1) PNR_DIR=$(2) ECO2_BOTTOM_LAYER=$(ECO2_BOTTOM_LAYER) ECO2_TOP_LAYER=$(ECO2_TOP_LAYER) \
+    $(PNR) flow/eco2_route.tcl 2>&1 | tee $(2)/eco2_route.log
+
+$(ECO2_PNR)/eco2_routed.def $(ECO2_PNR)/eco2_open.def &: $(ECO2_PNR)/eco2_map.odb flow/eco2_route.tcl
+	$(call eco2_route,$(DESIGN),$(ECO2_PNR))
+
+$(L8ECO2_PNR)/eco2_routed.def $(L8ECO2_PNR)/eco2_open.def &: $(L8ECO2_PNR)/eco2_map.odb flow/eco2_route.tcl
+	$(call eco2_route,$(L8_DESIGN),$(L8ECO2_PNR))
+
+# Splice the new routes into each layout, then write its database, netlist, parasitics and GDS
+ECO2_PLAN_LAYERS := M1,M2,M3,M4,V1,V2,V3
+eco2_splice = python3 flow/eco2_splice.py --mapped $(1)/eco2_map.def --routed $(1)/eco2_routed.def --nets $(1)/eco2_nets.txt \
+    --layers $(ECO2_PLAN_LAYERS) --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --out $(1)/final.def 2>&1 \
+    | tee $(1)/eco2_splice.log
+eco2_finish = DESIGN=$(1) PNR_DIR=$(2) $(PNR) flow/eco2_finish.tcl 2>&1 | tee $(2)/eco2_finish.log
+
+$(ECO2_PNR)/final.def: $(ECO2_PNR)/eco2_routed.def flow/eco2_splice.py
+	$(call eco2_splice,$(ECO2_PNR))
+
+$(L8ECO2_PNR)/final.def: $(L8ECO2_PNR)/eco2_routed.def flow/eco2_splice.py
+	$(call eco2_splice,$(L8ECO2_PNR))
+
+$(ECO2_PNR)/final.odb $(ECO2_PNR)/final.v &: $(ECO2_PNR)/final.def flow/eco2_finish.tcl
+	$(call eco2_finish,$(DESIGN),$(ECO2_PNR))
+
+$(L8ECO2_PNR)/final.odb $(L8ECO2_PNR)/final.v &: $(L8ECO2_PNR)/final.def flow/eco2_finish.tcl
+	$(call eco2_finish,$(L8_DESIGN),$(L8ECO2_PNR))
+
+$(ECO2_PNR)/final.gds: $(ECO2_PNR)/final.def flow/stream_gds.py
+	STREAM_DEF=$< STREAM_GDS=$@ QT_QPA_PLATFORM=offscreen klayout -zz -r flow/stream_gds.py
+
+$(L8ECO2_PNR)/final.gds: $(L8ECO2_PNR)/final.def flow/stream_gds.py
+	DESIGN=$(L8_DESIGN) STREAM_DEF=$< STREAM_GDS=$@ QT_QPA_PLATFORM=offscreen klayout -zz -r flow/stream_gds.py
+
+.PHONY: eco2_layout l8eco2_layout
+eco2_layout: $(addprefix $(ECO2_PNR)/final.,def odb v gds)
+l8eco2_layout: $(addprefix $(L8ECO2_PNR)/final.,def odb v gds)
