@@ -60,6 +60,7 @@ include scripts/power_report.mk
 include tests/compare/compare.mk
 include tests/compare/regs_equal.mk
 include tests/peak/peak.mk
+include tests/draws/draws.mk
 
 $(PNR_DIR)/%.def $(PNR_DIR)/%.v: $(PNR_DIR)/%.odb ;
 
