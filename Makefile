@@ -54,6 +54,8 @@ include l8/l8.mk
 include l8/pr.mk
 include flow/spares.mk
 include eco/eco2.mk
+include scripts/eco2_checks.mk
+include scripts/mask_list.mk
 include scripts/spares_checks.mk
 include scripts/drc_windows.mk
 include scripts/power_report.mk
@@ -133,7 +135,7 @@ check_floorplan_fails: $(CHECK_DEF)
 
 # CI: sign-off's quick groups, the flow through global placement with its checks, equivalence and the early sign-off
 ci: signoff-ci ci-flow equivalence early upset l8pr_upset l8pr_upset_fails l8pr_compare l8pr_compare_fails l8pr_regs_equal \
-        l8pr_regs_equal_fails ci_spares peak_window peak_window_fails
+        l8pr_regs_equal_fails ci_spares eco2_map_fails ci_mask_list peak_window peak_window_fails
 	$(MAKE) check_floorplan_fails CHECK_DEF=$(PNR_DIR)/3_2_global.def
 
 # Sign-off: every level from the RTL to GDS, the sign-off command, then the project's own checks, on the 1.0
@@ -188,7 +190,7 @@ released_defs_fails:
 	grep -q 'build/tests/changed_final.def: FAILED' build/tests/released_defs.log
 	@echo "released_defs_fails: the changed DEF was rejected"
 
-signoff-ci: $(ECO_RTL_LIST) $(L8_RTL_LIST) $(L8PR_RTL_LIST)
+signoff-ci: $(ECO_RTL_LIST) $(L8_RTL_LIST) $(L8PR_RTL_LIST) $(ECO2_RTL_LIST) $(L8ECO2_RTL_LIST)
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 	signoff run $(ECO_SIGNOFF) -j $(THREADS) --only lock,design,bench --out build/signoff-ci-eco1
 	signoff run $(L8_SIGNOFF) -j $(THREADS) --only lock,design,bench --out build/signoff-ci-l8
@@ -197,6 +199,8 @@ signoff-ci: $(ECO_RTL_LIST) $(L8_RTL_LIST) $(L8PR_RTL_LIST)
 	signoff run signoff/$(L8_DESIGN)_sp.toml -j $(THREADS) --only lock,design --out build/signoff-ci-l8sp
 	signoff run signoff/$(DESIGN)_sp_peak.toml -j $(THREADS) --only lock,design --out build/signoff-ci-sp-peak
 	signoff run signoff/$(L8_DESIGN)_sp_peak.toml -j $(THREADS) --only lock,design --out build/signoff-ci-l8sp-peak
+	signoff run signoff/$(DESIGN)_eco2.toml -j $(THREADS) --only lock,design --out build/signoff-ci-eco2
+	signoff run signoff/$(L8_DESIGN)_eco2.toml -j $(THREADS) --only lock,design --out build/signoff-ci-l8eco2
 
 ci-flow: global_place
 	$(MAKE) check_floorplan CHECK_DEF=$(PNR_DIR)/3_2_global.def

@@ -47,18 +47,19 @@ l8eco2_synth: $(L8ECO2_RTL_LIST)
 	$(MAKE) synth $(filter-out SYN_DIR=% RTL_LIST=%,$(L8PR_VARS)) SYN_DIR=$(L8ECO2_SYN_DIR) RTL_LIST=$(L8ECO2_RTL_LIST)
 
 # Map the change onto each block's release 2.2 spares: $(1) block, $(2) start database, $(3) anchors, $(4) folder
-ECO2_MAP_SCRIPTS := flow/eco2_map.tcl eco/eco2_change.tcl $(FLOW_LIBRARY)
-eco2_map = mkdir -p $(4) && DESIGN=$(1) PNR_DIR=$(4) ECO2_START=$(2) ECO2_ANCHORS=$(3) ECO2_CHANGE=eco/eco2_change.tcl \
+ECO2_MAP_SCRIPTS := flow/eco2_map.tcl $(FLOW_LIBRARY)
+eco2_map = mkdir -p $(4) && DESIGN=$(1) PNR_DIR=$(4) ECO2_START=$(2) ECO2_ANCHORS=$(3) ECO2_CHANGE=eco/eco2_change_$(1).tcl \
     $(PNR) flow/eco2_map.tcl 2>&1 | tee $(4)/eco2_map.log
 
 ECO2_PNR := $(ECO2_DIR)/pnr
 L8ECO2_PNR := $(L8ECO2_DIR)/pnr
 
-$(ECO2_PNR)/eco2_map.odb $(ECO2_PNR)/eco2_map.v &: $(SP_PNR)/final.odb eco/eco2_anchors_portolan_pra.tcl $(ECO2_MAP_SCRIPTS)
+$(ECO2_PNR)/eco2_map.odb $(ECO2_PNR)/eco2_map.v &: $(SP_PNR)/final.odb eco/eco2_anchors_portolan_pra.tcl \
+        eco/eco2_change_portolan_pra.tcl $(ECO2_MAP_SCRIPTS)
 	$(call eco2_map,$(DESIGN),$(SP_PNR)/final.odb,eco/eco2_anchors_portolan_pra.tcl,$(ECO2_PNR))
 
 $(L8ECO2_PNR)/eco2_map.odb $(L8ECO2_PNR)/eco2_map.v &: $(L8SP_PNR)/final.odb eco/eco2_anchors_portolan_pra_l8.tcl \
-        $(ECO2_MAP_SCRIPTS)
+        eco/eco2_change_portolan_pra_l8.tcl $(ECO2_MAP_SCRIPTS)
 	$(call eco2_map,$(L8_DESIGN),$(L8SP_PNR)/final.odb,eco/eco2_anchors_portolan_pra_l8.tcl,$(L8ECO2_PNR))
 
 # Route each block's changed nets on the plan's layers, every other wire held: $(1) block, $(2) folder
@@ -74,9 +75,13 @@ $(L8ECO2_PNR)/eco2_routed.def $(L8ECO2_PNR)/eco2_open.def &: $(L8ECO2_PNR)/eco2_
 	$(call eco2_route,$(L8_DESIGN),$(L8ECO2_PNR))
 
 # Splice the new routes into each layout, then write its database, netlist, parasitics and GDS
-ECO2_PLAN_LAYERS := M1,M2,M3,M4,V1,V2,V3
+# The route may trim old M1 hook-ups at pins that left a net, so M1 counts with the routed layers here; the masks that
+# the plan changes leave M1 out, and the mask list and sign-off hold it.
+ECO2_ROUTE_LAYERS := M1,M2,M3,M4,V1,V2,V3
+ECO2_PLAN_LAYERS := V1,M2,V2,M3,V3,M4
 eco2_splice = python3 flow/eco2_splice.py --mapped $(1)/eco2_map.def --routed $(1)/eco2_routed.def --nets $(1)/eco2_nets.txt \
-    --layers $(ECO2_PLAN_LAYERS) --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --out $(1)/final.def 2>&1 \
+    --layers $(ECO2_ROUTE_LAYERS) --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --kept $(1)/eco2_kept.tsv \
+    --out $(1)/final.def 2>&1 \
     | tee $(1)/eco2_splice.log
 eco2_finish = DESIGN=$(1) PNR_DIR=$(2) $(PNR) flow/eco2_finish.tcl 2>&1 | tee $(2)/eco2_finish.log
 
@@ -101,3 +106,32 @@ $(L8ECO2_PNR)/final.gds: $(L8ECO2_PNR)/final.def flow/stream_gds.py
 .PHONY: eco2_layout l8eco2_layout
 eco2_layout: $(addprefix $(ECO2_PNR)/final.,def odb v gds)
 l8eco2_layout: $(addprefix $(L8ECO2_PNR)/final.,def odb v gds)
+
+# Sign off each ECO 2 layout, then run the project's own checks on it; the release adds --release
+.PHONY: eco2_signoff_run l8eco2_signoff_run
+ECO2_SIGNOFF_FLAGS ?=
+eco2_signoff_run: $(ECO2_RTL_LIST)
+	signoff run signoff/$(DESIGN)_eco2.toml -j $(SIGNOFF_JOBS) $(ECO2_SIGNOFF_FLAGS); status=$$?; \
+	    $(MAKE) eco2_checks eco2_mask_list || status=1; exit $$status
+
+l8eco2_signoff_run: $(L8ECO2_RTL_LIST)
+	signoff run signoff/$(L8_DESIGN)_eco2.toml -j $(SIGNOFF_JOBS) $(ECO2_SIGNOFF_FLAGS); status=$$?; \
+	    $(MAKE) l8eco2_checks l8eco2_mask_list || status=1; exit $$status
+
+# The mapping must stop on a spare input that the change leaves on its tie, and on a kind that no cluster holds;
+# run on any layout with spares, the placed one of CI by default
+ECO2_CASE_START ?= build/ci_spares/final.odb
+ECO2_CASE_DIR ?= build/ci_spares/eco2_cases
+.PHONY: eco2_map_fails
+define eco2_map_case
+	@mkdir -p $(ECO2_CASE_DIR)/$(1)
+	PNR_DIR=$(ECO2_CASE_DIR)/$(1) ECO2_START=$(ECO2_CASE_START) ECO2_ANCHORS=/dev/null ECO2_CHANGE=tests/cases/eco2/$(1).tcl \
+	    $(PNR) flow/eco2_map.tcl > $(ECO2_CASE_DIR)/$(1)/eco2_map.log 2>&1; status=$$?; \
+	    grep -a 'eco2:' $(ECO2_CASE_DIR)/$(1)/eco2_map.log | tail -2; test $$status -ne 0
+	grep -a -q -F '$(2)' $(ECO2_CASE_DIR)/$(1)/eco2_map.log
+	! test -e $(ECO2_CASE_DIR)/$(1)/eco2_map.odb
+endef
+eco2_map_fails: $(ECO2_CASE_START)
+	$(call eco2_map_case,input_left_on_tie,eco2: input B of lone_input left on its tie)
+	$(call eco2_map_case,kind_without_spare,eco2: no spare of kind NOR3x1)
+	@echo "eco2_map_fails: the input left on its tie and the kind without a spare were rejected"

@@ -199,28 +199,127 @@ proc near_point {names} {
     return [list [expr {$xs / [llength $names]}] [expr {$ys / [llength $names]}]]
 }
 
+# Where to look for a gate's spare: near registers, at a cluster, or at the driver of a net that it reads
+proc place_of {keyword value} {
+    switch -- $keyword {
+        near {
+            return [near_point $value]
+        }
+        at_cluster {
+            set xs 0
+            set ys 0
+            set count 0
+            foreach {name label} [array get ::spare_cluster] {
+                if {$label ne $value} continue
+                lassign [centre [$::block findInst $name]] x y
+                incr xs $x
+                incr ys $y
+                incr count
+            }
+            if {!$count} {
+                error "eco2: no cluster $value"
+            }
+            return [list [expr {$xs / $count}] [expr {$ys / $count}]]
+        }
+        near_gate_point {
+            return [lindex $value 0]
+        }
+        near_gate {
+            if {![info exists ::gate_inst($value)]} {
+                error "eco2: gate $value is not placed yet"
+            }
+            return [centre $::gate_inst($value)]
+        }
+        near_driver {
+            set driver [[resolve $value {0 0}] getFirstOutput]
+            if {$driver eq "NULL"} {
+                error "eco2: $value has no driver to place a gate near"
+            }
+            return [centre [$driver getInst]]
+        }
+    }
+    error "eco2: unknown place $keyword"
+}
+
 # Nets whose connections change, and the record of the mapping
 array set touched {}
 set mapping {}
 proc touch {net} {
     set ::touched([$net getName]) $net
 }
+set removed {}
 proc connect_pin {inst pin net} {
     set iterm [$inst findITerm $pin]
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         touch $old
+        lappend ::removed [list [$old getName] [$inst getName] $pin]
         $iterm disconnect
     }
     $iterm connect $net
     touch $net
 }
 
-# Place a gate of the change on a spare and connect its pins; a pin named low stays on the spare's tie
+# Logic functions and the spare kinds that make them, the stronger first: a kind's pins take the function's inputs
+# in order (1, 2, ...), or low for the spare's tie
+set functions {
+    AND2 {AND2x2 {A 1 B 2} OA21x2 {A1 1 A2 low B 2} MAJx2 {A 1 B 2 C low} OA211x2 {A1 1 A2 low B 2 C 2}
+          AO22x1 {A1 1 A2 2 B1 low B2 low} AO32x1 {A1 1 A2 2 A3 2 B1 low B2 low}}
+    AND3 {OA211x2 {A1 1 A2 low B 2 C 3} AO32x1 {A1 1 A2 2 A3 3 B1 low B2 low}}
+    OR2 {OR2x2 {A 1 B 2} AO22x1 {A1 1 A2 1 B1 2 B2 2} AO32x1 {A1 1 A2 1 A3 1 B1 2 B2 2}}
+    NAND2 {NAND2x1 {A 1 B 2}}
+    INV {XNOR2x2 {A 1 B low} INVx1 {A 1} NAND2x1 {A 1 B 1}}
+    BUF {XOR2x2 {A 1 B low} AND2x2 {A 1 B 1} OR2x2 {A 1 B 1} MAJx2 {A 1 B 1 C low} OA21x2 {A1 1 A2 low B 1}}
+    XOR2 {XOR2x2 {A 1 B 2}}
+    AO22 {AO22x1 {A1 1 A2 2 B1 3 B2 4}}
+    AO32 {AO32x1 {A1 1 A2 2 A3 3 B1 4 B2 5}}
+}
+
+# Take the free spare that makes a function nearest a point, a weaker kind counting 2 um farther for each place
+# down the list, and give its pins
+proc take_function {function inputs point} {
+    if {![dict exists $::functions $function]} {
+        error "eco2: no spare kind makes $function"
+    }
+    set best ""
+    set penalty 0.0
+    foreach {kind template} [dict get $::functions $function] {
+        if {[dict exists $::free_spares $kind]} {
+            foreach inst [dict get $::free_spares $kind] {
+                set distance [expr {[distance_um [centre $inst] $point] + $penalty}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $inst
+                    set best_kind $kind
+                    set best_template $template
+                    set best_distance $distance
+                }
+            }
+        }
+        set penalty [expr {$penalty + 2.0}]
+    }
+    if {$best eq ""} {
+        error "eco2: every spare that makes $function is used"
+    }
+    set pins {}
+    foreach {pin value} $best_template {
+        if {$value eq "low"} {
+            lappend pins $pin low
+        } else {
+            lappend pins $pin [lindex $inputs [expr {$value - 1}]]
+        }
+    }
+    return [list $best_kind $pins]
+}
+
+# Place a gate of the change on a spare and connect its pins; a pin named low stays on the spare's tie. A gate
+# names either a spare kind with its pins, or a function with its inputs in order.
 array set gate_net {}
 array set gate_inst {}
-proc gate {name kind pins near_keyword registers} {
-    set point [near_point $registers]
+proc gate {name kind pins place_keyword place} {
+    set point [place_of $place_keyword $place]
+    if {[dict exists $::functions $kind]} {
+        lassign [take_function $kind $pins $point] kind pins
+    }
     set inst [take_spare $kind $point]
     if {[info exists ::gate_net($name)]} {
         set out $::gate_net($name)
@@ -282,8 +381,9 @@ proc drive {register pin name} {
     connect_pin $inst $pin $::gate_net($name)
 }
 
-# Move every load of a net, but the change's own pins and scan inputs, onto a gate's output
-proc loads {reference name} {
+# Move every load of a net, but the change's own pins, scan inputs and cells of the kinds excepted, onto a gate's
+# output
+proc loads {reference name {except {}}} {
     set net [resolve $reference {0 0}]
     set gate_insts [lmap {key inst} [array get ::gate_inst] {set inst}]
     set moved 0
@@ -291,6 +391,7 @@ proc loads {reference name} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         if {$inst in $gate_insts || [[$iterm getMTerm] getName] eq "SI"} continue
+        if {[llength [lmap pattern $except {expr {[string match $pattern [[$inst getMaster] getName]] ? 1 : [continue]}}]]} continue
         if {[string match ICG* [[$inst getMaster] getName]]} {
             set ::old_enable([$inst getName]) $net
         }
@@ -301,8 +402,8 @@ proc loads {reference name} {
 }
 
 # The spare flop: a free-running leaf of the core clock, the scan enable and chain of a neighbour
-proc flop {name kind pins clock_keyword clock_register scan_keyword scan_after near_keyword registers} {
-    set inst [gate $name $kind $pins near $registers]
+proc flop {name kind pins clock_keyword clock_register scan_keyword scan_after place_keyword place} {
+    set inst [gate $name $kind $pins $place_keyword $place]
     set clock_net [[[register $clock_register] findITerm CLK] getNet]
     if {[clock_gate_of [register $clock_register]] ne ""} {
         error "eco2: the clock of $clock_register is gated"
@@ -325,31 +426,91 @@ proc flop {name kind pins clock_keyword clock_register scan_keyword scan_after n
     puts "eco2: $name clocked by [$clock_net getName], scanned after [$after getName] and before [$next getName]"
 }
 
-# Repeat a signal through inverter pairs placed along the way to a register
-proc repeat {name signal count toward_keyword registers} {
-    set from [centre [[$::gate_net($signal) getFirstOutput] getInst]]
-    set to [near_point $registers]
+# Carry a signal towards a register or a net's driver through spares wired as buffers, each at most a step from the
+# one before and in another cluster, until the target lies within a step; an XOR with one input low is taken first,
+# since it has one pin to reach, and an XNOR inverts, so the chain ends with an inverter where it must
+set buffer_pins {
+    XOR2x2 {A SIGNAL B low} AND2x2 {A SIGNAL B SIGNAL} OR2x2 {A SIGNAL B SIGNAL} MAJx2 {A SIGNAL B SIGNAL C low}
+    OA21x2 {A1 SIGNAL A2 low B SIGNAL} XNOR2x2 {A SIGNAL B low}
+}
+set inverting_kinds {XNOR2x2}
+proc repeat {name signal step_um toward_keyword target {polarity same}} {
+    set inverted 0
+    set to [place_of [string map {toward near} $toward_keyword] $target]
     set net $::gate_net($signal)
-    for {set i 1} {$i <= $count} {incr i} {
-        set point [list [expr {[lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $i / ($count + 1)}] \
-            [expr {[lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $i / ($count + 1)}]]
-        set inst [take_spare INVx1 $point]
+    set here [centre [[$net getFirstOutput] getInst]]
+    set last_cluster ""
+    set i 0
+    while {[distance_um $here $to] > $step_um} {
+
+        # Take the first buffer beside the driver, so that the driver's other loads stay near it; then step to the
+        # buffer within reach that comes nearest the target, a weaker kind counting 2 um farther, each step gaining a
+        # sixth of a step on the target
+        set best ""
+        set nearest ""
+        set penalty 0.0
+        set remaining [distance_um $here $to]
+        foreach {kind pins} $::buffer_pins {
+            foreach inst [dict get $::free_spares $kind] {
+                if {$::spare_cluster([$inst getName]) eq $last_cluster} continue
+                set step [distance_um $here [centre $inst]]
+                set left [distance_um [centre $inst] $to]
+                if {$i == 0} {
+                    set left [expr {$remaining + $step}]
+                } elseif {$left > $remaining - $step_um / 6.0} continue
+                set score [expr {$left + $penalty}]
+                if {$step <= $step_um && ($best eq "" || $score < $best_score)} {
+                    set best [list $inst $kind $pins]
+                    set best_score $score
+                }
+                if {$nearest eq "" || $step + $penalty < $nearest_step} {
+                    set nearest [list $inst $kind $pins]
+                    set nearest_step [expr {$step + $penalty}]
+                }
+            }
+            set penalty [expr {$penalty + 2.0}]
+        }
+        if {$best eq ""} {
+            set best $nearest
+        }
+        if {$best eq ""} {
+            error "eco2: no spare left to carry $name"
+        }
+        lassign $best inst kind pins
+        dict set ::free_spares $kind [lsearch -all -inline -not -exact [dict get $::free_spares $kind] $inst]
+        $inst setDoNotTouch 0
         set out [odb::dbNet_create $::block eco2_${name}_$i]
         connect_pin $inst Y $out
-        connect_pin $inst A $net
-        lappend ::mapping [list ${name}_$i INVx1 [$inst getName] $::spare_cluster([$inst getName]) \
-            [format %.1f [distance_um [centre $inst] $point]] {}]
-        puts [format "eco2: %-16s INVx1    on %-24s cluster %s" ${name}_$i [$inst getName] $::spare_cluster([$inst getName])]
+        foreach {pin value} $pins {
+            if {$value eq "SIGNAL"} {
+                connect_pin $inst $pin $net
+            }
+        }
+        set step [distance_um $here [centre $inst]]
+        set here [centre $inst]
+        set last_cluster $::spare_cluster([$inst getName])
+        if {$kind in $::inverting_kinds} {
+            set inverted [expr {!$inverted}]
+        }
+        lappend ::mapping [list ${name}_$i $kind [$inst getName] $last_cluster [format %.1f $step] {}]
+        puts [format "eco2: %-16s %-8s on %-24s cluster %s, %.1f um from the stage before" ${name}_$i $kind \
+            [$inst getName] $last_cluster $step]
         set net $out
+        incr i
     }
-    if {$count % 2} {
-        error "eco2: $name needs an even count of inverters"
+
+    # End with an inverter near the target where the stages leave the signal the wrong way up
+    if {$inverted != ($polarity eq "inverted")} {
+        set ::gate_net(${name}_in) $net
+        gate $name INV [list ${name}_in] near_gate_point [list $to]
+        return
     }
     set ::gate_net($name) $net
 }
 
 # Apply the change
 source $::env(ECO2_CHANGE)
+
 puts "eco2: [llength $mapping] spares used, [array size touched] nets touched"
 
 # Write the mapping, the touched nets and the result
@@ -361,6 +522,11 @@ foreach entry $mapping {
 close $handle
 set handle [open $pnr_dir/eco2_nets.txt w]
 puts $handle [join [lsort [array names touched]] \n]
+close $handle
+set handle [open $pnr_dir/eco2_removed.tsv w]
+foreach entry $removed {
+    puts $handle [join $entry \t]
+}
 close $handle
 write_db $pnr_dir/eco2_map.odb
 write_verilog -remove_cells [list $tap_cell FILLER*] $pnr_dir/eco2_map.v

@@ -9,6 +9,8 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set bottom_layer $::env(ECO2_BOTTOM_LAYER)
 set top_layer $::env(ECO2_TOP_LAYER)
+
+# The plan's masks: its routing layers, M1's pin hook-ups, and the cut layers between them
 set route_layers {}
 set inside 0
 foreach layer [$tech getLayers] {
@@ -20,22 +22,17 @@ foreach layer [$tech getLayers] {
     }
     if {[$layer getName] eq $top_layer} break
 }
-puts "eco2: routing on [join $route_layers {, }] and the vias between them"
-
-# The plan's masks: its routing layers, M1's pin hook-ups, and the cut layers between them
 set plan_layers [concat M1 $route_layers]
 set plan_cuts {}
 foreach layer [$tech getLayers] {
     if {[$layer getType] ne "CUT"} continue
-    set below [$layer getLowerLayer]
-    set above [$layer getUpperLayer]
-    if {[$below getName] in $plan_layers && [$above getName] in $plan_layers} {
+    if {[[$layer getLowerLayer] getName] in $plan_layers && [[$layer getUpperLayer] getName] in $plan_layers} {
         lappend plan_cuts [$layer getName]
     }
 }
-puts "eco2: the plan changes [join [concat $plan_layers $plan_cuts] {, }]"
+puts "eco2: routing on [join $route_layers {, }]; the plan changes [join [concat $plan_layers $plan_cuts] {, }]"
 
-# Changed nets
+# Changed nets, and the pins that left them
 set handle [open $pnr_dir/eco2_nets.txt]
 set touched [lsearch -all -inline -not [split [read $handle] \n] {}]
 close $handle
@@ -47,40 +44,252 @@ foreach name $touched {
     set touched_set($name) 1
 }
 write_def $pnr_dir/eco2_map.def
+array set left_pins {}
+set handle [open $pnr_dir/eco2_removed.tsv]
+while {[gets $handle line] >= 0} {
+    lassign [split $line \t] net_name inst_name pin_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set now [$iterm getNet]
+    if {$now ne "NULL" && [$now getName] eq $net_name} continue
+    lappend left_pins($net_name) [$iterm getBBox]
+}
+close $handle
 
-# Copy a shape of a wire into special wiring, as a held wire of its net
-proc hold_shape {special shape} {
+# Geometry of a wire shape, with a via as its metal rectangles; a pin is taken as its box on M1 and M2, since the
+# router reaches some pins from M2 straight above them
+proc shape_rects {shape} {
+    if {![$shape isVia]} {
+        return [list [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+    }
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+        set via [$shape getVia]
+    }
+    lassign [$shape getViaXY] x y
+    set rects {}
+    foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] eq "CUT"} continue
+        lappend rects [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+    return $rects
+}
+proc rects_touch {first second} {
+    foreach a $first {
+        lassign $a layer x0 y0 x1 y1
+        foreach b $second {
+            lassign $b other u0 v0 u1 v1
+            if {$layer eq $other && $x0 <= $u1 && $u0 <= $x1 && $y0 <= $v1 && $v0 <= $y1} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+proc box_rects {box} {
+    set rects {}
+    foreach layer {M1 M2} {
+        lappend rects [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $rects
+}
+proc shape_in_plan {shape} {
     if {[$shape isVia]} {
         set via [$shape getTechVia]
         if {$via eq "NULL"} {
             set via [$shape getVia]
         }
-        odb::dbSBox_create $special $via {*}[$shape getViaXY] NONE
-    } else {
-        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-    }
-}
-proc cut_layer {via} {
-    foreach box [$via getBoxes] {
-        set layer [$box getTechLayer]
-        if {$layer ne "NULL" && [$layer getType] eq "CUT"} {
-            return [$layer getName]
+        foreach box [$via getBoxes] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getType] eq "CUT"} {
+                return [expr {[$layer getName] in $::plan_cuts}]
+            }
         }
+        return 0
     }
-    return ""
+    expr {[[$shape getTechLayer] getName] in $::plan_layers}
 }
 
-# Open the changed nets on the plan's layers. What a changed net has on the kept layers stays as it is, and each of
-# its vias down into the plan's top layer becomes a pin there, so that the new route joins the kept wire.
-set kept_nets 0
-set landings 0
-foreach name $touched {
-    set net [$block findNet $name]
+# Trim each changed net's old wire back from the pins that left it. The rest of the old wire stays where it is, so
+# that only the new pins are routed; a piece on a layer that the plan keeps never goes, and stays as a dead end if it
+# led to a pin that left.
+proc trim_wire {net} {
     set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set special ""
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set shapes {}
     set iterator [odb::dbWireShapeItr]
     $iterator begin $wire
+    set shape [odb::dbShape]
+    while {[$iterator next $shape]} {
+        set via ""
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            lappend shapes [list via $via [$shape getViaXY] [shape_rects $shape] [shape_in_plan $shape]]
+        } else {
+            lappend shapes [list rect [$shape getTechLayer] [list [$shape xMin] [$shape yMin] [$shape xMax] \
+                [$shape yMax]] [shape_rects $shape] [shape_in_plan $shape]]
+        }
+    }
+    set pin_rects [lmap iterm [$net getITerms] {box_rects [$iterm getBBox]}]
+    set left_rects [expr {[info exists ::left_pins([$net getName])] ? \
+        [lmap box $::left_pins([$net getName]) {box_rects $box}] : {}}]
+    set count [llength $shapes]
+    set alive [lrepeat $count 1]
+
+    # First the pieces on a pin that left, then, round by round, the pieces beside the last ones taken that now end
+    # without reaching two others or a pin
+    set frontier $left_rects
+    set first 1
+    while {[llength $frontier]} {
+        set gone {}
+        for {set i 0} {$i < $count} {incr i} {
+            if {![lindex $alive $i] || ![lindex $shapes $i 4]} continue
+            set rects [lindex $shapes $i 3]
+            set beside 0
+            foreach other $frontier {
+                if {[rects_touch $rects $other]} {
+                    set beside 1
+                    break
+                }
+            }
+            if {!$beside} continue
+            if {!$first} {
+                set ends 0
+                foreach pin $pin_rects {
+                    if {[rects_touch $rects $pin]} {
+                        incr ends
+                    }
+                }
+                for {set j 0} {$j < $count && $ends < 2} {incr j} {
+                    if {$j != $i && [lindex $alive $j] && [rects_touch $rects [lindex $shapes $j 3]]} {
+                        incr ends
+                    }
+                }
+                if {$ends > 1} continue
+            }
+            lset alive $i 0
+            lappend gone $rects
+        }
+        set frontier $gone
+        set first 0
+    }
+    set kept {}
+    for {set i 0} {$i < $count} {incr i} {
+        if {[lindex $alive $i]} {
+            lappend kept [lindex $shapes $i]
+        }
+    }
+    return $kept
+}
+
+# Hold a list of shapes as special wiring of their net
+proc hold_shapes {net shapes} {
+    set special [odb::dbSWire_create $net ROUTED]
+    foreach entry $shapes {
+        lassign $entry kind object place
+        if {$kind eq "via"} {
+            odb::dbSBox_create $special $object {*}$place NONE
+        } else {
+            odb::dbSBox_create $special $object {*}$place NONE
+        }
+    }
+    return $special
+}
+
+# Open each changed net: keep its trimmed wire, and let the router join the net's new pins to it. The kept wire
+# becomes a pin of the net, whose shapes are its metal, listed from the piece nearest the new pins, since the global
+# router aims at a pin's first shape; the cell pins that it already reaches are taken off the net for the route.
+array set kept_wire {}
+array set served {}
+set kept_nets 0
+set trimmed 0
+set kept_pins 0
+foreach name $touched {
+    set net [$block findNet $name]
+    set before 0
+    if {[$net getWire] ne "NULL"} {
+        set iterator [odb::dbWireShapeItr]
+        $iterator begin [$net getWire]
+        set shape [odb::dbShape]
+        while {[$iterator next $shape]} {
+            incr before
+        }
+    }
+    set kept [trim_wire $net]
+
+    # A tie net whose spare pins left it is routed anew on the plan's layers, since its old wire there runs between
+    # the pins of each spare; what it has on the other layers stays
+    if {[string match spare_low_* $name]} {
+        set kept [lmap entry $kept {expr {[lindex $entry 4] ? [continue] : $entry}}]
+    }
+    incr trimmed [expr {$before - [llength $kept]}]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    if {![llength $kept]} continue
+    incr kept_nets
+    set kept_wire($name) $kept
+    set kept_rects [concat {*}[lmap entry $kept {lindex $entry 3}]]
+
+    # Pins that the kept wire reaches need no route
+    set open_pins {}
+    foreach iterm [$net getITerms] {
+        if {[rects_touch $kept_rects [box_rects [$iterm getBBox]]]} {
+            lappend served($name) $iterm
+        } else {
+            lappend open_pins $iterm
+        }
+    }
+    foreach iterm [expr {[info exists served($name)] ? $served($name) : {}}] {
+        [$iterm getInst] setDoNotTouch 0
+        $iterm disconnect
+    }
+
+    # The kept wire's shapes, nearest the open pins first
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $open_pins {
+        set box [$iterm getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set count [expr {max(1, [llength $open_pins])}]
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    set order {}
+    foreach rect $kept_rects {
+        lassign $rect layer x0 y0 x1 y1
+        set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+        set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+        set rank [expr {$layer in $route_layers ? 0 : 1}]
+        lappend order [list $rect $rank [expr {$dx + $dy}]]
+    }
+    set order [lsort -integer -index 1 [lsort -real -index 2 $order]]
+    set term [odb::dbBTerm_create $net eco2_kept_[incr kept_pins]]
+    $term setIoType INOUT
+    set pin [odb::dbBPin_create $term]
+    foreach entry $order {
+        lassign [lindex $entry 0] layer x0 y0 x1 y1
+        odb::dbBox_create $pin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    }
+    $pin setPlacementStatus FIRM
+}
+puts "eco2: [llength $touched] changed nets, $kept_nets keep part of their old wire, $trimmed old shapes trimmed"
+write_def $pnr_dir/eco2_open.def
+
+# Hold every other routed net as special wiring, which the router neither moves nor routes
+set held 0
+foreach net [$block getNets] {
+    if {[info exists touched_set([$net getName])] || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set shapes {}
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin [$net getWire]
     set shape [odb::dbShape]
     while {[$iterator next $shape]} {
         if {[$shape isVia]} {
@@ -88,59 +297,80 @@ foreach name $touched {
             if {$via eq "NULL"} {
                 set via [$shape getVia]
             }
-            if {[cut_layer $via] in $plan_cuts} continue
-        } elseif {[[$shape getTechLayer] getName] in $plan_layers} {
-            continue
-        }
-        if {$special eq ""} {
-            set special [odb::dbSWire_create $net ROUTED]
-            incr kept_nets
-        }
-        hold_shape $special $shape
-        if {[$shape isVia] && [[$via getBottomLayer] getName] eq $top_layer} {
-            foreach box [$via getBoxes] {
-                if {[$box getTechLayer] ne [$via getBottomLayer]} continue
-                lassign [$shape getViaXY] x y
-                set term [odb::dbBTerm_create $net eco2_landing_$landings]
-                $term setIoType INOUT
-                set pin [odb::dbBPin_create $term]
-                odb::dbBox_create $pin [$via getBottomLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
-                $pin setPlacementStatus FIRM
-                incr landings
-            }
+            lappend shapes [list via $via [$shape getViaXY]]
+        } else {
+            lappend shapes [list rect [$shape getTechLayer] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
         }
     }
-    odb::dbWire_destroy $wire
-}
-puts "eco2: [llength $touched] changed nets, $kept_nets keep wires on other layers, joined at $landings vias"
-write_def $pnr_dir/eco2_open.def
-
-# Hold every other routed net as special wiring, which the router neither moves nor routes
-set held 0
-set shapes 0
-foreach net [$block getNets] {
-    if {[info exists touched_set([$net getName])] || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set special [odb::dbSWire_create $net ROUTED]
-    set iterator [odb::dbWireShapeItr]
-    $iterator begin $wire
-    set shape [odb::dbShape]
-    while {[$iterator next $shape]} {
-        hold_shape $special $shape
-        incr shapes
-    }
-    odb::dbWire_destroy $wire
+    hold_shapes $net $shapes
+    odb::dbWire_destroy [$net getWire]
     $net setSpecial
     incr held
 }
-puts "eco2: $held nets held as $shapes special shapes"
+puts "eco2: $held other nets held"
 
 # Route the changed nets alone
 set_routing_layers -signal $bottom_layer-$top_layer
 global_route -verbose
 set report $pnr_dir/reports/eco2.drc.rpt
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $report -verbose 1
+
+# List the kept wire of each changed net, so that its old statements can be kept word for word
+set handle [open $pnr_dir/eco2_kept.tsv w]
+foreach name [lsort [array names kept_wire]] {
+    foreach entry $kept_wire($name) {
+        lassign $entry kind object place
+        if {$kind eq "via"} {
+            puts $handle [join [list $name via [$object getName] {*}$place] \t]
+        } else {
+            puts $handle [join [list $name rect [$object getName] {*}$place] \t]
+        }
+    }
+}
+close $handle
+
+# Give each changed net its kept wire back as part of its routing, and its pins back
+foreach name $touched {
+    set net [$block findNet $name]
+    foreach term [$net getBTerms] {
+        odb::dbBTerm_destroy $term
+    }
+    foreach special [$net getSWires] {
+        odb::dbSWire_destroy $special
+    }
+    if {[info exists served($name)]} {
+        foreach iterm $served($name) {
+            $iterm connect $net
+        }
+    }
+    if {![info exists kept_wire($name)]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        set wire [odb::dbWire_create $net]
+        set encoder [odb::dbWireEncoder]
+        $encoder begin $wire
+    } else {
+        set encoder [odb::dbWireEncoder]
+        $encoder append $wire
+    }
+    foreach entry $kept_wire($name) {
+        lassign $entry kind object place
+        if {$kind eq "via"} {
+            $encoder newPath [$object getBottomLayer] ROUTED
+            $encoder addPoint {*}$place
+            if {[string match *dbTechVia* $object]} {
+                $encoder addTechVia $object
+            } else {
+                $encoder addVia $object
+            }
+        } else {
+            lassign $place x0 y0 x1 y1
+            $encoder newPath $object ROUTED
+            $encoder addPoint $x0 $y0
+            $encoder addRect 0 0 [expr {$x1 - $x0}] [expr {$y1 - $y0}]
+        }
+    }
+    $encoder end
+}
 check_antennas -report_file $pnr_dir/reports/eco2.antenna.rpt
 write_def $pnr_dir/eco2_routed.def

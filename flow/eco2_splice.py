@@ -11,6 +11,7 @@ parser.add_argument('--routed', required=True, help='DEF of the routing session'
 parser.add_argument('--nets', required=True, help='changed nets, one a line')
 parser.add_argument('--layers', required=True, help="the plan's routing and cut layers, comma separated")
 parser.add_argument('--tech-lef', required=True)
+parser.add_argument('--kept', required=True, help='kept wire of each changed net: net, via name x y, or rect layer box')
 parser.add_argument('--out', required=True)
 args = parser.parse_args()
 
@@ -22,9 +23,11 @@ def def_name(name):
     return name.replace('\\', '')
 
 
-# Cut layer of every via, from the technology and from each DEF's own via list
+# Cut layer of every via, from the technology and from each DEF's own via list, and each routing layer's width
 via_cut = {}
+width = {}
 current = None
+layer = None
 for line in open(args.tech_lef):
     match = re.match(r'^VIA (\S+)', line)
     if match:
@@ -34,6 +37,55 @@ for line in open(args.tech_lef):
         via_cut[current] = match.group(1)
     if line.startswith('END ') and current and line.split()[1] == current:
         current = None
+    match = re.match(r'^LAYER (M\d+)\s*$', line)
+    if match:
+        layer = match.group(1)
+    match = re.match(r'^\s*WIDTH ([\d.]+)\s*;', line)
+    if match and layer and layer not in width:
+        width[layer] = round(float(match.group(1)) * 1000)
+    if line.startswith('END ') and layer and line.split()[1] == layer:
+        layer = None
+
+# The kept wire of each changed net
+kept = {}
+for line in open(args.kept):
+    fields = line.split()
+    if fields[1] == 'via':
+        kept.setdefault(fields[0], set()).add(('via', fields[2], int(fields[3]), int(fields[4])))
+    else:
+        kept.setdefault(fields[0], set()).add(('rect', fields[2]) + tuple(int(value) for value in fields[3:7]))
+
+
+def shape(statement):
+    """Geometry of one routing statement: a via at a point, a patch, or a wire segment with its extensions"""
+    tokens = re.findall(r'\( [^)]* \)|\S+', statement)
+    layer = tokens[0]
+    points = []
+    for token in tokens[1:]:
+        if token.startswith('('):
+            values = token.strip('()').split()
+            points.append(values)
+        elif token in via_cut:
+            x, y = int(points[-1][0]), int(points[-1][1])
+            return ('via', token, x, y)
+        elif token == 'RECT':
+            x, y = int(points[-1][0]), int(points[-1][1])
+            dx0, dy0, dx1, dy1 = (int(value) for value in re.findall(r'-?\d+', statement.split('RECT')[1])[:4])
+            return ('rect', layer, x + dx0, y + dy0, x + dx1, y + dy1)
+    if len(points) != 2 or layer not in width:
+        return None
+    (x0, y0, *e0), (x1, y1, *e1) = points
+    x0, y0 = int(x0), int(y0)
+    x1 = x0 if x1 == '*' else int(x1)
+    y1 = y0 if y1 == '*' else int(y1)
+    half = width[layer] // 2
+    ext0 = int(e0[0]) if e0 else half
+    ext1 = int(e1[0]) if e1 else half
+    if y0 == y1:
+        (xa, ea), (xb, eb) = sorted([(x0, ext0), (x1, ext1)])
+        return ('rect', layer, xa - ea, y0 - half, xb + eb, y0 + half)
+    (ya, ea), (yb, eb) = sorted([(y0, ext0), (y1, ext1)])
+    return ('rect', layer, x0 - half, ya - ea, x0 + half, yb + eb)
 
 
 def read_def(path):
@@ -110,24 +162,42 @@ head, header, mapped, order, tail = read_def(args.mapped)
 _, _, routed, _, _ = read_def(args.routed)
 print(f'eco2_splice: {len(order)} nets, {len(changed)} changed, {len(via_cut)} vias known')
 
-# Each changed net takes the new routes on the plan's layers and keeps what it had on the others
-kept_total = 0
+# Each changed net keeps the old statements of its kept wire word for word, and takes the router's new routes from
+# the routing session; a kept shape that no old statement gives, if any, comes from the session as it wrote it
 new_total = 0
+kept_total = 0
+fallback_total = 0
 for name in sorted(changed):
     if name not in mapped:
         sys.exit(f'eco2_splice: changed net {name} is not in the mapped layout')
     if name not in routed:
         sys.exit(f'eco2_splice: changed net {name} is not in the routed layout')
     before, old_routes, after = split_entry(mapped[name])
-    _, new_routes, _ = split_entry(routed[name])
-    for statement in new_routes:
+    _, routes, _ = split_entry(routed[name])
+    wanted = kept.get(name, set())
+    found = set()
+    old_kept = []
+    for statement in old_routes:
+        geometry = shape(statement)
+        if held(statement) or geometry in wanted:
+            old_kept.append(statement)
+            found.add(geometry)
+    new = []
+    for statement in routes:
+        geometry = shape(statement)
+        if geometry in wanted:
+            if geometry not in found:
+                new.append(statement)
+                fallback_total += 1
+            continue
         if held(statement):
             sys.exit(f'eco2_splice: the router put {statement} of {name} outside the plan')
-    kept = [statement for statement in old_routes if held(statement)]
-    kept_total += len(kept)
-    new_total += len(new_routes)
-    mapped[name] = join_entry(before, new_routes + kept, after)
-print(f'eco2_splice: {new_total} new route statements, {kept_total} kept on layers outside the plan')
+        new.append(statement)
+    new_total += len(new)
+    kept_total += len(old_kept)
+    mapped[name] = join_entry(before, new + old_kept, after)
+print(f'eco2_splice: {new_total} new route statements, {kept_total} old ones kept, {fallback_total} kept shapes '
+      'written anew')
 
 with open(args.out, 'w') as out:
     out.write(head)

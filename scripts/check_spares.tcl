@@ -53,6 +53,27 @@ if {![dict size $listed]} {
 }
 puts "check_spares: [dict size $listed] spares and ties in $list_file"
 
+# Read the spares that a change took, if one did, from its mapping (gate, kind, spare, cluster, ...)
+# A used spare drives a load and reads a signal; its cluster is no longer full, and the reach of the full clusters
+# that are left is reported without a bound.
+set used {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    if {![file readable $::env(SPARES_USED)]} {
+        give_up "$::env(SPARES_USED) is missing"
+    }
+    set handle [open $::env(SPARES_USED)]
+    while {[gets $handle line] >= 0} {
+        if {[string match #* $line] || [string trim $line] eq ""} continue
+        set fields [split $line \t]
+        if {[llength $fields] < 4 || ![dict exists $listed [lindex $fields 2]]} {
+            give_up "mapping line not understood or naming no listed spare: $line"
+        }
+        dict set used [lindex $fields 2] [list [lindex $fields 0] [lindex $fields 1] [lindex $fields 3]]
+    }
+    close $handle
+    puts "check_spares: [dict size $used] spares used by the change in $::env(SPARES_USED)"
+}
+
 # Read the layout
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -104,6 +125,7 @@ puts "check_spares: [llength $cells] standard cells, [llength $labels] clusters"
 
 # Count every kind in every cluster
 set full {}
+set partial {}
 foreach label $labels {
     set found {}
     set members [expr {[dict exists $spares $label] ? [dict get $spares $label] : {}}]
@@ -126,7 +148,10 @@ foreach label $labels {
     dict for {master count} $found {
         fail counts "cluster $label holds $count $master, which no cluster should"
     }
-    if {$complete} {
+    set used_here [lmap inst $members {expr {[dict exists $used [$inst getName]] ? [$inst getName] : [continue]}}]
+    if {[llength $used_here]} {
+        dict set partial $label $used_here
+    } elseif {$complete} {
         dict set full $label $members
     }
 }
@@ -150,7 +175,18 @@ foreach {kind count} [concat $mix [list $tie_kind $ties_per_cluster]] {
 }
 puts [format "%-10s %11d %6d %10.2f" total [expr {[tcl::mathop::+ {*}[dict values $mix]] + $ties_per_cluster}] \
     $total_count $total_area]
-puts "check_spares: [llength $labels] clusters, [dict size $full] of them hold every kind"
+puts "check_spares: [llength $labels] clusters, [dict size $full] of them hold every kind unused"
+if {[dict size $used]} {
+    set by_kind {}
+    dict for {name entry} $used {
+        dict incr by_kind [lindex $entry 1]
+    }
+    puts "check_spares: spares used by kind: [join [lmap {kind count} [lsort -stride 2 $by_kind] {string cat "$kind $count"}] {, }]"
+    dict for {label used_here} $partial {
+        puts "check_spares: cluster $label no longer full, [llength $used_here] used:\
+            [join [lmap name $used_here {string cat [lindex [dict get $used $name] 0] = $name}] {, }]"
+    }
+}
 
 # Measure each cell's distance to the farthest spare of its nearest full cluster
 # The centroid of the spares bounds the farthest spare from below, and the centroid plus the cluster's radius from
@@ -213,6 +249,7 @@ foreach inst $cells {
     }
     if {$distance > $reach} {
         incr beyond
+        if {[dict size $used]} continue
         fail reach [format "%s at (%.2f, %.2f) is %.2f um from the farthest spare of its nearest full cluster %s" \
             [$inst getName] [um $x] [um $y] $distance [expr {$label eq "" ? "(none)" : $label}]]
     }
@@ -222,9 +259,46 @@ if {[llength $worst_cell]} {
     puts [format "check_spares: %d of %d standard cells beyond %.0f um of every full cluster, worst %.2f um (%s at\
         (%.2f, %.2f), cluster %s)" $beyond [llength $cells] $reach $worst $name $x $y $label]
 }
-if {$beyond} {
+if {$beyond && [dict size $used]} {
+    puts [format "check_spares: reach of what is left: %d standard cells beyond %.0f um of every full cluster, worst %.2f um" \
+        $beyond $reach $worst]
+} elseif {$beyond} {
     puts [format "check_spares: FAIL reach: %d standard cells beyond %.0f um of every full cluster, worst %.2f um" \
         $beyond $reach $worst]
+}
+
+# Report, for each kind, the farthest that a cell lies from an unused spare of that kind, over cells binned at 2 um
+if {[dict size $used]} {
+    set bins {}
+    foreach inst $cells {
+        lassign [centre $inst] x y
+        dict incr bins [expr {int($x / (2 * $dbu))}],[expr {int($y / (2 * $dbu))}]
+    }
+    foreach {kind count} $mix {
+        set points {}
+        foreach inst [concat {*}[dict values $spares]] {
+            if {[[$inst getMaster] getName] ne "$kind$flavour" || [dict exists $used [$inst getName]]} continue
+            lappend points {*}[centre $inst]
+        }
+        set farthest 0.0
+        set far_cells 0
+        dict for {key number} $bins {
+            lassign [split $key ,] bx by
+            set x [expr {($bx + 0.5) * 2 * $dbu}]
+            set y [expr {($by + 0.5) * 2 * $dbu}]
+            set nearest Inf
+            foreach {spare_x spare_y} $points {
+                set nearest [expr {min($nearest, hypot($x - $spare_x, $y - $spare_y))}]
+            }
+            set nearest [expr {$nearest / $dbu}]
+            set farthest [expr {max($farthest, $nearest)}]
+            if {$nearest > $reach} {
+                incr far_cells $number
+            }
+        }
+        puts [format "check_spares: reach of what is left, %-8s %3d unused, farthest cell %.1f um, %d cells beyond %.0f um" \
+            $kind [expr {[llength $points] / 2}] $farthest $far_cells $reach]
+    }
 }
 
 # Check that every spare input hangs on a net that a spare tie alone drives
@@ -235,6 +309,24 @@ proc pin_name {iterm} {
 set spare_inputs 0
 set tie_loads {}
 foreach inst [concat {*}[dict values $spares]] {
+    if {[dict exists $used [$inst getName]]} {
+        set signals 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                fail used "[pin_name $iterm] is unconnected"
+            } elseif {[string match spare_low* [$net getName]]} {
+                dict incr tie_loads [[[$net getFirstOutput] getInst] getName]
+            } else {
+                incr signals
+            }
+        }
+        if {!$signals} {
+            fail used "[$inst getName] is used but reads only its tie"
+        }
+        continue
+    }
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
         incr spare_inputs
@@ -291,21 +383,26 @@ foreach inst [concat {*}[dict values $ties]] {
 }
 puts "check_spares: $spare_inputs spare inputs on the nets of $tie_nets spare ties"
 
-# Check that no spare output has a load
+# Check that no unused spare output has a load, and that every used one has
 set spare_outputs 0
 foreach inst [concat {*}[dict values $spares]] {
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isOutputSignal]} continue
         incr spare_outputs
         set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        if {[dict exists $used [$inst getName]]} {
+            if {!$loads} {
+                fail used "[pin_name $iterm] is used but drives nothing"
+            }
+            continue
+        }
         if {$loads} {
             fail outputs "[pin_name $iterm] drives [$net getName], which has $loads loads"
         }
     }
 }
-puts "check_spares: $spare_outputs spare outputs, every one without a load"
+puts "check_spares: $spare_outputs spare outputs, every unused one without a load"
 
 # Compare every spare and tie with the stage's list
 set found_names {}
@@ -326,7 +423,7 @@ foreach inst [concat {*}[dict values $spares] {*}[dict values $ties]] {
     if {![string match "*_${label}_*" $name]} {
         fail list "$name is listed in cluster $label"
     }
-    if {[regexp {^tie:(\d+)$} $tie -> load]} {
+    if {[regexp {^tie:(\d+)$} $tie -> load] && ![dict size $used]} {
         set driven [expr {[dict exists $tie_loads $name] ? [dict get $tie_loads $name] : 0}]
         if {$driven != $load} {
             fail list "$name drives $driven spare inputs, listed with $load"
@@ -520,4 +617,9 @@ if {[array size faults]} {
     puts "check_spares: FAIL ([join [lmap item [lsort [array names faults]] {string cat "$item $::faults($item)"}] {, }])"
     exit 1
 }
-puts "check_spares: PASS ([dict size $full] full clusters, every standard cell within $reach um of one)"
+if {[dict size $used]} {
+    puts "check_spares: PASS ([dict size $used] used spares read a signal and drive a load, every unused spare is on its\
+        tie with an open output, [dict size $full] full clusters left)"
+} else {
+    puts "check_spares: PASS ([dict size $full] full clusters, every standard cell within $reach um of one)"
+}

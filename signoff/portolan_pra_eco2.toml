@@ -9,13 +9,13 @@ synth = "build/eco2/syn/portolan_pra.v"
 def = "build/eco2/pnr/final.def"
 gds = "build/eco2/pnr/final.gds"
 
-# ECO 2 changes metal alone: release 2.2's cells, fill included, keep their places, and the layers above M4 keep
-# every wire and via
+# ECO 2 changes metal alone: release 2.2's cells, fill included, keep their places, and M1 and the layers above M4
+# keep every wire and via
 [frozen]
 start = "build/sp/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
-reason = "ECO 2 connects spares of release 2.2 in M1 to M4 and V1 to V3 alone; no cell is added, removed, moved or resized"
+layers = ["M1", "M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+reason = "ECO 2 connects spares of release 2.2 in V1 to V3 and M2 to M4 alone; no cell is added, removed, moved or resized"
 
 # No cell moves, and the router moves only the changed nets
 [[goal]]
