@@ -94,8 +94,12 @@ seven-lane workload's first round ends at cycle 4,905 against sign-off's
 4,886). The derivative's workload ends at cycle 20,791 in the simulator and
 at 22,402 in sign-off. Only ``test=crossing``, ``test=limits`` and
 ``test=directed`` agree line for line. Every run passes in both
-simulations, and the cause was not found. The simulator's start state is not it, since
-the simulator gives the same lines from a random start state.
+simulations. The simulator's start state is not the cause, since the
+simulator gives the same lines from a random start state. Run 30 later found
+the cause with a probe of the bench's draws: where one statement makes
+several draws, the two simulators evaluate them in opposite orders, so the
+same values land in different fields. It is a weakness of the locked bench,
+whose fix waits for a job that changes the bench.
 
 As a cross-check, the same bench and trace were built once by hand with the
 open-source simulator that sign-off's bench check runs, outside the project
@@ -313,9 +317,10 @@ Not done or unchecked
 - The drop is static and averaged over the 1,241 ns of the window, and glitch
   power is left out. No stretch shorter than 1,000 cycles was judged.
 - The simulator's schedule differs from sign-off's in eight of the eleven
-  runs, for a cause not found. The busiest stretch of those runs was checked
-  only by hand, outside the project, with the open-source simulator that
-  sign-off runs.
+  runs, because the locked bench makes several draws in one statement, which
+  the two simulators evaluate in opposite orders (run 30). The busiest
+  stretch of those runs was checked only by hand, outside the project, with
+  the open-source simulator that sign-off runs.
 - The stretch comes from the bench's "full level" section, a limits test,
   and not from a model of traffic. Twelve slices at their peak at once is a
   bound, not a case that the bench shows.
