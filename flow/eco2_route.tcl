@@ -87,6 +87,12 @@ proc rects_touch {first second} {
     }
     return 0
 }
+proc find_root {parents index} {
+    while {[lindex $parents $index] != $index} {
+        set index [lindex $parents $index]
+    }
+    return $index
+}
 proc box_rects {box} {
     set rects {}
     foreach layer {M1 M2} {
@@ -114,7 +120,7 @@ proc shape_in_plan {shape} {
 # Trim each changed net's old wire back from the pins that left it. The rest of the old wire stays where it is, so
 # that only the new pins are routed; a piece on a layer that the plan keeps never goes, and stays as a dead end if it
 # led to a pin that left.
-proc trim_wire {net} {
+proc trim_wire {net tie} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         return {}
@@ -171,6 +177,26 @@ proc trim_wire {net} {
                         incr ends
                     }
                 }
+
+                # A via stays only while each of its two metals still reaches a pin or another piece
+                if {$ends > 1 && [lindex $shapes $i 0] eq "via"} {
+                    foreach rect $rects {
+                        set reached 0
+                        foreach pin $pin_rects {
+                            if {[rects_touch [list $rect] $pin]} {
+                                set reached 1
+                            }
+                        }
+                        for {set j 0} {$j < $count && !$reached} {incr j} {
+                            if {$j != $i && [lindex $alive $j] && [rects_touch [list $rect] [lindex $shapes $j 3]]} {
+                                set reached 1
+                            }
+                        }
+                        if {!$reached} {
+                            set ends 0
+                        }
+                    }
+                }
                 if {$ends > 1} continue
             }
             lset alive $i 0
@@ -179,10 +205,74 @@ proc trim_wire {net} {
         set frontier $gone
         set first 0
     }
+
+    # A tie net whose spare pins left it is routed anew on the plan's layers, since its old wire there runs between
+    # the pins of each spare; what it has on the other layers stays
+    if {$tie} {
+        for {set i 0} {$i < $count} {incr i} {
+            if {[lindex $shapes $i 4]} {
+                lset alive $i 0
+            }
+        }
+    }
     set kept {}
     for {set i 0} {$i < $count} {incr i} {
         if {[lindex $alive $i]} {
             lappend kept [lindex $shapes $i]
+        }
+    }
+
+    # A kept via on a cut that the plan keeps may now end on a plan layer in its pad alone, below that layer's
+    # minimum area, where the wire below it was trimmed: the start of that old wire, long enough for the minimum
+    # area, stays as a stub; with no old wire there, a patch along the layer's direction is added
+    for {set i 0} {$i < $count} {incr i} {
+        if {![lindex $alive $i] || [lindex $shapes $i 0] ne "via" || [lindex $shapes $i 4]} continue
+        foreach pad [lindex $shapes $i 3] {
+            lassign $pad layer_name x0 y0 x1 y1
+            if {$layer_name ni $::route_layers} continue
+            set reached 0
+            foreach entry $kept {
+                if {[lindex $entry 0] eq "rect" && [rects_touch [list $pad] [lindex $entry 3]]} {
+                    set reached 1
+                    break
+                }
+            }
+            if {$reached} continue
+            set layer [$::tech findLayer $layer_name]
+            set width [$layer getWidth]
+            set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+            set length [expr {int(ceil([$layer getArea] * $dbu * $dbu / $width))}]
+            set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+            set cx [expr {($x0 + $x1) / 2}]
+            set cy [expr {($y0 + $y1) / 2}]
+            set stub {}
+            for {set j 0} {$j < $count} {incr j} {
+                if {[lindex $alive $j] || [lindex $shapes $j 0] ne "rect"} continue
+                lassign [lindex $shapes $j 3 0] other u0 v0 u1 v1
+                if {$other ne $layer_name || ![rects_touch [list $pad] [list [list $other $u0 $v0 $u1 $v1]]]} continue
+                if {$horizontal && $v0 <= $cy && $cy <= $v1} {
+                    if {$u1 - $cx > $cx - $u0} {
+                        set stub [list $layer_name $x0 $v0 [expr {min($u1, $x0 + $length)}] $v1]
+                    } else {
+                        set stub [list $layer_name [expr {max($u0, $x1 - $length)}] $v0 $x1 $v1]
+                    }
+                } elseif {!$horizontal && $u0 <= $cx && $cx <= $u1} {
+                    if {$v1 - $cy > $cy - $v0} {
+                        set stub [list $layer_name $u0 $y0 $u1 [expr {min($v1, $y0 + $length)}]]
+                    } else {
+                        set stub [list $layer_name $u0 [expr {max($v0, $y1 - $length)}] $u1 $y1]
+                    }
+                }
+                if {[llength $stub]} break
+            }
+            if {![llength $stub]} {
+                set half [expr {($length + 1) / 2}]
+                set stub [expr {$horizontal ? [list $layer_name [expr {$cx - $half}] $y0 [expr {$cx + $half}] $y1] : \
+                    [list $layer_name $x0 [expr {$cy - $half}] $x1 [expr {$cy + $half}]]}]
+            }
+            lassign $stub stub_layer s0 t0 s1 t1
+            lappend kept [list rect $layer [list $s0 $t0 $s1 $t1] [list $stub] 1 stub]
+            incr ::stubs
         }
     }
     return $kept
@@ -207,6 +297,8 @@ proc hold_shapes {net shapes} {
 # router aims at a pin's first shape; the cell pins that it already reaches are taken off the net for the route.
 array set kept_wire {}
 array set served {}
+set stubs 0
+set cut_blocks {}
 set kept_nets 0
 set trimmed 0
 set kept_pins 0
@@ -221,13 +313,7 @@ foreach name $touched {
             incr before
         }
     }
-    set kept [trim_wire $net]
-
-    # A tie net whose spare pins left it is routed anew on the plan's layers, since its old wire there runs between
-    # the pins of each spare; what it has on the other layers stays
-    if {[string match spare_low_* $name]} {
-        set kept [lmap entry $kept {expr {[lindex $entry 4] ? [continue] : $entry}}]
-    }
+    set kept [trim_wire $net [string match spare_low_* $name]]
     incr trimmed [expr {$before - [llength $kept]}]
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -251,7 +337,8 @@ foreach name $touched {
         $iterm disconnect
     }
 
-    # The kept wire's shapes, nearest the open pins first
+    # Each piece of the kept wire becomes a pin of the net, whose shapes are its metal, listed nearest the open pins
+    # first; the router then joins the pieces and the new pins into one net
     set sum_x 0
     set sum_y 0
     foreach iterm $open_pins {
@@ -262,25 +349,63 @@ foreach name $touched {
     set count [expr {max(1, [llength $open_pins])}]
     set x [expr {$sum_x / $count}]
     set y [expr {$sum_y / $count}]
-    set order {}
-    foreach rect $kept_rects {
-        lassign $rect layer x0 y0 x1 y1
-        set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
-        set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
-        set rank [expr {$layer in $route_layers ? 0 : 1}]
-        lappend order [list $rect $rank [expr {$dx + $dy}]]
+    set parents {}
+    set shape_rects [lmap entry $kept {lindex $entry 3}]
+    set shapes_count [llength $shape_rects]
+    for {set i 0} {$i < $shapes_count} {incr i} {
+        lappend parents $i
     }
-    set order [lsort -integer -index 1 [lsort -real -index 2 $order]]
-    set term [odb::dbBTerm_create $net eco2_kept_[incr kept_pins]]
-    $term setIoType INOUT
-    set pin [odb::dbBPin_create $term]
-    foreach entry $order {
-        lassign [lindex $entry 0] layer x0 y0 x1 y1
-        odb::dbBox_create $pin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    for {set i 0} {$i < $shapes_count} {incr i} {
+        for {set j [expr {$i + 1}]} {$j < $shapes_count} {incr j} {
+            if {[rects_touch [lindex $shape_rects $i] [lindex $shape_rects $j]]} {
+                set root_i [find_root $parents $i]
+                set root_j [find_root $parents $j]
+                if {$root_i != $root_j} {
+                    lset parents $root_i $root_j
+                }
+            }
+        }
     }
-    $pin setPlacementStatus FIRM
+    set pieces {}
+    for {set i 0} {$i < $shapes_count} {incr i} {
+        dict lappend pieces [find_root $parents $i] {*}[lindex $shape_rects $i]
+    }
+    dict for {root rects} $pieces {
+        set order {}
+        foreach rect $rects {
+            lassign $rect layer x0 y0 x1 y1
+            set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+            set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+            set rank [expr {$layer in $route_layers ? 0 : 1}]
+            lappend order [list $rect $rank [expr {$dx + $dy}]]
+        }
+        set order [lsort -integer -index 1 [lsort -real -index 2 $order]]
+        set term [odb::dbBTerm_create $net eco2_kept_[incr kept_pins]]
+        $term setIoType INOUT
+        set pin [odb::dbBPin_create $term]
+        foreach entry $order {
+            lassign [lindex $entry 0] layer x0 y0 x1 y1
+            odb::dbBox_create $pin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+        }
+        $pin setPlacementStatus FIRM
+    }
+
+    # A pin has no cut shapes, so the kept vias' cuts on the plan's cut layers are shown to the router as
+    # obstructions, which its new vias keep their spacing to; they go again before the layout is written
+    foreach entry $kept {
+        lassign $entry kind object place
+        if {$kind ne "via" || ![lindex $entry 4]} continue
+        lassign $place vx vy
+        foreach box [$object getBoxes] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL" || [$layer getType] ne "CUT"} continue
+            lappend cut_blocks [odb::dbObstruction_create $block $layer [expr {$vx + [$box xMin]}] \
+                [expr {$vy + [$box yMin]}] [expr {$vx + [$box xMax]}] [expr {$vy + [$box yMax]}]]
+        }
+    }
 }
-puts "eco2: [llength $touched] changed nets, $kept_nets keep part of their old wire, $trimmed old shapes trimmed"
+puts "eco2: [llength $touched] changed nets, $kept_nets keep part of their old wire, $trimmed old shapes trimmed, $stubs\
+    stubs under kept vias, [llength $cut_blocks] kept cuts shown to the router"
 write_def $pnr_dir/eco2_open.def
 
 # Hold every other routed net as special wiring, which the router neither moves nor routes
@@ -314,6 +439,9 @@ set_routing_layers -signal $bottom_layer-$top_layer
 global_route -verbose
 set report $pnr_dir/reports/eco2.drc.rpt
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $report -verbose 1
+foreach obstruction $cut_blocks {
+    odb::dbObstruction_destroy $obstruction
+}
 
 # List the kept wire of each changed net, so that its old statements can be kept word for word
 set handle [open $pnr_dir/eco2_kept.tsv w]

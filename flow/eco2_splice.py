@@ -88,6 +88,79 @@ def shape(statement):
     return ('rect', layer, x0 - half, ya - ea, x0 + half, yb + eb)
 
 
+def segment(statement):
+    """A two-point wire statement as its layer, direction, track, the two ends and their extension tokens"""
+    tokens = re.findall(r'\( [^)]* \)|\S+', statement)
+    if len(tokens) != 3 or not all(token.startswith('(') for token in tokens[1:]) or tokens[0] not in width:
+        return None
+    (x0, y0, *e0), (x1, y1, *e1) = (token.strip('()').split() for token in tokens[1:])
+    x0, y0 = int(x0), int(y0)
+    x1 = x0 if x1 == '*' else int(x1)
+    y1 = y0 if y1 == '*' else int(y1)
+    if y0 == y1:
+        return tokens[0], 'h', y0, (x0, e0), (x1, e1)
+    if x0 == x1:
+        return tokens[0], 'v', x0, (y0, e0), (y1, e1)
+    return None
+
+
+def covered(rect, others):
+    """Whether a rectangle lies inside the union of others on its layer"""
+    layer, x0, y0, x1, y1 = rect
+    boxes = [other[1:] for other in others if other[0] == layer and other[1] < x1 and x0 < other[3]
+             and other[2] < y1 and y0 < other[4]]
+    xs = sorted({x0, x1} | {value for box in boxes for value in (box[0], box[2]) if x0 < value < x1})
+    ys = sorted({y0, y1} | {value for box in boxes for value in (box[1], box[3]) if y0 < value < y1})
+    for xa, xb in zip(xs, xs[1:]):
+        for ya, yb in zip(ys, ys[1:]):
+            mx, my = (xa + xb) / 2, (ya + yb) / 2
+            if not any(box[0] <= mx <= box[2] and box[1] <= my <= box[3] for box in boxes):
+                return False
+    return True
+
+
+def clean(statement, kept_rects, kept_segments):
+    """A new route statement less what the kept wire already holds. The router runs its wire over the kept wire
+    that it was given as a pin; left so, the overlap is a loop that the open extractor's connectivity cuts in the
+    wrong place. A statement inside the kept metal goes, and a wire along a kept wire of its track keeps only its
+    part beyond it, ending at the kept wire's end point."""
+    geometry = shape(statement)
+    if geometry is None or geometry[0] == 'via':
+        return [statement]
+    if covered(geometry[1:], kept_rects):
+        return []
+    wire = segment(statement)
+    if wire is None:
+        return [statement]
+    layer, direction, track, (a, ea), (b, eb) = wire
+    (a, ea), (b, eb) = sorted([(a, ea), (b, eb)])
+    pieces = [((a, ea), (b, eb))]
+    for other in kept_segments:
+        if other[:3] != (layer, direction, track):
+            continue
+        c, d = sorted((other[3][0], other[4][0]))
+        rest = []
+        for (p, ep), (q, eq) in pieces:
+            if d <= p or q <= c:
+                rest.append(((p, ep), (q, eq)))
+                continue
+            if p < c:
+                rest.append(((p, ep), (c, [])))
+            if d < q:
+                rest.append(((d, []), (q, eq)))
+        pieces = rest
+    out = []
+    for (p, ep), (q, eq) in pieces:
+        if q <= p:
+            continue
+        first = f'( {p} {track}{"".join(" " + value for value in ep)} )' if direction == 'h' else \
+            f'( {track} {p}{"".join(" " + value for value in ep)} )'
+        second = f'( {q} *{"".join(" " + value for value in eq)} )' if direction == 'h' else \
+            f'( * {q}{"".join(" " + value for value in eq)} )'
+        out.append(f'{layer} {first} {second}')
+    return out
+
+
 def read_def(path):
     """Split a DEF into the text before NETS, the net entries by name, and the text after"""
     text = open(path).read()
@@ -167,6 +240,7 @@ print(f'eco2_splice: {len(order)} nets, {len(changed)} changed, {len(via_cut)} v
 new_total = 0
 kept_total = 0
 fallback_total = 0
+dropped_total = 0
 for name in sorted(changed):
     if name not in mapped:
         sys.exit(f'eco2_splice: changed net {name} is not in the mapped layout')
@@ -183,21 +257,31 @@ for name in sorted(changed):
             old_kept.append(statement)
             found.add(geometry)
     new = []
+    fallback = []
     for statement in routes:
         geometry = shape(statement)
         if geometry in wanted:
             if geometry not in found:
-                new.append(statement)
+                fallback.append(statement)
                 fallback_total += 1
             continue
         if held(statement):
             sys.exit(f'eco2_splice: the router put {statement} of {name} outside the plan')
         new.append(statement)
+    kept_statements = old_kept + fallback
+    kept_rects = [shape(statement)[1:] for statement in kept_statements
+                  if shape(statement) is not None and shape(statement)[0] == 'rect']
+    kept_segments = [wire for wire in map(segment, kept_statements) if wire is not None]
+    cleaned = []
+    for statement in new:
+        cleaned.extend(clean(statement, kept_rects, kept_segments))
+    dropped_total += len(new) - len(cleaned)
+    new = cleaned + fallback
     new_total += len(new)
     kept_total += len(old_kept)
     mapped[name] = join_entry(before, new + old_kept, after)
 print(f'eco2_splice: {new_total} new route statements, {kept_total} old ones kept, {fallback_total} kept shapes '
-      'written anew')
+      f'written anew; new statements over the kept wire: {dropped_total} fewer after trimming')
 
 with open(args.out, 'w') as out:
     out.write(head)

@@ -9,12 +9,12 @@ synth = "build/eco2/syn/portolan_pra.v"
 def = "build/eco2/pnr/final.def"
 gds = "build/eco2/pnr/final.gds"
 
-# ECO 2 changes metal alone: release 2.2's cells, fill included, keep their places, and M1 and the layers above M4
-# keep every wire and via
+# ECO 2 changes metal alone: release 2.2's cells, fill included, keep their places, and the layers above M4 keep
+# every wire and via; sign-off counts a V1 via under M1, so the mask list holds M1
 [frozen]
 start = "build/sp/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["M1", "M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
 reason = "ECO 2 connects spares of release 2.2 in V1 to V3 and M2 to M4 alone; no cell is added, removed, moved or resized"
 
 # No cell moves, and the router moves only the changed nets
@@ -28,11 +28,11 @@ max = 150
 
 # The two row-sum mutants that survived release 1.0, planted in the patched copy, must still fail the bench
 [[fault]]
-patch = "tests/cases/faults/row_sum_tail_add.patch"
+patch = "tests/cases/faults/eco2_row_sum_tail_add.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/cases/faults/row_sum_cancel_walk.patch"
+patch = "tests/cases/faults/eco2_row_sum_cancel_walk.patch"
 fails = "bench"
 
 # Own simulation models of the kit macros

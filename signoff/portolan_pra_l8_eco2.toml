@@ -9,12 +9,12 @@ synth = "build/l8_eco2/syn/portolan_pra_l8.v"
 def = "build/l8_eco2/pnr/final.def"
 gds = "build/l8_eco2/pnr/final.gds"
 
-# ECO 2 changes metal alone: release 2.2's cells, fill included, keep their places, and M1 and the layers above M4
-# keep every wire and via
+# ECO 2 changes metal alone: release 2.2's cells, fill included, keep their places, and the layers above M4 keep
+# every wire and via; sign-off counts a V1 via under M1, so the mask list holds M1
 [frozen]
 start = "build/l8_sp/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["M1", "M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
 reason = "ECO 2 connects spares of release 2.2 in V1 to V3 and M2 to M4 alone; no cell is added, removed, moved or resized"
 
 # No cell moves, and the router moves only the changed nets
