@@ -352,7 +352,12 @@ breaker, while book updates and the registers carry on. A write of
 takes bit 0 of the written word. Edge *W* comes at most 6 ``clk`` cycles
 after the first ``apb_clk`` edge at which ``apb_psel`` and ``apb_penable``
 are both high, and at least 16 ``clk`` cycles before ``apb_pready`` rises
-for it, so a halt is in force by the time its write ends.
+for it, so a halt is in force by the time its write ends. One case is
+slower: a transfer whose setup phase is sampled at one of the first two
+``apb_clk`` edges after ``apb_rst_n`` rises, while the slave is still leaving
+its own reset, is taken from its access phase instead, and edge *W* then
+comes at most 14 ``clk`` cycles after that first edge; the 16 cycles before
+``apb_pready`` still hold.
 
 With ``HALT`` set to 1 at edge *W*:
 
