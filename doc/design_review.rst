@@ -386,3 +386,61 @@ no threshold-voltage rule beyond the kit's overlap rule, no spare on a tap,
 no lane fence in the released databases, no rows in the macro halos, the
 bench's replay of the window in sign-off's power run, the window's time base,
 and the reasons for placing no decap.
+
+ECO 2
+-----
+
+The plan and the first layouts of ECO 2 (:doc:`eco_2`) were reviewed by a
+reviewer who had no part in them and who read the requirements, the plan,
+the interface's section "Trading halt", the mapping, route and splice
+scripts, the change files and both blocks' layouts and netlists as they stood
+after the first reworked route. The reviewer compared the ECO netlists with
+the resynthesized ECO 2 netlists by random draws, checked the changed tiles
+with the router's checker against release 2.2's, modelled the halt's bound
+over 2,000 clock phases and worked reset, scan, ties and hold through the
+change. Findings H1 to H6 follow; the prefix H is new to this review.
+
+=====  ============================================  ==========  =================================================  ==================================
+id     failing case                                  severity    fix, or reason for none                            covered by
+=====  ============================================  ==========  =================================================  ==================================
+H1     The spliced layouts break routing rules in    high        The trim removes a via that no longer reaches      sign-off ``routing`` on both ECO 2
+       the changed tiles (5 and 7 markers against                something on both sides, a kept V4 via keeps a     layouts (run 29)
+       none in release 2.2): kept via pads left                  stub of its old M4 wire, and the kept cuts are
+       under the minimum area where their lower                  shown to the router as obstructions.
+       branch was trimmed, and new vias too close
+       to kept cuts that the router cannot see.
+H2     The halt's bound at the ports fails for a     medium      The interface names the case: edge *W* then comes  document; no run covers it, and
+       ``CONTROL`` write whose setup phase is                    up to 14 ``clk`` cycles after the first access     the bench's bound check does not
+       sampled in the first two ``apb_clk`` edges                edge, and still 16 before ``apb_pready``.          take the case (a listed weakness
+       after ``apb_rst_n`` rises: edge *W* comes up                                                                 of the bench patch)
+       to 13 ``clk`` edges after the first access
+       edge.
+H3     Both first ECO 2 sign-off runs judged         medium      Both layouts were rebuilt once and signed off      run 29's sign-off runs
+       layouts that were rewritten while they ran.               from the start on the settled layouts.
+H4     A stuck-at on the high address bits of the    low         The profiles run writes and reads the seven        the bench's profiles run
+       decode makes 0x19C, 0x91C and 0x99C decode                addresses one or two bits from 0x11C and expects
+       as ``CONTROL``; the bench's list of refused               each refused; a copy of the RTL whose decode
+       addresses holds none of them.                             ignores address bit 7 failed it at the read of
+                                                                 0x19C.
+H5     The four-state reset check runs on the RTL    low         Both ECO 2 netlists now run it on the kit's RVT    ``eco2_xcheck_netlist``,
+       alone, so the hand-made gates are never                   models, less ``scan_out``, with a bad case. Its    ``l8eco2_xcheck_netlist`` and
+       simulated in four states.                                 bench offers no aggressor and no APB transfer,     ``eco2_xcheck_netlist_fails``
+                                                                 so an unknown ``HALT`` reaches no output there;
+                                                                 that part stays open.
+H6     The plan cites the floorplan for free-track   low         The plan now gives the spare check's counts of     document
+       counts that it does not give, and does not                run 25 and says that a change walks long signals
+       say that a change walks past the 20 um                    across clusters, with the farthest gate.
+       reach.
+=====  ============================================  ==========  =================================================  ==================================
+
+The reviewer also found holding: the ECO netlists equal to the resynthesized
+ones on every register of the register block, the APB half and the arbiter
+(random draws and every ``cmd_addr`` with the access state forced); the
+old next states that the XOR changes assume where a ``CONTROL`` write
+starts, checked on all 2^26 states; reset winning over a write in the same
+cycle; refused writes in core reset; an APB reset during a write; the
+derivative's ``HALT`` leaf driven by no clock gate; every used spare's
+unused inputs on ties and no functional net on a tie; no cell moved or
+resized; chain 6 one flop longer on each block; hold with no buffer (at
+least 9.56 and 29.29 ps on the ``HALT`` flop's scan input); and no mask above
+M4 changed.

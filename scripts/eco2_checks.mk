@@ -51,6 +51,44 @@ l8eco2_upset: $(L8ECO2_RTL_LIST)
 	grep -q 'BENCH PASS' $(L8ECO2_CHECKS_DIR)/upset/sim.log || { echo "l8eco2_upset: FAIL (no BENCH PASS)"; exit 1; }
 	@echo "l8eco2_upset: PASS"
 
+# The four-state reset check on each ECO 2 netlist, on the RVT models that the scan check writes, so that the
+# hand-made gates are simulated in four states too. The bench is the block's own, less scan_out in its
+# controls: the chains' unreset flops leave scan_out unknown in a netlist, while the RTL drives it known.
+# $(1) checks folder, $(2) the block's bench
+define eco2_xcheck_netlist
+	@mkdir -p $(1)/xcheck_netlist
+	sed 's/if ($$isunknown(controls)) begin/if ($$isunknown(controls[$$bits(controls)-1:8])) begin/' $(2) \
+	    > $(1)/xcheck_netlist/xcheck_netlist_tb.sv
+	grep -q 'isunknown(controls\[' $(1)/xcheck_netlist/xcheck_netlist_tb.sv || { echo "xcheck_netlist: FAIL, the bench's check was not found"; exit 1; }
+	test -s $(1)/scan_shift/netlist.v || { echo "xcheck_netlist: FAIL, no netlist on RVT models (run the scan check first)"; exit 1; }
+	echo $(1)/scan_shift/netlist.v > $(1)/xcheck_netlist/files.f
+	$(MAKE) -s sim_xcheck_run XCHECK_LIST=$(1)/xcheck_netlist/files.f XCHECK_BENCH=$(1)/xcheck_netlist/xcheck_netlist_tb.sv \
+	    XCHECK_LOG=$(1)/xcheck_netlist/sim.log || { echo "xcheck_netlist: FAIL (see $(1)/xcheck_netlist/sim.log)"; exit 1; }
+	grep -q 'XCHECK PASS' $(1)/xcheck_netlist/sim.log || { echo "xcheck_netlist: FAIL (no XCHECK PASS)"; exit 1; }
+	@echo "xcheck_netlist: PASS"
+endef
+
+.PHONY: sim_xcheck_run eco2_xcheck_netlist l8eco2_xcheck_netlist eco2_xcheck_netlist_fails
+sim_xcheck_run:
+	$(call sim_xcheck,$(XCHECK_LIST),$(XCHECK_LOG))
+
+eco2_xcheck_netlist:
+	$(call eco2_xcheck_netlist,$(ECO2_CHECKS_DIR),tb/xcheck_tb.sv)
+
+l8eco2_xcheck_netlist:
+	$(call eco2_xcheck_netlist,$(L8ECO2_CHECKS_DIR),$(L8ECO2_SRC)/tb/xcheck_tb.sv)
+
+# The netlist check must fail where the ECO's new next state of apb_pready is cut and left unknown. It cannot see an
+# unknown HALT: its bench offers no aggressor and makes no APB transfer, so HALT reaches no control output.
+ECO2_XCHECK_CASE := $(ECO2_CHECKS_DIR)/xcheck_netlist_case
+eco2_xcheck_netlist_fails:
+	@mkdir -p $(ECO2_XCHECK_CASE)/scan_shift
+	grep -c '\.D(eco2_apb_pready_next)' $(ECO2_CHECKS_DIR)/scan_shift/netlist.v | grep -qx 1
+	sed 's/\.D(eco2_apb_pready_next)/.D(1'"'"'bx)/' $(ECO2_CHECKS_DIR)/scan_shift/netlist.v > $(ECO2_XCHECK_CASE)/scan_shift/netlist.v
+	! $(MAKE) -s eco2_xcheck_netlist ECO2_CHECKS_DIR=$(ECO2_XCHECK_CASE) > $(ECO2_XCHECK_CASE)/case.log 2>&1
+	grep 'XCHECK FAIL' $(ECO2_XCHECK_CASE)/case.log
+	@echo "eco2_xcheck_netlist_fails: the unknown apb_pready was rejected"
+
 # The project's own checks on each ECO 2 layout, as on release 2.2's, with the macros against their first places
 ECO2_CHECK_VARS = CHECKS_DIR=$(ECO2_CHECKS_DIR) CHECKS_DEF=$(ECO2_PNR)/final.def CHECKS_NETLIST=$(ECO2_PNR)/final.v \
     CHECKS_SIGNOFF=build/signoff/$(DESIGN)_eco2 RTL_LIST=$(ECO2_RTL_LIST) SYN_DIR=$(ECO2_SYN_DIR) \
@@ -61,6 +99,8 @@ eco2_checks:
 	        $(ECO2_CHECK_VARS) $(addprefix -o ,$(ECO2_FINAL_FILES) $(ECO2_RTL_LIST)) || status=1; \
 	    MACROS_DEF=$(ECO2_PNR)/final.def MACROS_REFERENCE=$(PNR_DIR)/final.def tclsh scripts/check_macros_kept.tcl \
 	        || status=1; \
+	    $(MAKE) eco2_xcheck_netlist || status=1; \
+	    $(MAKE) eco2_xcheck_netlist_fails || status=1; \
 	    exit $$status
 
 L8ECO2_CHECK_VARS = $(filter-out SYN_DIR=% PNR_DIR=% RTL_LIST=%,$(L8PR_VARS)) SYN_DIR=$(L8ECO2_SYN_DIR) \
@@ -74,6 +114,7 @@ l8eco2_checks:
 	        $(addprefix -o ,$(L8ECO2_FINAL_FILES) $(L8ECO2_RTL_LIST)) || status=1; \
 	    MACROS_DEF=$(L8ECO2_PNR)/final.def MACROS_REFERENCE=$(L8_PNR)/final.def tclsh scripts/check_macros_kept.tcl \
 	        || status=1; \
+	    $(MAKE) l8eco2_xcheck_netlist || status=1; \
 	    exit $$status
 
 # The masks that ECO 2 changes: each block's GDS against release 2.2's, layer by layer and cell by cell, with the
