@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# DRC markers in the windows that hold spares, before and after the spares
+# DRC markers in the windows that hold spares or points of a change, before and after it
 
 import argparse
 import csv
@@ -34,16 +34,19 @@ def read_squares(path):
     return squares
 
 
-def read_spares(path):
+def read_spares(path, width=7):
     spares = []
     with open(path) as stream:
         for number, line in enumerate(stream, start=1):
             if not line.strip() or line.startswith("#"):
                 continue
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 7:
-                raise Failure(f"{path}: line {number} has {len(fields)} fields, not 7")
-            spares.append((fields[0], float(fields[2]), float(fields[3])))
+            if len(fields) != width:
+                raise Failure(f"{path}: line {number} has {len(fields)} fields, not {width}")
+            if width == 7:
+                spares.append((fields[0], float(fields[2]), float(fields[3])))
+            else:
+                spares.append((fields[0], float(fields[1]), float(fields[2])))
     if not spares:
         raise Failure(f"{path}: no spares")
     return spares
@@ -61,20 +64,23 @@ def main():
     parser = argparse.ArgumentParser(description="Stock and judged DRC markers of the squares that hold spares")
     parser.add_argument("--before", required=True, help="square table of the layout without spares")
     parser.add_argument("--after", required=True, help="square table of the layout with spares")
-    parser.add_argument("--spares", required=True, help="the spare stage's list")
+    parser.add_argument("--spares", help="the spare stage's list")
+    parser.add_argument("--points", help="points that a change touched instead: name, x and y (um)")
     arguments = parser.parse_args()
+    if bool(arguments.spares) == bool(arguments.points):
+        raise Failure("give either --spares or --points")
 
     # Read both tables and the spares, and place each spare's corner in a square
     before = read_squares(arguments.before)
     after = read_squares(arguments.after)
     if set(before) != set(after):
         raise Failure("the two tables cut the die into different squares")
-    spares = read_spares(arguments.spares)
+    spares = read_spares(arguments.spares) if arguments.spares else read_spares(arguments.points, width=3)
     counts = {}
     for name, x, y in spares:
         key = square_of(after, x + 0.01, y + 0.01)
         counts[key] = counts.get(key, 0) + 1
-    say(f"{len(spares)} spares and ties in {len(counts)} squares")
+    say(f"{len(spares)} {'spares and ties' if arguments.spares else 'points'} in {len(counts)} squares")
 
     # Compare the markers of every such square
     problems = []
@@ -84,7 +90,7 @@ def main():
         old, new = before[key], after[key]
         for label, square in (("before", old), ("after", new)):
             if square["state"] != "drawn" or square["stock"] is None:
-                problems.append(f"square {key[0]}:{key[1]} is {square['state']} {label} the spares")
+                problems.append(f"square {key[0]}:{key[1]} is {square['state']} {label} the change")
         if new["judged"]:
             problems.append(f"square {key[0]}:{key[1]} holds {new['judged']} judged markers")
         if old["stock"] is None or new["stock"] is None:
@@ -99,8 +105,9 @@ def main():
         return 1
     delta = stock_after - stock_before
     say(f"stock markers in those squares: {stock_before} before, {stock_after} after, {delta:+d} "
-        f"({delta / len(spares):+.2f} a spare or tie), rising in {rising} of {len(counts)} squares")
-    say("PASS (every square that holds a spare drawn before and after, no judged marker)")
+        f"({delta / len(spares):+.2f} a {'spare or tie' if arguments.spares else 'point'}), rising in {rising} of "
+        f"{len(counts)} squares")
+    say("PASS (every square that the change touches drawn before and after, no judged marker)")
     return 0
 
 

@@ -12,7 +12,7 @@ drc_seeds = $(shell awk '$$1 == "$(1)" { for (i = 2; i <= NF; i++) print $$i }' 
 
 # Run the drc group for each seed, one run at a time, then tabulate the windows that the runs drew.
 # A run whose report is newer than the layout is kept. The layout is not a prerequisite, so that
-# this target never starts a rebuild of it. Arguments: name, configuration, GDS, DEF.
+# this target never starts a rebuild of it. Arguments: name, configuration, GDS, DEF, and optionally --partial.
 define drc_windows
 	$(if $(call drc_seeds,$(1)),,$(error no seeds for $(1) in $(DRC_SEEDS)))
 	test -f $(3) && test -f $(4)
@@ -27,7 +27,7 @@ define drc_windows
 	    echo "drc_windows: $(1) seed $$seed: $$(tail -n 1 $$folder.log), $$(( $$(date +%s) - start )) s wall" | tee -a $$folder.log; \
 	done
 	python3 scripts/drc_windows.py --layout $(3) --squares runs/drc_windows_$(1).csv --seeds runs/drc_runs_$(1).csv \
-	    $(foreach seed,$(call drc_seeds,$(1)),$(DRC_DIR)/$(1)/seed_$(seed))
+	    $(5) $(foreach seed,$(call drc_seeds,$(1)),$(DRC_DIR)/$(1)/seed_$(seed))
 endef
 
 drc_windows_portolan_pra_eco1:
@@ -74,5 +74,34 @@ drc_spare_windows_fails:
 	python3 scripts/drc_spare_windows.py --before runs/drc_windows_portolan_pra_eco1.csv \
 	    --after $(DRC_CASES)/square_undrawn.csv --spares $(SP_PNR)/spares.tsv > $(DRC_CASES)/square_undrawn.log 2>&1; \
 	    status=$$?; cat $(DRC_CASES)/square_undrawn.log; test $$status -ne 0
-	grep -q 'square 0:4 is never after the spares' $(DRC_CASES)/square_undrawn.log
+	grep -q 'square 0:4 is never after the change' $(DRC_CASES)/square_undrawn.log
 	@echo "drc_spare_windows_fails: the undrawn square was rejected"
+
+# ECO 2: draw the windows of both ECO layouts with the seeds whose earlier draws hold the change, then check that
+# every square holding a used spare or a new route of a changed net was drawn, before and after the change, with no
+# judged marker; the other squares keep release 2.2's shapes (the mask list) and are not drawn again
+.PHONY: drc_windows_portolan_pra_eco2 drc_windows_portolan_pra_l8_eco2 drc_eco2_windows
+drc_windows_portolan_pra_eco2:
+	$(call drc_windows,portolan_pra_eco2,signoff/portolan_pra_eco2.toml,$(ECO2_PNR)/final.gds,$(ECO2_PNR)/final.def,--partial)
+
+drc_windows_portolan_pra_l8_eco2:
+	$(call drc_windows,portolan_pra_l8_eco2,signoff/portolan_pra_l8_eco2.toml,$(L8ECO2_PNR)/final.gds,$(L8ECO2_PNR)/final.def,--partial)
+
+eco2_points = python3 scripts/eco2_points.py --before $(1)/final.def --after $(2)/final.def --nets $(2)/eco2_nets.txt \
+    --mapping $(2)/eco2_mapping.tsv --spares $(1)/spares.tsv --out $(2)/eco2_points.txt
+.PHONY: drc_eco2_seeds
+drc_eco2_seeds:
+	$(call eco2_points,$(SP_PNR),$(ECO2_PNR))
+	python3 scripts/drc_pick_seeds.py --points $(ECO2_PNR)/eco2_points.txt --squares runs/drc_windows_portolan_pra_sp.csv \
+	    --seeds runs/drc_runs_portolan_pra_sp.csv
+	$(call eco2_points,$(L8SP_PNR),$(L8ECO2_PNR))
+	python3 scripts/drc_pick_seeds.py --points $(L8ECO2_PNR)/eco2_points.txt \
+	    --squares runs/drc_windows_portolan_pra_l8_sp.csv --seeds runs/drc_runs_portolan_pra_l8_sp.csv
+
+drc_eco2_windows:
+	$(call eco2_points,$(SP_PNR),$(ECO2_PNR))
+	python3 scripts/drc_spare_windows.py --before runs/drc_windows_portolan_pra_sp.csv \
+	    --after runs/drc_windows_portolan_pra_eco2.csv --points $(ECO2_PNR)/eco2_points.txt
+	$(call eco2_points,$(L8SP_PNR),$(L8ECO2_PNR))
+	python3 scripts/drc_spare_windows.py --before runs/drc_windows_portolan_pra_l8_sp.csv \
+	    --after runs/drc_windows_portolan_pra_l8_eco2.csv --points $(L8ECO2_PNR)/eco2_points.txt

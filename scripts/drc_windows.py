@@ -26,6 +26,9 @@ def parse_arguments():
     parser.add_argument("--layout", required=True, help="GDS that the runs checked")
     parser.add_argument("--squares", required=True, help="CSV to write, one row per square of the die")
     parser.add_argument("--seeds", required=True, help="CSV to write, one row per run")
+    parser.add_argument("--partial", action="store_true",
+                        help="list squares never drawn without failing, for a layout whose change is judged square by "
+                             "square elsewhere (scripts/drc_spare_windows.py --points)")
     parser.add_argument("runs", nargs="+", help="sign-off output folders, each named seed_N")
     return parser.parse_args()
 
@@ -296,7 +299,10 @@ def main():
     print(f"drc_windows: {drawn} of the {len(die.occupied)} squares that hold shapes drawn by {len(runs)} runs")
     print(f"drc_windows: {len(empty)} squares hold no shape on the deck's layers, and their cuts cannot be told apart "
           f"({sum(len(run['unplaced']) for run in runs)} such windows drawn): {' '.join(map(square_name, empty)) or 'none'}")
-    if undrawn:
+    if undrawn and arguments.partial:
+        print(f"drc_windows: {len(undrawn)} squares never drawn, not judged here (--partial): "
+              f"{' '.join(map(square_name, undrawn))}")
+    elif undrawn:
         problems.append(f"{len(undrawn)} squares never drawn: {' '.join(map(square_name, undrawn))}")
     if not runs:
         problems.append("no run could be read")
