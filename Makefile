@@ -139,7 +139,8 @@ ci: signoff-ci ci-flow equivalence early upset l8pr_upset l8pr_upset_fails l8pr_
 	$(MAKE) check_floorplan_fails CHECK_DEF=$(PNR_DIR)/3_2_global.def
 
 # Sign-off: every level from the RTL to GDS, the sign-off command, then the project's own checks, on the 1.0
-# layout, on ECO 1, on the eight-lane derivative, on the recovered derivative and on both spare layouts
+# layout, on ECO 1, on the eight-lane derivative, on the recovered derivative, on both spare layouts and on both
+# ECO 2 layouts
 SIGNOFF_JOBS := 4
 signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(POWER_SOURCES) $(BUMP_RULE) \
         $(ECO_PNR)/final.gds $(ECO_PNR)/final.def $(ECO_PNR)/final.v $(ECO_NETLIST)
@@ -152,19 +153,21 @@ signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(POWER_SO
 	    $(MAKE) sp_layout l8sp_layout || status=1; \
 	    $(MAKE) sp_signoff_run || status=1; \
 	    $(MAKE) l8sp_signoff_run || status=1; \
-	    $(MAKE) peak_signoff || status=1; exit $$status
+	    $(MAKE) peak_signoff || status=1; \
+	    $(MAKE) eco2_layout l8eco2_layout || status=1; \
+	    $(MAKE) eco2_signoff_run || status=1; \
+	    $(MAKE) l8eco2_signoff_run || status=1; exit $$status
 
-# Release 2.2: the seven-lane block's 1.1 layout and the recovered derivative of release 2.1, each built from the RTL,
-# then each with its spare cells, signed off with the release bars and the project's own checks, and judged at the
-# busiest stretch
-# The three layouts of release 2.1 build two at a time, and the two sign-off runs one after the other, since each
-# takes up to 25 GB; the runs at the busiest stretch go beside the second.
+# Release 2.3: ECO 2 on both blocks' release 2.2 layouts. Release 2.1's three layouts are built from the RTL, two at
+# a time, then each block's spares and its ECO 2 layout; both ECO 2 layouts are signed off with the release bars and
+# the project's own checks, one after the other, since each run takes up to 25 GB. The kept DEFs are compared last.
 .PHONY: release release_layouts released_defs released_defs_fails
 release:
 	$(MAKE) -j 2 release_layouts
 	$(MAKE) -j 2 sp_layout l8sp_layout
-	$(MAKE) sp_signoff_run SP_SIGNOFF_FLAGS=--release; status=$$?; \
-	    $(MAKE) -j 2 l8sp_signoff_run peak_signoff SP_SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) -j 2 eco2_layout l8eco2_layout eco2_synth l8eco2_synth
+	$(MAKE) eco2_signoff_run ECO2_SIGNOFF_FLAGS=--release; status=$$?; \
+	    $(MAKE) l8eco2_signoff_run ECO2_SIGNOFF_FLAGS=--release || status=1; \
 	    $(MAKE) released_defs || status=1; exit $$status
 
 release_layouts: $(ECO_PNR)/final.gds $(ECO_PNR)/final.def $(ECO_PNR)/final.v $(ECO_NETLIST) $(POWER_SOURCES) $(BUMP_RULE) \
@@ -175,7 +178,7 @@ l8_layout_for_release: $(L8_RTL_LIST)
 	$(MAKE) l8_layout
 	$(MAKE) l8_power_sources
 
-# The released layouts that release 2.2 keeps or starts from are rebuilt byte for byte
+# The released layouts that release 2.3 keeps or starts from are rebuilt byte for byte
 RELEASED_DEFS := runs/released_defs.md5
 released_defs:
 	md5sum -c $(RELEASED_DEFS)

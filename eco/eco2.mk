@@ -40,11 +40,16 @@ $(L8ECO2_RTL_LIST): $(L8ECO2_PATCHES) $(L8_BASE_FILES)
 	$(call eco2_copy,$(L8ECO2_DIR),$(L8ECO2_PATCHES))
 
 # Synthesize each patched copy with its release's script and settings; these netlists are the ECO's references
-eco2_synth: $(ECO2_RTL_LIST)
+# A make of its own runs the common synthesis rule on the patched list, so the rule is defined only outside it.
+eco2_synth: $(ECO2_NETLIST)
+l8eco2_synth: $(L8ECO2_NETLIST)
+ifeq ($(filter $(SYN_DIR),$(ECO2_SYN_DIR) $(L8ECO2_SYN_DIR)),)
+$(ECO2_NETLIST): $(ECO2_RTL_LIST) $(SDC_FILES)
 	$(MAKE) synth SYN_DIR=$(ECO2_SYN_DIR) RTL_LIST=$(ECO2_RTL_LIST)
 
-l8eco2_synth: $(L8ECO2_RTL_LIST)
+$(L8ECO2_NETLIST): $(L8ECO2_RTL_LIST) $(SDC_FILES)
 	$(MAKE) synth $(filter-out SYN_DIR=% RTL_LIST=%,$(L8PR_VARS)) SYN_DIR=$(L8ECO2_SYN_DIR) RTL_LIST=$(L8ECO2_RTL_LIST)
+endif
 
 # Map the change onto each block's release 2.2 spares: $(1) block, $(2) start database, $(3) anchors, $(4) folder
 ECO2_MAP_SCRIPTS := flow/eco2_map.tcl $(FLOW_LIBRARY)
@@ -110,11 +115,11 @@ l8eco2_layout: $(addprefix $(L8ECO2_PNR)/final.,def odb v gds)
 # Sign off each ECO 2 layout, then run the project's own checks on it; the release adds --release
 .PHONY: eco2_signoff_run l8eco2_signoff_run
 ECO2_SIGNOFF_FLAGS ?=
-eco2_signoff_run: $(ECO2_RTL_LIST)
+eco2_signoff_run: $(ECO2_RTL_LIST) $(ECO2_NETLIST)
 	signoff run signoff/$(DESIGN)_eco2.toml -j $(SIGNOFF_JOBS) $(ECO2_SIGNOFF_FLAGS); status=$$?; \
 	    $(MAKE) eco2_checks eco2_mask_list || status=1; exit $$status
 
-l8eco2_signoff_run: $(L8ECO2_RTL_LIST)
+l8eco2_signoff_run: $(L8ECO2_RTL_LIST) $(L8ECO2_NETLIST)
 	signoff run signoff/$(L8_DESIGN)_eco2.toml -j $(SIGNOFF_JOBS) $(ECO2_SIGNOFF_FLAGS); status=$$?; \
 	    $(MAKE) l8eco2_checks l8eco2_mask_list || status=1; exit $$status
 
@@ -135,3 +140,27 @@ eco2_map_fails: $(ECO2_CASE_START)
 	$(call eco2_map_case,input_left_on_tie,eco2: input B of lone_input left on its tie)
 	$(call eco2_map_case,kind_without_spare,eco2: no spare of kind NOR3x1)
 	@echo "eco2_map_fails: the input left on its tie and the kind without a spare were rejected"
+
+# Hand-off views of both ECO 2 layouts, each with its spare list marking the spares used and its mask list, loaded
+# side by side into the small test chip
+.PHONY: eco2_handoff l8eco2_handoff
+ECO2_HANDOFF_DIR := $(ECO2_DIR)/handoff
+L8ECO2_HANDOFF_DIR := $(L8ECO2_DIR)/handoff
+eco2_handoff: $(addprefix $(ECO2_PNR)/final.,odb def v gds)
+	$(MAKE) handoff PNR_DIR=$(ECO2_PNR) HANDOFF_DIR=$(ECO2_HANDOFF_DIR) HANDOFF_SIGNOFF=build/signoff/$(DESIGN)_eco2 \
+	    $(addprefix -o ,$(addprefix $(ECO2_PNR)/final.,odb def v gds))
+	SPARES_USED=$(ECO2_PNR)/eco2_mapping.tsv SPARE_ODB=$(ECO2_PNR)/final.odb SPARE_TSV=$(SP_PNR)/spares.tsv \
+	    SPARE_CLUSTERS=$(SP_PNR)/spare_clusters.tsv SPARE_LIST=$(ECO2_HANDOFF_DIR)/$(DESIGN)_spares.txt \
+	    $(PNR) scripts/spare_list.tcl 2>&1 | tee $(ECO2_HANDOFF_DIR)/$(DESIGN)_spares.log
+	$(MAKE) eco2_mask_list
+	cp build/mask_list/$(DESIGN)_eco2.txt $(ECO2_HANDOFF_DIR)/$(DESIGN)_masks.txt
+
+l8eco2_handoff: $(addprefix $(L8ECO2_PNR)/final.,odb def v gds) eco2_handoff
+	$(MAKE) handoff handoff_load $(filter-out PNR_DIR=%,$(L8PR_VARS)) PNR_DIR=$(L8ECO2_PNR) HANDOFF_DIR=$(L8ECO2_HANDOFF_DIR) \
+	    HANDOFF_SIGNOFF=build/signoff/$(L8_DESIGN)_eco2 LOAD_BESIDE="$(DESIGN)=$(abspath $(ECO2_HANDOFF_DIR))" \
+	    $(addprefix -o ,$(addprefix $(L8ECO2_PNR)/final.,odb def v gds))
+	SPARES_USED=$(L8ECO2_PNR)/eco2_mapping.tsv SPARE_ODB=$(L8ECO2_PNR)/final.odb SPARE_TSV=$(L8SP_PNR)/spares.tsv \
+	    SPARE_CLUSTERS=$(L8SP_PNR)/spare_clusters.tsv SPARE_LIST=$(L8ECO2_HANDOFF_DIR)/$(L8_DESIGN)_spares.txt \
+	    $(PNR) scripts/spare_list.tcl 2>&1 | tee $(L8ECO2_HANDOFF_DIR)/$(L8_DESIGN)_spares.log
+	$(MAKE) l8eco2_mask_list
+	cp build/mask_list/$(L8_DESIGN)_eco2.txt $(L8ECO2_HANDOFF_DIR)/$(L8_DESIGN)_masks.txt

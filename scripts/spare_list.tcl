@@ -5,10 +5,27 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set output [open $::env(SPARE_LIST) w]
 
+# Read the spares that a change took, if one did, from its mapping (gate, kind, spare, cluster, ...)
+set used {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    set handle [open $::env(SPARES_USED)]
+    foreach line [split [read $handle] \n] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        set fields [split $line \t]
+        dict set used [lindex $fields 2] [lindex $fields 0]
+    }
+    close $handle
+}
+
 # Copy the stage's list of spares
 puts $output "# Spare cells of [$block getName], from the final layout and the spare stage's list"
-puts $output "# Every spare input is tied low on its cluster's own tie net; every output is open."
-puts $output "# spares: instance, cell, x and y of the lower left corner (um), orientation, cluster, tie cell"
+if {[dict size $used]} {
+    puts $output "# Every unused spare input is tied low on its cluster's own tie net and every unused output is open;"
+    puts $output "# a used spare ends with used: and the gate of the change that it makes."
+} else {
+    puts $output "# Every spare input is tied low on its cluster's own tie net; every output is open."
+}
+puts $output "# spares: instance, cell, x and y of the lower left corner (um), orientation, cluster, tie cell or use"
 set handle [open $::env(SPARE_TSV)]
 set spares 0
 foreach line [split [read $handle] \n] {
@@ -20,6 +37,9 @@ foreach line [split [read $handle] \n] {
         exit 1
     }
     if {[string match tie:* $tie]} continue
+    if {[dict exists $used $name]} {
+        set tie used:[dict get $used $name]
+    }
     puts $output [join [list spare $name $master $x $y $orient $cluster $tie] \t]
     incr spares
 }
@@ -113,4 +133,4 @@ if {!$spares || !$clusters} {
     puts "spare_list: FAIL, $spares spares and $clusters clusters read"
     exit 1
 }
-puts "spare_list: $spares spares in $clusters clusters written to $::env(SPARE_LIST)"
+puts "spare_list: $spares spares in $clusters clusters, [dict size $used] of them used, written to $::env(SPARE_LIST)"
