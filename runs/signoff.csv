@@ -29,6 +29,21 @@ portolan_pra_eco1,setup_slack_ns,0.020989
 portolan_pra_eco1,synth_cells,51208
 portolan_pra_eco1,timed_endpoints,44114
 portolan_pra_eco1,wire_length_um,392182
+portolan_pra_eco2,bench_first_fill_cycles,22
+portolan_pra_eco2,bench_orders_per_lane_cycle,1
+portolan_pra_eco2,cell_area_um2,9973.08
+portolan_pra_eco2,core_area_um2,23609.5
+portolan_pra_eco2,die_area_um2,24984.7
+portolan_pra_eco2,excepted_endpoints,3568
+portolan_pra_eco2,exceptions,10
+portolan_pra_eco2,hold_slack_ns,0.006612
+portolan_pra_eco2,max_delays_ns,1.2412
+portolan_pra_eco2,period_ns,1.2412
+portolan_pra_eco2,power_mw,46.7119
+portolan_pra_eco2,setup_slack_ns,0.020973
+portolan_pra_eco2,synth_cells,51609
+portolan_pra_eco2,timed_endpoints,44118
+portolan_pra_eco2,wire_length_um,393747
 portolan_pra_l8,bench_first_fill_cycles,22
 portolan_pra_l8,bench_orders_per_lane_cycle,1
 portolan_pra_l8,cell_area_um2,11108.4
@@ -44,6 +59,21 @@ portolan_pra_l8,setup_slack_ns,0.026657
 portolan_pra_l8,synth_cells,56126
 portolan_pra_l8,timed_endpoints,48260
 portolan_pra_l8,wire_length_um,443146
+portolan_pra_l8_eco2,bench_first_fill_cycles,22
+portolan_pra_l8_eco2,bench_orders_per_lane_cycle,1
+portolan_pra_l8_eco2,cell_area_um2,11112.4
+portolan_pra_l8_eco2,core_area_um2,26325.6
+portolan_pra_l8_eco2,die_area_um2,27776.6
+portolan_pra_l8_eco2,excepted_endpoints,3602
+portolan_pra_l8_eco2,exceptions,10
+portolan_pra_l8_eco2,hold_slack_ns,0.007548
+portolan_pra_l8_eco2,max_delays_ns,1.2412
+portolan_pra_l8_eco2,period_ns,1.2412
+portolan_pra_l8_eco2,power_mw,43.7453
+portolan_pra_l8_eco2,setup_slack_ns,0.021692
+portolan_pra_l8_eco2,synth_cells,57579
+portolan_pra_l8_eco2,timed_endpoints,49832
+portolan_pra_l8_eco2,wire_length_um,463087
 portolan_pra_l8_pr,bench_first_fill_cycles,22
 portolan_pra_l8_pr,bench_orders_per_lane_cycle,1
 portolan_pra_l8_pr,cell_area_um2,10989.6
