@@ -9,10 +9,10 @@ ports (:doc:`interface`, section "Trading halt").
 
 The change is made in metal alone, on the spare cells that release 2.2 put
 into the fill of both layouts. Every cell of release 2.2, fill included,
-keeps its master and place, and every wire and via above M4 stays as it is.
-Only the masks of M1 to M4 and of the vias V1 to V3 change. Release 2.2's
-RTL, bench, scripts and layouts stay as they are, and ``make`` still builds
-them byte for byte.
+keeps its master and place, and M1 and every layer above M4 keep every wire
+and via. Six masks change: V1, M2, V2, M3, V3 and M4. Release 2.2's RTL,
+bench, scripts and layouts stay as they are, and ``make`` still builds them
+byte for byte.
 
 Function
 --------
@@ -53,58 +53,92 @@ since the APB half refused writes to the status words. It now decodes
 The gate-level change
 ---------------------
 
-The change is written at gate level in ``eco/eco2_change.tcl``, with each
-block's own nets named in ``eco/eco2_anchors_portolan_pra.tcl`` and
-``eco/eco2_anchors_portolan_pra_l8.tcl``, and sign-off's ``equiv`` check
-proves each ECO netlist equal to the resynthesized ECO 2 RTL. It is written
-rather than derived, as ECO 1's was, because it must be made of the spare
-kinds alone: synthesis maps the new logic onto AND5, OA331 and other cells
-that no cluster holds, and ECO 1's method copies a changed register's whole
-cone, which here would take most of the register read path. Written by hand,
-the change cuts in at the old data or enable of each register whose next
-state changes and leaves the old logic in place.
+The change is written at gate level, one file a block
+(``eco/eco2_change_portolan_pra.tcl``, ``eco/eco2_change_portolan_pra_l8.tcl``),
+with the block's own nets named in ``eco/eco2_anchors_*.tcl``, and sign-off's
+``equiv`` check proves each ECO netlist equal to the resynthesized ECO 2 RTL.
+It is written rather than derived, as ECO 1's was, because it must be made of
+the spare kinds alone: synthesis maps the new logic onto AND5, OA331 and
+other cells that no cluster holds, and ECO 1's method copies a changed
+register's whole cone, which here would take most of the register read path.
+Written by hand, the change cuts in at the old data or enable of each
+register whose next state changes and leaves the old logic in place.
 
 ==================================  ===========================================
 register                            new next state, from the old one
 ==================================  ===========================================
 ``HALT`` (a spare flop)             cleared by the core reset; else loaded from
                                     ``cmd_wdata[0]`` by a ``CONTROL`` write
-``xfer_rdata[0]``                   ``HALT`` when the command is ``CONTROL``
-``xfer_rdata[1..3,6..8]``           0 when the command is ``CONTROL``
+every read data bit                 cleared for ``CONTROL`` at the row-sum
+                                    check's select of the other registers'
+                                    word, one gate at its root
+``xfer_rdata[0]``                   HALT turned in for ``CONTROL``
 ``xfer_rdata[4]``, ``[5]``          XOR with the ``CONFIG`` select, which turns
-                                    ``REVISION`` from 1 to 2; 0 for
-                                    ``CONTROL``
+                                    ``REVISION`` from 1 to 2; bit 4 is also
+                                    cleared for ``CONTROL``, since its old
+                                    logic does not follow the select
 profiles                            the write flag's loads see no write for a
                                     status word
 ``agg_ready``                       AND with the inverted ``HALT``
-``apb_pready``, ``apb_pslverr``,    XOR with a ``CONTROL`` start while the
+``apb_pready``, ``apb_pslverr``,    turned for a ``CONTROL`` start while the
 the APB state and the capture       core is up; each of these old next states
 enable                              is known there, since the APB half
                                     refused the address
 ==================================  ===========================================
 
-Each block needs 41 spares: 11 ``INVx1``, 6 ``XOR2x2``, 4 each of
-``AND2x2``, ``AO22x1``, ``OA21x2`` and ``OA211x2``, 3 ``AO32x1``, 2 each of
-``MAJx2`` and ``OR2x2``, and one ``SDFHx1``. AND functions use whichever
-kind is free nearby, with unused inputs left on the spare's tie. Six
-inverters carry ``HALT`` across the die to the arbiter, about 200 um from the
-register block, as three inverter pairs.
+The two blocks' changes have the same function and differ in their gates.
+The derivative has one cluster (c44) beside both its APB half and its core
+registers, against two on the seven-lane block, so its change puts in that
+cluster the gates that load the block's weakest nets, and the next clusters,
+about 26 um off, take the rest; every net between clusters then has a drive
+of two or more and one far load.
 
-``flow/eco2_map.tcl`` takes each gate onto the free spare of its kind nearest
-the register that it serves, reconnects the spare's pins, and writes the
-spares that it took (``eco2_mapping.tsv``) and the nets whose pins changed
-(``eco2_nets.txt``). A spare input that the change does not name stays on
-its cluster's tie only where the change says ``low``; any other is an error.
+``flow/eco2_map.tcl`` maps each block's change. A gate names either a spare
+kind with its pins, or a logic function (AND2, AND3, OR2, NAND2, INV, BUF,
+XOR2, AO22, AO32) with its inputs; a function takes the nearest free spare of
+any kind that makes it, a weaker kind counting 2 um farther. A gate is
+looked for near registers, at a cluster, near a gate already placed, or near
+the driver of a net that it reads. Inputs that a kind does not need stay on
+the spare's tie only where the change names them low; any other spare input
+left on a tie is an error. A long signal is carried by spares wired as
+buffers, each in another cluster than the one before: the one within 28 um
+of the one before that comes nearest the target, or the nearest one where
+none lies within 28 um. The
+script writes the spares that it took (``eco2_mapping.tsv``), the nets whose
+pins changed (``eco2_nets.txt``) and the pins that left their nets.
+
+=========================  ===================  ===================
+spares used                ``portolan_pra``     ``portolan_pra_l8``
+=========================  ===================  ===================
+in all                     47                   46
+``XOR2x2``                 16                   13
+``AND2x2``                 5                    5
+``INVx1``                  4                    3
+``XNOR2x2``                3                    5
+``OR2x2``, ``OA211x2``,    3 each               3 each
+``AO22x1``
+``AO32x1``                 3                    2
+``OA21x2``                 2                    4
+``MAJx2``                  2                    3
+``NAND2x1``                2                    1
+``SDFHx1``                 1                    1
+clusters that lose spares  16 of 41             12 of 49
+nets whose pins change     95                   92
+=========================  ===================  ===================
+
+Most XOR2 spares are buffers (an XOR with one input low), on the two long
+signals: ``HALT`` to the arbiter, about 200 um west of the register block,
+and the inverted ``CONTROL`` select to the row-sum check's select.
 
 The spare flop
 --------------
 
-The ``HALT`` flop is an ``SDFHx1`` in the cluster beside the register
-block. It takes the clock leaf of ``u_regs.state[0]``, a leaf that no clock
-gate drives, on both blocks (``clknet_leaf_431_clk`` and
-``clknet_leaf_251_clk``). The leaf gains one sink, about 1 fF. Its reset is
-synchronous, like every core register: its data is ANDed with the inverted
-core reset, taken from the nearest buffer of that reset's tree.
+The ``HALT`` flop is an ``SDFHx1`` in the cluster beside the register block.
+It takes the clock leaf of ``u_regs.state[0]``, a leaf that no clock gate
+drives, on both blocks (``clknet_leaf_431_clk`` and ``clknet_leaf_251_clk``),
+and adds one clock pin to it. Its reset is synchronous, like every core
+register: its data is ANDed with the inverted core reset, taken from the
+nearest buffer of that reset's tree.
 
 On the derivative, release 2.1's gates clock the profiles, counters and row
 bitmaps. The ``HALT`` flop sits on none of them, and its enable is a
@@ -112,43 +146,64 @@ multiplexer in its data path, so a ``CONTROL`` write reaches it in every
 cycle whatever those gates do.
 
 The flop joins a core scan chain in metal: it takes the scan input of the
-flop after ``u_regs.cmd_wdata[0]`` and its scan enable, and that flop now
-takes the ``HALT`` flop's output. The chain grows by one flop. The hand-off's
-scan description is traced from the netlist, so it lists the flop in its
-place.
+flop after ``u_regs.cmd_wdata[0]`` (``cmd_wdata[5]`` on the seven-lane block,
+``cmd_wdata[7]`` on the derivative) and that flop's scan enable, and that
+flop now takes the ``HALT`` flop's output. Chain 6 grows by one flop on each
+block. The hand-off's scan description is traced from the netlist, so it
+lists the flop in its place.
 
-Timing
-------
+Timing and slew
+---------------
 
-No cell is added, so setup and hold are closed with the spares alone. The
-mapping puts each gate within 37 um of its place, and the flow's timing of
-the spliced layouts gives release 2.2's worst setup and hold to 0.1 ps.
-A hold miss would take an inverter pair from a nearby cluster, or a longer
-wire; no such fix was needed.
+No cell is added, so setup, hold and transitions are closed with the spares
+alone. The first mappings broke the 80 ps transition limit on 9 to 89 pins a
+block: weak outputs (an ``INVx1``, a flop's ``QN``, x1 logic of the release)
+drove spares 20 to 40 um away. The fixes were all in the mapping: the gates
+that load a weak net sit beside its driver, a strong copy (an XOR or XNOR
+wired as a buffer or inverter) serves far loads, and each long signal runs
+through buffers about 28 um apart; one stage of the seven-lane block is
+48.3 um from the one before, where no free buffer lay nearer. The flow's timing of both ECO layouts
+gives release 2.2's worst setup and hold, and sign-off's figures are in the
+run records. A hold fix would use an inverter pair from a nearby cluster or
+a longer wire; none was needed.
 
 Layers and masks
 ----------------
 
-The plan's layers are M1 to M4 with V1 to V3. The router reaches the spares'
-pins on M2 to M4, and release 2.2 left at least 3 free M3 tracks and 6 free
-M4 tracks across 5 um at every cluster (:doc:`floorplan`, section "Spare
-cells and the busiest stretch"), which leaves room for the hook-ups on these
-layers. M1 changes because the router's pin hook-ups have M1 pieces.
+The changed nets are routed on M2 to M4. ``flow/eco2_route.tcl`` does this
+in a session of its own:
 
-Some nets whose pins change, such as the read data of ECO 1's row-sum check,
-already run on M5 to M7. Their wires on those layers are kept, and the new
-route on M2 to M4 joins them at their V4 vias, so that no mask above M4
-changes. ``flow/eco2_route.tcl`` does this in a session of its own: it holds
-every other net as special wiring, which the router neither moves nor
-routes, turns each kept V4 via of a changed net into a pin on M4, and routes
-the changed nets alone. ``flow/eco2_splice.py`` then writes the new routes
-and the kept wires of the changed nets into the mapped DEF, and
-``flow/eco2_finish.tcl`` reads that DEF into the final database.
+1. Each changed net keeps its old wire, trimmed back from the pins that left
+   it: the pieces on the plan's layers that touch such a pin go, and then,
+   round by round, the pieces beside them that now end without reaching a
+   pin or two other pieces, and a via whose two metals do not both still
+   reach something. A piece on M5 or above never goes; where one led to a pin
+   that left, it stays as a dead end. A kept via of V4 whose M4 wire went
+   would leave its M4 pad below the minimum area, so the start of that old
+   M4 wire stays as a stub long enough for the area (three stubs a block).
+2. Each connected piece of the kept wire becomes a pin of its net, whose
+   shapes are its metal, and the cell pins that it already reaches come off
+   the net for the route, so that the router joins only the new pins and the
+   pieces. A pin has no cut shapes, so the kept vias' cuts on V1 to V3 are
+   shown to the router as obstructions, which its new vias keep their
+   spacing to; they go again before the layout is written.
+3. Every other net is held as special wiring, which the router neither moves
+   nor routes, and the router works on M2 to M4 alone.
+4. The kept wire and the pins go back onto each net.
+
+``flow/eco2_splice.py`` then writes each changed net into the mapped DEF:
+its kept wire as its old statements, word for word, and the router's new
+routes. The router runs wire over a kept piece that it was given as a pin;
+the splice drops a new statement that lies inside the kept metal and cuts a
+new wire that runs along a kept wire of its track back to the kept wire's
+end point. Left in, such overlaps form loops, and the open extractor that
+sign-off runs cut two nets of the derivative into two parts each where the
+project's own extraction saw them whole. ``flow/eco2_finish.tcl`` reads
+that DEF into the final database.
 
 =====  ==================================================
 mask   change
 =====  ==================================================
-M1     pin hook-ups of the changed nets
 V1     hook-ups onto the spares' and the cells' pins
 M2     changed nets
 V2     changed nets
@@ -157,10 +212,28 @@ V3     changed nets
 M4     changed nets
 =====  ==================================================
 
+The release 2.2 stage offered cluster centres only where at least six M3
+and M4 tracks were free across 5 um (:doc:`floorplan`, section "Spare cells
+and the busiest stretch"); after placement and the tie route the spare check
+counted at least 3 free M3 and 7 free M4 tracks on the seven-lane block and
+5 and 6 on the derivative (run 25 of the run records), and every hook-up
+routed on these layers. The floorplan asks for a full cluster within 20 um
+of every cell, but a change need not stay in one cluster: the mapping walks
+a long signal across clusters in hops of about 28 um, the longest 48.3 um on
+the seven-lane block and 30.4 um on the derivative (``eco2_mapping.tsv`` of
+run 29). Two spares of the seven-lane block could not be reached once their pins took different nets
+(pins too close for the end-of-line rule on M2, and no access point beside
+the wires that stay), and its anchors set them aside.
+
 The sign-off configurations hold M5 to M9 and V4 to V8 in their ``frozen``
-table (``layers``), so sign-off itself holds this list. The project's mask
-list (``make eco2_mask_list``) compares the GDS of release 2.2 and of ECO 2
-layer by layer.
+table (``layers``), so sign-off itself holds that part of the mask list.
+M1 is left out of that table because sign-off counts a V1 via's M1 pad as an
+M1 shape, so a new hook-up onto a pin reads as a change of M1; the mask list
+below shows that M1's geometry is unchanged.
+``make eco2_mask_list`` and ``make l8eco2_mask_list`` compare each block's
+GDS with release 2.2's, layer by layer and placed cell by placed cell, with
+the KLayout module, and fail if a layer outside the six masks differs or a
+cell is added, removed or moved.
 
 Layout steps
 ------------
@@ -172,7 +245,11 @@ routed database:
 1. ``eco2_map.tcl`` maps the change onto the spares and writes the mapped
    database.
 2. ``eco2_route.tcl`` routes the changed nets on M2 to M4 with every other
-   wire held, and checks antennas.
+   wire held, and checks antennas. The router's own marker count at the end
+   (about 630 a block) is of this session's database, in which served cell
+   pins are off their net and kept pieces are pins; which of its markers come
+   from that was not sorted out. Sign-off's routing check on the final
+   layout is the judge, and it finds no violation on either block.
 3. ``eco2_splice.py`` writes the final DEF.
 4. ``eco2_finish.tcl`` writes the database, netlist and parasitics, and the
    GDS is streamed as in every release.
@@ -185,4 +262,7 @@ include each block's locked limits and supply feed, compare the netlist with
 the resynthesized ECO 2 RTL (``equiv``) and with the RTL (``rtl``), and run
 the bench with ECO 2's patch, ``eco/eco2_tb.patch``, on top of the locked
 ones. Their ``frozen`` tables start from release 2.2's final DEF and keep
-ports, pins, pin order, outline and base layers, and the layers above M4.
+ports, pins, pin order, outline and base layers, and the layers that the
+plan leaves. ``make eco2_signoff_run`` and ``make l8eco2_signoff_run`` add
+the project's own checks: the spare check after the change, the mask list,
+and the checks of release 2.2.

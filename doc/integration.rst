@@ -632,3 +632,63 @@ Scan
 The spare flops lie off the chains, so both slices keep release 2.1's eight
 chains and their order. A change that uses a spare flop adds it to one core
 clock chain, and that chain's length and the chip's patterns change with it.
+
+Release 2.3
+-----------
+
+Release 2.3 adds ECO 2 to both slices of release 2.2, in metal alone: a
+``CONTROL`` register whose ``HALT`` bit stops a slice from taking
+aggressors, and ``REVISION`` 2 in ``CONFIG`` (:doc:`eco_2`). Every cell of
+release 2.2, spares and fill included, keeps its master and place, so the
+cell names, outlines, notches, pins, macros' places, supply pins, bump phase
+and base layers are release 2.2's, and every section above holds as it
+stands. Sign-off holds ports, pins, pin order, outline and base layers to
+release 2.2's final DEFs, and the wires and vias of M5 to M9 and V4 to V8
+as well; the mask list shows M1's geometry unchanged.
+
+The trading halt
+~~~~~~~~~~~~~~~~
+
+Write 1 to ``CONTROL`` (0x11C) to halt a slice, 0 to let it go on. By the
+time the APB write ends, the slice takes no aggressor: an aggressor taken
+before then finishes with all its fills, and one offered stays offered, with
+``agg_valid`` held, until the halt ends. Book updates, profiles and counters
+carry on. Read ``CONTROL`` to see ``HALT``. A core reset clears it and an APB
+reset keeps it. The interface gives the cycle bounds (:doc:`interface`,
+section "Trading halt"). A chip that halts a product group should also hold
+the aggressors that it routes to that slice, since the port stays busy with
+the offered one.
+
+Software that reads ``CONFIG`` can tell release 2.3 by ``REVISION`` 2; bits
+3:0 still give the lane count.
+
+Masks
+~~~~~
+
+=====  ==========================================================
+mask   release 2.3 against 2.2
+=====  ==========================================================
+V1     changed
+M2     changed
+V2     changed
+M3     changed
+V3     changed
+M4     changed
+other  the same, base layers, M1, M5 to M9 and V4 to V8 included
+=====  ==========================================================
+
+``make eco2_handoff`` and ``make l8eco2_handoff`` write the views into
+``build/eco2/handoff/`` and ``build/l8_eco2/handoff/`` under release 2.2's
+file names, with each slice's mask list (``*_masks.txt``, the per-layer
+comparison with release 2.2's GDS) and spare list, in which each used spare
+names the gate of the change that it makes. The second loads both slices
+side by side into the small chip.
+
+Clocks, timing views and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``HALT`` flop adds one clock pin to one free-running leaf of each slice,
+and the trees are otherwise release 2.2's. The timing views are written anew
+from the ECO layouts with the same file names; the APB ports see the new
+register in their read path. The ``HALT`` flop joins chain 6 of each slice,
+which grows by one flop, so the chip's patterns for that chain change.
