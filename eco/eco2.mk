@@ -164,3 +164,12 @@ l8eco2_handoff: $(addprefix $(L8ECO2_PNR)/final.,odb def v gds) eco2_handoff
 	    $(PNR) scripts/spare_list.tcl 2>&1 | tee $(L8ECO2_HANDOFF_DIR)/$(L8_DESIGN)_spares.log
 	$(MAKE) l8eco2_mask_list
 	cp build/mask_list/$(L8_DESIGN)_eco2.txt $(L8ECO2_HANDOFF_DIR)/$(L8_DESIGN)_masks.txt
+
+# Pictures of both ECO 2 layouts for the documents: macros, spares (used ones marked) and the changed nets' routes
+.PHONY: eco2_pictures
+ECO2_PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+eco2_picture = QT_QPA_PLATFORM=offscreen $(MASK_LIST_PYTHON) scripts/eco2_picture.py --def $(1)/final.def \
+    --nets $(1)/eco2_nets.txt --mapping $(1)/eco2_mapping.tsv --lef $(ECO2_PICTURE_LEFS) --png $(2)
+eco2_pictures: $(ECO2_PNR)/final.def $(L8ECO2_PNR)/final.def
+	$(call eco2_picture,$(ECO2_PNR),doc/$(DESIGN)_eco2.png)
+	$(call eco2_picture,$(L8ECO2_PNR),doc/$(L8_DESIGN)_eco2.png)
