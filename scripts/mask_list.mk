@@ -3,7 +3,9 @@
 MASK_LIST_DIR := build/mask_list
 MASK_LIST_CASES := $(MASK_LIST_DIR)/cases
 MASK_LIST_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
-MASK_LIST_PYTHON := $(PYTHON_EXE)
+# The Python with KLayout's module: PYTHON_EXE where it is set, else python3
+MASK_LIST_PYTHON := $(or $(PYTHON_EXE),python3)
+mask_list_python_check = $(MASK_LIST_PYTHON) -c 'import klayout.db' || { echo "$(1): FAIL, $(MASK_LIST_PYTHON) has no KLayout module"; exit 1; }
 ALLOWED_INSTANCES ?=
 
 .PHONY: mask_list_fails
@@ -11,7 +13,7 @@ ALLOWED_INSTANCES ?=
 # Compare two GDS files of one block layer by layer and by placed cell: OLD_GDS, NEW_GDS, TOP, ALLOWED
 # (layer names) and, if given, OUT and ALLOWED_INSTANCES. The log and, by default, the list are named after the target.
 mask_list_%:
-	$(if $(MASK_LIST_PYTHON),,$(error $@: PYTHON_EXE names no Python with KLayout's module))
+	@$(call mask_list_python_check,$@)
 	$(if $(and $(OLD_GDS),$(NEW_GDS),$(TOP),$(ALLOWED)),,$(error $@: OLD_GDS, NEW_GDS, TOP and ALLOWED must be set))
 	@mkdir -p $(MASK_LIST_DIR)
 	$(MASK_LIST_PYTHON) scripts/gds_layer_diff.py --old $(OLD_GDS) --new $(NEW_GDS) --top $(TOP) --allowed $(ALLOWED) \
@@ -34,7 +36,7 @@ endef
 # The check must reject one standard cell moved by a site and one shape added on M7, each planted in a copy of
 # release 2.2's seven-lane layout, or of another GDS of the block
 mask_list_fails:
-	$(if $(MASK_LIST_PYTHON),,$(error $@: PYTHON_EXE names no Python with KLayout's module))
+	@$(call mask_list_python_check,$@)
 	@mkdir -p $(MASK_LIST_CASES)
 	$(call mask_list_case,cell_moved)
 	name=$$(sed -n 's/^cell_moved: moved \([^ ]*\) .*/\1/p' $(MASK_LIST_CASES)/cell_moved.case.log); \
