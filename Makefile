@@ -202,8 +202,8 @@ signoff-ci: $(ECO_RTL_LIST) $(L8_RTL_LIST) $(L8PR_RTL_LIST) $(ECO2_RTL_LIST) $(L
 	signoff run signoff/$(L8_DESIGN)_sp.toml -j $(THREADS) --only lock,design --out build/signoff-ci-l8sp
 	signoff run signoff/$(DESIGN)_sp_peak.toml -j $(THREADS) --only lock,design --out build/signoff-ci-sp-peak
 	signoff run signoff/$(L8_DESIGN)_sp_peak.toml -j $(THREADS) --only lock,design --out build/signoff-ci-l8sp-peak
-	signoff run signoff/$(DESIGN)_eco2.toml -j $(THREADS) --only lock,design --out build/signoff-ci-eco2
-	signoff run signoff/$(L8_DESIGN)_eco2.toml -j $(THREADS) --only lock,design --out build/signoff-ci-l8eco2
+	signoff run signoff/$(DESIGN)_eco2.toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci-eco2
+	signoff run signoff/$(L8_DESIGN)_eco2.toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci-l8eco2
 
 ci-flow: global_place
 	$(MAKE) check_floorplan CHECK_DEF=$(PNR_DIR)/3_2_global.def
