@@ -226,3 +226,13 @@ cell moves and that the added cells stay within 1,520. ``make signoff`` signs
 off the 1.0 layout and then the ECO, with the project's own checks on each
 (on the ECO: clock slew, trunk, cells and SLVT, the scan shift of every
 chain, the four-state check on the patched RTL, and the upset run).
+
+ECO 2
+-----
+
+ECO 2, the trading halt of release 2.3, is made differently: in metal alone,
+on the spare cells of release 2.2, from a change written at gate level in the
+spare kinds rather than derived from the netlists as above, since synthesis
+maps the new logic onto kinds that no cluster holds and this method's copy of
+a changed register's cone would take most of the register read path. Its
+plan, mapping, route, masks and sign-off are in :doc:`eco_2`.

@@ -103,7 +103,7 @@ the spare's tie only where the change names them low; any other spare input
 left on a tie is an error. A long signal is carried by spares wired as
 buffers, each in another cluster than the one before: the one within 28 um
 of the one before that comes nearest the target, or the nearest one where
-none lies within 28 um. The
+none lies within 28 um (the mapping's distances run along x plus y). The
 script writes the spares that it took (``eco2_mapping.tsv``), the nets whose
 pins changed (``eco2_nets.txt``) and the pins that left their nets.
 
@@ -162,7 +162,8 @@ drove spares 20 to 40 um away. The fixes were all in the mapping: the gates
 that load a weak net sit beside its driver, a strong copy (an XOR or XNOR
 wired as a buffer or inverter) serves far loads, and each long signal runs
 through buffers about 28 um apart; one stage of the seven-lane block is
-48.3 um from the one before, where no free buffer lay nearer. The flow's timing of both ECO layouts
+48.3 um from the one before along x plus y (36.4 um straight), where no free
+buffer lay nearer. The flow's timing of both ECO layouts
 gives release 2.2's worst setup and hold, and sign-off's figures are in the
 run records. A hold fix would use an inverter pair from a nearby cluster or
 a longer wire; none was needed.
@@ -219,9 +220,11 @@ counted at least 3 free M3 and 7 free M4 tracks on the seven-lane block and
 5 and 6 on the derivative (run 25 of the run records), and every hook-up
 routed on these layers. The floorplan asks for a full cluster within 20 um
 of every cell, but a change need not stay in one cluster: the mapping walks
-a long signal across clusters in hops of about 28 um, the longest 48.3 um on
-the seven-lane block and 30.4 um on the derivative (``eco2_mapping.tsv`` of
-run 29). Two spares of the seven-lane block could not be reached once their pins took different nets
+a long signal across clusters in hops of about 28 um along x plus y, the
+longest 48.3 um on the seven-lane block and 30.4 um on the derivative
+(``eco2_mapping.tsv`` of run 29); straight, centre to centre, no used spare
+lies more than 36.4 and 28.5 um from a driver or load of its own (the
+tables ``runs/29_eco2_spares_*.txt``). Two spares of the seven-lane block could not be reached once their pins took different nets
 (pins too close for the end-of-line rule on M2, and no access point beside
 the wires that stay), and its anchors set them aside.
 
@@ -266,3 +269,27 @@ ports, pins, pin order, outline and base layers, and the layers that the
 plan leaves. ``make eco2_signoff_run`` and ``make l8eco2_signoff_run`` add
 the project's own checks: the spare check after the change, the mask list,
 and the checks of release 2.2.
+Both configurations bound ``cells_moved`` at 0 and ``nets_rerouted`` at 150,
+and the derivative's keeps its power goal of 48.86 mW. The seven-lane one
+plants release 1.0's two surviving row-sum mutants in ECO 2's copy of the
+RTL (``faults``). The own checks add, beside release 2.2's, the four-state
+reset check on each ECO netlist (on RVT models, without ``scan_out``, which
+the chains' unreset flops leave unknown in a netlist) with a bad case.
+
+Both layouts sign off with SIGNOFF PASS, with setup and hold at release
+2.2's figures to 0.02 ps (run 29 of the run records), and the release build
+signs them off with ``--release`` (run 32). DRC draws of every square that
+the change touches found no judged marker (run 31).
+
+Open
+----
+
+- The four-state netlist check's bench offers no aggressor and makes no APB
+  transfer, so it cannot see an unknown ``HALT`` (review H5).
+- The bench's bound check on the halt does not take the slower case right
+  after an APB reset (review H2).
+- The route session's own marker count (622 and 636) was not sorted into
+  the session's artefacts and others; sign-off's routing check is clean.
+- The mapping is written per block by hand; a later change needs its own
+  change file, and the mapping script rejects a spare input left on a tie
+  that the change does not name and a kind that no cluster holds.

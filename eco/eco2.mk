@@ -173,3 +173,15 @@ eco2_picture = QT_QPA_PLATFORM=offscreen $(MASK_LIST_PYTHON) scripts/eco2_pictur
 eco2_pictures: $(ECO2_PNR)/final.def $(L8ECO2_PNR)/final.def
 	$(call eco2_picture,$(ECO2_PNR),doc/$(DESIGN)_eco2.png)
 	$(call eco2_picture,$(L8ECO2_PNR),doc/$(L8_DESIGN)_eco2.png)
+
+# Tables of both changes for the run records: each used spare with its cluster and the distances to its drivers and
+# loads, the spares left by kind, and the changed nets' wire by layer before and after
+.PHONY: eco2_spare_tables
+ECO2_TABLE_LEFS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+    $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+eco2_spare_table = python3 scripts/eco2_spare_table.py --before $(1)/final.def --after $(2)/final.def \
+    --nets $(2)/eco2_nets.txt --mapping $(2)/eco2_mapping.tsv --spares $(1)/spares.tsv --lef $(ECO2_TABLE_LEFS) \
+    --title "$(3): ECO 2 on release 2.2" --out runs/29_eco2_spares_$(3).txt
+eco2_spare_tables: $(ECO2_PNR)/final.def $(L8ECO2_PNR)/final.def
+	$(call eco2_spare_table,$(SP_PNR),$(ECO2_PNR),$(DESIGN))
+	$(call eco2_spare_table,$(L8SP_PNR),$(L8ECO2_PNR),$(L8_DESIGN))
