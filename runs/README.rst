@@ -19,7 +19,12 @@ give run 18's figures. Run 22 is the derivative laid out anew for power into
 ``build/l8_pr`` (``portolan_pra_l8_pr``). Run 25a is the seven-lane 1.1
 layout with spares (``portolan_pra_sp``), and runs 25 and 28 the recovered
 derivative with spares (``portolan_pra_l8_sp``); their overflow column is
-that of the incremental route of the tie nets.
+that of the incremental route of the tie nets. Runs 29a and 29 are ECO 2 on
+those two layouts (``portolan_pra_eco2``, ``portolan_pra_l8_eco2``), and run
+32 builds both and gives the derivative; their overflow column is that of
+the changed nets' global route, and their DRC count is sign-off's routing
+check, since the ECO route session's own count (622 and 636) is of a
+database in which served pins are off their nets and kept wire is pins.
 
 ===  ======================  =============  ======  =======  ====  ========  =========  ==========
 run  change                  stage reached  WNS     TNS      hold  overflow  DRC count  area (um²)
@@ -67,6 +72,11 @@ run  change                  stage reached  WNS     TNS      hold  overflow  DRC
 25   spares in the 2.1       sign-off       +21.7   0        +7.5  0         0          14,104
      derivative's fill
 28   release build, 161dc63  sign-off       +21.7   0        +7.5  0         0          14,104
+29a  ECO 2 on the 2.2        sign-off       +21.0   0        +6.6  0         0          12,671
+     seven-lane layout
+29   ECO 2 on the 2.2        sign-off       +21.7   0        +7.5  0         0          14,104
+     derivative
+32   release build, e89ed7d  sign-off       +21.7   0        +7.5  0         0          14,104
 ===  ======================  =============  ======  =======  ====  ========  =========  ==========
 
 The bar at placement is −62 ps (5% of the period). Runs 04 and 05 took in
@@ -164,3 +174,20 @@ describes. Each run that decided something has a record beside this table:
   25's, both spare layouts signed off with ``--release``, the busiest-stretch
   runs, both hand-offs and CI, in ``28_release.rst``. Its row gives the
   derivative, and its seven-lane spare layout gives run 25a's figures.
+- Run 29, ECO 2 in metal on both blocks' release 2.2 layouts: the change on
+  the spares, what failed first and its cause, sign-off of both layouts
+  against release 2.2, the own checks and the mask list, in
+  ``29_eco2.rst``. Row 29a gives the seven-lane block.
+- Run 30, the bench's random draws in the project's simulator and in the one
+  that sign-off runs: the probe, where the two depart and why, in
+  ``30_draw_order.rst``. It built no layout, so it has no row in the table.
+- Run 31, DRC of both ECO 2 layouts: sign-off's drc group on those of
+  release 2.2's seeds whose draws hold every square that the change touches,
+  and the comparison of those squares with release 2.2's draws, in
+  ``31_drc_eco2.rst``. It checked layouts and built none, so it has no row
+  in the table.
+- Run 32, release build of 2.3 from e89ed7d: ``make release`` in a fresh
+  clone, the kept DEFs equal to the released ones, both ECO 2 layouts equal
+  to run 29's and signed off with ``--release``, the own checks and mask
+  lists, both hand-offs and CI, in ``32_release.rst``. Its row gives the
+  derivative, and its seven-lane layout gives run 29a's figures.
