@@ -178,7 +178,7 @@ l8_layout_for_release: $(L8_RTL_LIST)
 	$(MAKE) l8_layout
 	$(MAKE) l8_power_sources
 
-# The released layouts that release 2.3 keeps or starts from are rebuilt byte for byte
+# The released layouts, release 2.3's ECO 2 layouts among them, are rebuilt byte for byte
 RELEASED_DEFS := runs/released_defs.md5
 released_defs:
 	md5sum -c $(RELEASED_DEFS)
