@@ -44,7 +44,8 @@ release bars (`--release`), each with SIGNOFF PASS with every locked limit
 and goal, and every own check passed on both. The final DEFs of releases 1.0
 to 2.2 equal the released ones byte for byte. The DRC rows come from run 31,
 further draws of sign-off's windows on the same layouts, and the busiest
-stretch's from run 28 on release 2.2, which ECO 2 does not touch there. The
+stretch's from run 28 on release 2.2: it was not judged again on ECO 2,
+whose power on the sustained workload is within 0.02 mW of release 2.2's. The
 run records in [runs/](runs/README.rst) hold the report excerpts.
 
 ### portolan_pra_l8 (eight lanes, release 2.3)
