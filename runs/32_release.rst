@@ -84,7 +84,9 @@ CI
 ``.ci/run`` in a fresh clone with an empty ``HOME`` passed in 767 s on
 e89ed7d and in 821 s on 1989927, which adds the bench groups of both ECO 2
 configurations to CI, the spare tables and run records; both ran on a
-machine that was building this release at the same time. CI runs the lock
+machine that was building this release at the same time. It passed again in
+777 s on f2434db, which adds this record, the release notes and the list of
+released DEFs, on an otherwise idle machine. CI runs the lock
 and design groups of every configuration, the bench groups of both ECO 2
 configurations, the mapping's two bad cases and the mask list's two bad
 cases on a GDS of the placed 1.0 layout with its spares, beside release
