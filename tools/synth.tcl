@@ -65,6 +65,12 @@ set_clock_gating -cells $::env(CLOCK_GATE_CELL)
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# Lengthen register paths by the slow corner's late derate, where the build gives one
+# The estimate takes no set_timing_derate from the constraints, so without this it times the aged corner 11% short.
+if {[info exists ::env(SYNTH_DERATE)]} {
+    set_layout_estimate -figures [list derate $::env(SYNTH_DERATE)]
+}
+
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 report_results > $out/results.rpt
