@@ -1,7 +1,11 @@
 # Portolan-PRA clocks
 
 # Define the core clock, slowed to the tester's rate in scan shift
-set core_period 1241.2
+# A speed grade's own SDC sets func_period before it sources this file.
+if {![info exists func_period]} {
+    set func_period 1241.2
+}
+set core_period $func_period
 if {$sdc_mode eq "shift"} {
     set core_period 10000
 }

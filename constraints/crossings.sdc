@@ -1,7 +1,7 @@
 # Crossings and asynchronous pins
 
-# Use one bound for every crossing path
-set crossing_delay 1241.2
+# Use one bound for every crossing path, the core clock's functional period
+set crossing_delay $func_period
 
 # Bound every path between clk and apb_clk to one core period. The clocks are asynchronous, and each path ends at a
 # two-flop synchronizer or carries data that waits for a synchronized bit, which takes two core periods at least.
