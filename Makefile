@@ -63,6 +63,7 @@ include tests/compare/compare.mk
 include tests/compare/regs_equal.mk
 include tests/peak/peak.mk
 include tests/draws/draws.mk
+include g876/grade.mk
 
 $(PNR_DIR)/%.def $(PNR_DIR)/%.v: $(PNR_DIR)/%.odb ;
 

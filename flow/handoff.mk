@@ -42,12 +42,11 @@ $(HANDOFF_DIR)/$(DESIGN)_fast.spef: $(HANDOFF_SIGNOFF)/parasitics/FF.spef $(HAND
 
 # Read the constraints without their input drivers, because a model counts a driving cell into every arc and the
 # chip drives the ports with its own cells
-HANDOFF_SDC = $(HANDOFF_DIR)/constraints/$(DESIGN).sdc
-# The top file is copied under the design's name, beside the files that it sources.
+HANDOFF_SDC = $(HANDOFF_DIR)/constraints/$(notdir $(SDC_FILE))
+# Every file is copied under its own name, so that a grade's top file still finds the files that it sources.
 $(HANDOFF_SDC): $(SDC_FILES)
 	@mkdir -p $(@D)
-	cp $(filter-out $(SDC_FILE),$(SDC_FILES)) $(@D)/
-	sed '/^set_driving_cell/d' $(SDC_FILE) > $@
+	for file in $(SDC_FILES); do sed '/^set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
 
 # Write each corner and mode in a session of its own, so that the fast view keeps its own clock-to-output delays
 $(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_func_%.sdc: \
@@ -60,8 +59,9 @@ $(HANDOFF_DIR)/$(DESIGN)_shift_%.sdc: $(PNR_DIR)/final.odb $(HANDOFF_DIR)/$(DESI
 	    $(PNR) flow/timing_view.tcl 2>&1 | tee $(HANDOFF_DIR)/timing_shift_$*.log
 
 # Report the macro and block power of sign-off's workload
-$(HANDOFF_DIR)/$(DESIGN)_power.txt: $(HANDOFF_STAMP) scripts/handoff_power.tcl signoff/$(DESIGN).limits.toml
-	tclsh scripts/handoff_power.tcl $(HANDOFF_SIGNOFF) signoff/$(DESIGN).limits.toml $@
+HANDOFF_LIMITS ?= signoff/$(DESIGN).limits.toml
+$(HANDOFF_DIR)/$(DESIGN)_power.txt: $(HANDOFF_STAMP) scripts/handoff_power.tcl $(HANDOFF_LIMITS)
+	tclsh scripts/handoff_power.tcl $(HANDOFF_SIGNOFF) $(HANDOFF_LIMITS) $@
 
 # Report the trunk wire by layer. A missed target is written into the report and judged by check_trunk, so only a
 # run that writes no report stops here.

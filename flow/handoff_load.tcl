@@ -160,7 +160,12 @@ foreach {design instance_name} $instances {
 }
 
 # Constrain the chip: its clocks, ideal, and the functional mode
-create_clock -name clk -period 1241.2 [get_ports clk]
+# A chip of a faster grade gives its core clock's period in LOAD_PERIOD.
+set load_period 1241.2
+if {[info exists ::env(LOAD_PERIOD)]} {
+    set load_period $::env(LOAD_PERIOD)
+}
+create_clock -name clk -period $load_period [get_ports clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_clock_groups -asynchronous -group clk -group apb_clk
 set_clock_uncertainty -setup 37 [all_clocks]
