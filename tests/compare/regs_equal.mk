@@ -2,7 +2,7 @@
 
 REGS_EQUAL_DIR := build/regs_equal
 REGS_EQUAL_LANES := 8
-REGS_EQUAL_PERIOD := $(shell sed -n 's/^set core_period \([0-9.]*\)$$/\1/p' constraints/clocks.sdc)
+REGS_EQUAL_PERIOD := $(shell sed -n 's/^    set func_period \([0-9.]*\)$$/\1/p' constraints/clocks.sdc)
 REGS_EQUAL_BENCH := tests/compare/regs_lockstep_tb.sv
 REGS_EQUAL_RELEASE := $(L8_SRC)/rtl
 
