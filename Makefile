@@ -64,6 +64,7 @@ include tests/compare/regs_equal.mk
 include tests/peak/peak.mk
 include tests/draws/draws.mk
 include g876/grade.mk
+include tests/compare/grade_compare.mk
 
 $(PNR_DIR)/%.def $(PNR_DIR)/%.v: $(PNR_DIR)/%.odb ;
 

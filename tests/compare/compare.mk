@@ -14,11 +14,11 @@ COMPARE_UPSET_RUN := +test=upset
 .PHONY: l8pr_compare l8pr_compare_fails
 
 # Build the bench, and the upset run's bench, with the port trace of the top's own port list:
-# $(1) file list, $(2) sources, $(3) build folder
+# $(1) file list, $(2) sources, $(3) build folder, $(4) top module if not the derivative's, $(5) trace options
 define compare_bench
 	rm -rf $(3)
 	mkdir -p $(3)
-	python3 tests/compare/port_trace.py $(2)/rtl/$(L8_DESIGN).sv $(L8_DESIGN) $(3)/port_trace.sv
+	python3 tests/compare/port_trace.py $(5) $(2)/rtl/$(or $(4),$(L8_DESIGN)).sv $(or $(4),$(L8_DESIGN)) $(3)/port_trace.sv
 	@echo "compare: building $(3)"
 	$(call sim_trace_build,$(1),$(2),$(3)/port_trace.sv,$(3)/obj) > $(3)/build.log 2>&1 \
 	    || { tail -20 $(3)/build.log; echo "compare: FAIL, the bench of $(2) did not build"; exit 1; }

@@ -12,6 +12,8 @@ import subprocess
 import sys
 import time
 
+from port_transactions import TraceError, compare_transactions
+
 
 def say(message):
     print(f"compare: {message}", flush=True)
@@ -136,6 +138,10 @@ def main():
                         help="a run on other builds of the two sides, after the runs of --runs")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=600, help="seconds a run")
+    parser.add_argument("--latency-bound", type=int, metavar="CYCLES",
+                        help="compare a run that differs in some cycle again by its transactions, allowing each "
+                             "transfer's wait for ready and each aggressor's first and summary beats to move by at "
+                             "most CYCLES; the traces must hold the inputs")
     arguments = parser.parse_args()
     if len(arguments.side) != 2:
         parser.error("give --side twice, the reference first")
@@ -172,12 +178,16 @@ def main():
         results = {key: future.result() for key, future in futures.items()}
 
     # Compare the traces of each run, clock by clock
+    bound = arguments.latency_bound
     failed = 0
     totals = {}
     table = []
+    by_transactions = []
     for run_index, name in enumerate(names):
         problems = []
         counts = []
+        held = None
+        latency = None
         for side_index, side in enumerate(sides):
             passed, ending = results[(side_index, run_index)]
             if not passed:
@@ -200,24 +210,60 @@ def main():
                 totals[clock] = totals.get(clock, 0) + cycles
                 if message:
                     differences.append((time_ns, message))
-            problems = [message for _, message in sorted(differences)] + problems
+            differences = [message for _, message in sorted(differences)]
+
+            # Without a bound every cycle must match; with one, a run that differs is compared by its transactions
+            if not differences:
+                held = f"cycle-exact, {', '.join(counts)} cycles equal" if bound is not None else None
+            elif bound is None:
+                problems = differences + problems
+            else:
+                try:
+                    transaction_problems, summary, worst = compare_transactions(reference_prefix, candidate_prefix,
+                                                                                labels, bound)
+                    heading = "transactions differ"
+                except TraceError as error:
+                    transaction_problems, summary, worst = [str(error)], "", None
+                    heading = "transactions not compared"
+                if transaction_problems:
+                    problems = [f"{heading}: {'; '.join(transaction_problems)}",
+                                f"not cycle-exact: {differences[0]}"] + problems
+                else:
+                    worst_text = ("no transfer to time" if worst is None
+                                  else f"worst latency difference {worst:+d} cycles, bound {bound}")
+                    held = f"transactions equal ({summary}), {worst_text}; not cycle-exact: {differences[0]}"
+                    latency = 0 if worst is None else worst
         verdict = "FAIL" if problems else "PASS"
         failed += bool(problems)
-        table.append((name, runs[run_index], counts, verdict))
-        detail = "; ".join(problems) if problems else f"{', '.join(counts)} cycles equal"
+        result = verdict
+        if bound is not None and not problems:
+            result = "PASS cycle-exact" if latency is None else f"PASS transactions, {latency:+d}"
+            if latency is not None:
+                by_transactions.append(latency)
+        table.append((name, runs[run_index], counts, result))
+        if problems:
+            detail = "; ".join(([held] if held else []) + problems)
+        else:
+            detail = held or f"{', '.join(counts)} cycles equal"
         say(f"{name} ({runs[run_index]}): {verdict}, {detail}")
 
     # Print the summary table
     print()
     print(f"{'run':<24} {'plusargs':<24} {'cycles compared':<28} result")
-    for name, plusargs, counts, verdict in table:
-        print(f"{name:<24} {plusargs:<24} {', '.join(counts):<28} {verdict}")
+    for name, plusargs, counts, result in table:
+        print(f"{name:<24} {plusargs:<24} {', '.join(counts):<28} {result}")
     print()
     seconds = time.monotonic() - start
     summed = ", ".join(f"{cycles} {clock}" for clock, cycles in totals.items()) or "no"
     if failed:
         say(f"FAIL, {failed} of {len(runs)} runs differ or did not finish ({summed} cycles compared, {seconds:.0f} s)")
         return 1
+    if by_transactions:
+        worst = max(by_transactions, key=abs)
+        say(f"PASS, {len(runs)} runs, {len(runs) - len(by_transactions)} cycle-exact, {len(by_transactions)} equal "
+            f"in their transactions with a worst latency difference of {worst:+d} cycles, bound {bound} "
+            f"({seconds:.0f} s)")
+        return 0
     say(f"PASS, {len(runs)} runs, {summed} cycles compared, every output equal in every cycle ({seconds:.0f} s)")
     return 0
 

@@ -72,10 +72,14 @@ def parse_ports(body):
 
 
 def main():
-    if len(sys.argv) != 4:
-        print("usage: port_trace.py TOP_SOURCE TOP_MODULE OUTPUT_SV")
+    arguments = sys.argv[1:]
+    with_inputs = "--inputs" in arguments
+    if with_inputs:
+        arguments.remove("--inputs")
+    if len(arguments) != 3:
+        print("usage: port_trace.py [--inputs] TOP_SOURCE TOP_MODULE OUTPUT_SV")
         sys.exit(2)
-    source, module, output = sys.argv[1:]
+    source, module, output = arguments
 
     with open(source) as handle:
         ports = parse_ports(port_list(strip_comments(handle.read()), module))
@@ -95,6 +99,14 @@ def main():
     groups = {clock: [] for clock in CLOCKS}
     for name, width in outputs:
         groups["apb_clk" if name.startswith("apb_") else "clk"].append((name, width))
+
+    # Add the inputs after the outputs, on the same rule, so that handshakes can be followed
+    traced = list(outputs)
+    if with_inputs:
+        inputs = [(name, width) for name, direction, width in ports if direction == "input" and name not in CLOCKS]
+        for name, width in inputs:
+            groups["apb_clk" if name.startswith("apb_") else "clk"].append((name, width))
+        traced += inputs
     for clock in CLOCKS:
         listed = " ".join(name for name, _ in groups[clock])
         print(f"port_trace: {module} on {clock}: {listed}")
@@ -106,7 +118,7 @@ def main():
              "",
              f"module {trace} ("]
     declarations = [f"  input logic {clock}" for clock in CLOCKS]
-    declarations += [f"  input logic {name}" if width == 1 else f"  input logic [{width - 1}:0] {name}" for name, width in outputs]
+    declarations += [f"  input logic {name}" if width == 1 else f"  input logic [{width - 1}:0] {name}" for name, width in traced]
     lines.append(",\n".join(declarations))
     lines += [");", "", "  timeunit 1ns;", "  timeprecision 1ps;", "", "  string prefix;"]
     for clock in CLOCKS:
@@ -143,14 +155,15 @@ def main():
     lines += ["  end", "", "endmodule", ""]
 
     connections = [f".{clock}({clock})" for clock in CLOCKS]
-    connections += [f".{name}({name})" for name, _ in outputs]
+    connections += [f".{name}({name})" for name, _ in traced]
     lines.append(f"bind {module} {trace} u_port_trace (")
     lines.append(",\n".join(f"  {connection}" for connection in connections))
     lines.append(");")
 
     with open(output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"port_trace: wrote {output} with {len(outputs)} outputs")
+    inputs_written = f" and {len(traced) - len(outputs)} inputs" if with_inputs else ""
+    print(f"port_trace: wrote {output} with {len(outputs)} outputs{inputs_written}")
 
 
 if __name__ == "__main__":
