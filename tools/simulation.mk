@@ -36,3 +36,13 @@ sim_unit_bench = $(SIM) --timescale 1ns/1ps $(SIM_CELLS) $(1) --top $(2) 2>&1 | 
 sim_activity = $(SIM) --timescale 1ns/1ps $(SIM_CELLS) $(SIM_MACROS) -f $(1) -I $(2) $(2)/pra_model.sv \
     $(2)/portolan_pra_tb.sv --top portolan_pra_tb +test=workload +period_ns=1.2412 +vcd_arrays \
     --activity $(3) --activity-scope portolan_pra_tb.dut 2>&1 | tee $(4)
+
+# Run the bench with one line of plusargs: $(1) file list, $(2) folder holding the bench as tb/, $(3) plusargs, $(4) log
+sim_bench = $(SIM) --timescale 1ns/1ps +incdir+$(2)/tb -f $(1) $(SIM_MACROS) $(SIM_CELLS) $(2)/tb/portolan_pra_tb.sv \
+    --top portolan_pra_tb $(3) > $(4) 2>&1 < /dev/null
+
+# Run the four-state check with traffic on a netlist: $(1) netlist on RVT models, $(2) its top module, $(3) clk period
+# in ns, $(4) log
+XCHECK_TRAFFIC_BENCH ?= tests/xcheck/xcheck_traffic_tb.sv
+sim_xcheck_traffic = $(SIM) --timescale 1ns/1ps $(SIM_CELLS) $(SIM_MACROS) +define+XCHECK_DUT=$(2) $(1) \
+    $(XCHECK_TRAFFIC_BENCH) --top xcheck_traffic_tb +period_ns=$(3) 2>&1 | tee $(4)
