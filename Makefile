@@ -64,6 +64,8 @@ include tests/compare/regs_equal.mk
 include tests/peak/peak.mk
 include tests/draws/draws.mk
 include g876/grade.mk
+include g876/halt_tb.mk
+include scripts/xcheck_traffic.mk
 include tests/compare/grade_compare.mk
 
 $(PNR_DIR)/%.def $(PNR_DIR)/%.v: $(PNR_DIR)/%.odb ;

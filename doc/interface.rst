@@ -355,9 +355,9 @@ are both high, and at least 16 ``clk`` cycles before ``apb_pready`` rises
 for it, so a halt is in force by the time its write ends. One case is
 slower: a transfer whose setup phase is sampled at one of the first two
 ``apb_clk`` edges after ``apb_rst_n`` rises, while the slave is still leaving
-its own reset, is taken from its access phase instead, and edge *W* then
-comes at most 14 ``clk`` cycles after that first edge; the 16 cycles before
-``apb_pready`` still hold.
+its own reset, is taken at the third ``apb_clk`` edge after the rise, and
+edge *W* then comes at most 14 ``clk`` cycles after that third edge. The 16
+cycles before ``apb_pready`` still hold.
 
 With ``HALT`` set to 1 at edge *W*:
 
