@@ -12,6 +12,9 @@ if {![info exists ::env(PLATFORM_DIR)]} {
 
 # Take the limit from the design's locked sign-off limits
 set limits_file signoff/$::env(DESIGN).limits.toml
+if {[info exists ::env(CHECKS_LIMITS)]} {
+    set limits_file $::env(CHECKS_LIMITS)
+}
 set limit ""
 if {[file readable $limits_file]} {
     set handle [open $limits_file]
@@ -25,6 +28,13 @@ if {$limit eq ""} {
 }
 puts "check_clock_slew: limit $limit ps at every clock tree pin, from $limits_file"
 
+# Time the layout with its own constraints, a grade's where the build gives them
+set sdc_file constraints/portolan_pra.sdc
+if {[info exists ::env(SDC_FILE)]} {
+    set sdc_file $::env(SDC_FILE)
+}
+puts "check_clock_slew: constraints $sdc_file"
+
 # Time each corner and mode in its own session, all four at once on one thread each
 file mkdir $log_dir
 set running 0
@@ -37,7 +47,7 @@ foreach {corner spef} [list SS $slow_spef FF $fast_spef] {
         set ::env(CLOCK_SLEW_CORNER) $corner
         set ::env(CLOCK_SLEW_MODE) $mode
         set ::env(CLOCK_SLEW_LIMIT) $limit
-        set ::env(CLOCK_SLEW_SDC) constraints/portolan_pra.sdc
+        set ::env(CLOCK_SLEW_SDC) $sdc_file
         set log [open $log_dir/${corner}_$mode.log w]
         set pipe [open |[list openroad -no_splash -exit -threads 1 $script_dir/check_clock_slew_sta.tcl 2>@1] r]
         fconfigure $pipe -blocking 0 -buffering line

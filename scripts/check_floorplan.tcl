@@ -292,7 +292,7 @@ proc net_source {net} {
         set master [[$driver getMaster] getName]
         if {[string match ICGx* $master]} {
             set net [[$driver findITerm CLK] getNet]
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
             set net [[$driver findITerm A] getNet]
         } else {
             return [list inst $driver]
