@@ -139,7 +139,8 @@ check_floorplan_fails: $(CHECK_DEF)
 
 # CI: sign-off's quick groups, the flow through global placement with its checks, equivalence and the early sign-off
 ci: signoff-ci ci-flow equivalence early upset l8pr_upset l8pr_upset_fails l8pr_compare l8pr_compare_fails l8pr_regs_equal \
-        l8pr_regs_equal_fails ci_spares eco2_map_fails ci_mask_list peak_window peak_window_fails
+        l8pr_regs_equal_fails ci_spares eco2_map_fails ci_mask_list peak_window peak_window_fails g876_compare \
+        g876_compare_fails halt_tb_fails g876_ci_flow g876_early
 	$(MAKE) check_floorplan_fails CHECK_DEF=$(PNR_DIR)/3_2_global.def
 
 # Sign-off: every level from the RTL to GDS, the sign-off command, then the project's own checks, on the 1.0
@@ -160,7 +161,11 @@ signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(POWER_SO
 	    $(MAKE) peak_signoff || status=1; \
 	    $(MAKE) eco2_layout l8eco2_layout || status=1; \
 	    $(MAKE) eco2_signoff_run || status=1; \
-	    $(MAKE) l8eco2_signoff_run || status=1; exit $$status
+	    $(MAKE) l8eco2_signoff_run || status=1; \
+	    $(MAKE) g876_layout || status=1; \
+	    $(MAKE) g876_signoff_run || status=1; \
+	    $(MAKE) g876_peak_signoff || status=1; \
+	    $(MAKE) halt_tb_runs halt_tb_fails || status=1; exit $$status
 
 # Release 2.3: ECO 2 on both blocks' release 2.2 layouts. Release 2.1's three layouts are built from the RTL, two at
 # a time, then each block's spares and its ECO 2 layout; both ECO 2 layouts are signed off with the release bars and
@@ -197,7 +202,7 @@ released_defs_fails:
 	grep -q 'build/tests/changed_final.def: FAILED' build/tests/released_defs.log
 	@echo "released_defs_fails: the changed DEF was rejected"
 
-signoff-ci: $(ECO_RTL_LIST) $(L8_RTL_LIST) $(L8PR_RTL_LIST) $(ECO2_RTL_LIST) $(L8ECO2_RTL_LIST)
+signoff-ci: $(ECO_RTL_LIST) $(L8_RTL_LIST) $(L8PR_RTL_LIST) $(ECO2_RTL_LIST) $(L8ECO2_RTL_LIST) $(G876_RTL_LIST)
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 	signoff run $(ECO_SIGNOFF) -j $(THREADS) --only lock,design,bench --out build/signoff-ci-eco1
 	signoff run $(L8_SIGNOFF) -j $(THREADS) --only lock,design,bench --out build/signoff-ci-l8
@@ -208,6 +213,8 @@ signoff-ci: $(ECO_RTL_LIST) $(L8_RTL_LIST) $(L8PR_RTL_LIST) $(ECO2_RTL_LIST) $(L
 	signoff run signoff/$(L8_DESIGN)_sp_peak.toml -j $(THREADS) --only lock,design --out build/signoff-ci-l8sp-peak
 	signoff run signoff/$(DESIGN)_eco2.toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci-eco2
 	signoff run signoff/$(L8_DESIGN)_eco2.toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci-l8eco2
+	signoff run $(G876_SIGNOFF) -j $(THREADS) --only lock,design,bench --out build/signoff-ci-g876
+	signoff run signoff/$(DESIGN)_876_peak.toml -j $(THREADS) --only lock,design --out build/signoff-ci-g876-peak
 
 ci-flow: global_place
 	$(MAKE) check_floorplan CHECK_DEF=$(PNR_DIR)/3_2_global.def

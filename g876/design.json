@@ -74,7 +74,7 @@
       "+test=crossing",
       "+test=limits",
       "+test=directed",
-      "+test=halt"
+      "+test=halt +apb_reset_sweep"
     ],
     "timescale": "1ns/1ps"
   },

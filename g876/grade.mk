@@ -20,7 +20,7 @@ g876_base_place: $(ECO2_RTL_LIST)
 # The grade's sources: release 2.3's, then the grade's own patches
 G876_SRC := $(G876_DIR)/src
 G876_RTL_LIST := $(G876_DIR)/files.f
-G876_PATCHES := $(ECO2_PATCHES)
+G876_PATCHES := $(ECO2_PATCHES) g876/halt_tb.patch
 
 .PHONY: g876_sources
 g876_sources: $(G876_RTL_LIST)
@@ -93,7 +93,7 @@ G876_SIGNOFF_DIR := build/signoff/portolan_pra_876
 G876_CHECK_VARS = CHECKS_DIR=$(G876_CHECKS_DIR) CHECKS_DEF=$(G876_SP_PNR)/final.def CHECKS_NETLIST=$(G876_SP_PNR)/final.v \
     CHECKS_SIGNOFF=$(G876_SIGNOFF_DIR) RTL_LIST=$(G876_RTL_LIST) SYN_DIR=$(G876_SYN_DIR) SDC_FILE=$(G876_SDC) \
     CHECK_DEF=$(G876_SP_PNR)/final.def XCHECK_BENCH=$(G876_SRC)/tb/xcheck_tb.sv \
-    SCAN_BENCH=$(G876_SRC)/tests/scan/scan_shift_tb.sv
+    SCAN_BENCH=$(G876_SRC)/tests/scan/scan_shift_tb.sv CHECKS_LIMITS=signoff/portolan_pra_876.limits.toml
 
 .PHONY: g876_checks g876_check_spares g876_signoff_run g876_peak_signoff
 g876_checks: $(G876_RTL_LIST)
@@ -128,3 +128,12 @@ g876_handoff: $(G876_FINAL_FILES)
 	    SDC_FILE=$(G876_SDC) HANDOFF_LIMITS=signoff/portolan_pra_876.limits.toml LOAD_PERIOD=1140.8 \
 	    $(addprefix -o ,$(G876_FINAL_FILES))
 	$(call spare_list,$(G876_SP_PNR),$(G876_HANDOFF_DIR)/$(DESIGN)_spares.txt)
+
+# CI: the grade's flow through global placement with the floorplan check, and its early sign-off
+.PHONY: g876_ci_flow g876_early
+g876_ci_flow: $(G876_RTL_LIST)
+	$(MAKE) global_place $(G876_VARS)
+	$(MAKE) check_floorplan $(G876_VARS) NETLIST=$(G876_NETLIST) CHECK_DEF=$(G876_PNR)/3_2_global.def
+
+g876_early: g876_ci_flow
+	signoff run $(G876_SIGNOFF) -j $(THREADS) --early $(G876_PNR)/3_2_global.def --out build/signoff-early-g876
