@@ -18,12 +18,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 1.0
 if {[info exists ::env(PDN_M8_VDD_DOUBLE)] && $::env(PDN_M8_VDD_DOUBLE)} {
-    # Lay M8 as VDD, VSS, VDD every 9 um where the build asks for it
+    # Lay M8 as VSS, VDD, VDD every 9 um where the build asks for it
     # The chip's VDD bumps stand farther from the north-west macros than its VSS bumps, so VDD crosses more mesh, and
     # M8 is already at its widest strap.
-    add_pdn_stripe -grid core -layer M8 -nets VDD -width 2.0 -pitch 9.0 -offset 1.0
-    add_pdn_stripe -grid core -layer M8 -nets VSS -width 2.0 -pitch 9.0 -offset 4.0
-    add_pdn_stripe -grid core -layer M8 -nets VDD -width 2.0 -pitch 9.0 -offset 7.0
+    add_pdn_stripe -grid core -layer M8 -nets {VSS VDD VDD} -width 2.0 -spacing 1.0 -pitch 9.0 -offset 1.0
 } else {
     add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 }
