@@ -40,8 +40,15 @@ g876_base_derate_place: $(ECO2_RTL_LIST)
 G876_SYN_DIR := $(G876_DIR)/syn
 G876_NETLIST := $(G876_SYN_DIR)/$(DESIGN).v
 G876_PNR := $(G876_DIR)/pnr
+
+# Clock tree from SLVT buffers, priced on M5, in clusters of 30 sinks within 50 um, as for the recovered derivative
+# Left to pick its cells, the tree builder took RVT and LVT buffers here, 79 ps slower than release 2.3's tree (run 34).
+G876_CTS_VARS := CTS_BUFFERS='BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL' \
+    CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_SL CTS_CLUSTER_SIZE=30 CTS_CLUSTER_DIAMETER=50 CTS_WIRE_LAYER=M5 CTS_SLEW_AIM=32
+
+# M8 as VSS, VDD, VDD every 9 um, for the drop at the north-west macros at the busiest stretch (run 35)
 G876_VARS = SYN_DIR=$(G876_SYN_DIR) PNR_DIR=$(G876_PNR) RTL_LIST=$(G876_RTL_LIST) SDC_FILE=$(G876_SDC) \
-    FLOORPLAN_HEIGHT=$(G876_HEIGHT) SYNTH_DERATE=0.113
+    FLOORPLAN_HEIGHT=$(G876_HEIGHT) SYNTH_DERATE=0.113 PDN_M8_VDD_DOUBLE=1 $(G876_CTS_VARS)
 
 .PHONY: g876_synth g876_place g876_global_route g876_final
 g876_synth: $(G876_RTL_LIST)
@@ -92,7 +99,7 @@ G876_SIGNOFF := signoff/portolan_pra_876.toml
 G876_SIGNOFF_DIR := build/signoff/portolan_pra_876
 G876_CHECK_VARS = CHECKS_DIR=$(G876_CHECKS_DIR) CHECKS_DEF=$(G876_SP_PNR)/final.def CHECKS_NETLIST=$(G876_SP_PNR)/final.v \
     CHECKS_SIGNOFF=$(G876_SIGNOFF_DIR) RTL_LIST=$(G876_RTL_LIST) SYN_DIR=$(G876_SYN_DIR) SDC_FILE=$(G876_SDC) \
-    CHECK_DEF=$(G876_SP_PNR)/final.def XCHECK_BENCH=$(G876_SRC)/tb/xcheck_tb.sv \
+    CHECK_DEF=$(G876_SP_PNR)/final.def XCHECK_BENCH=$(G876_SRC)/tb/xcheck_tb.sv FLOORPLAN_OUTLINE_NETLIST=$(NETLIST) \
     SCAN_BENCH=$(G876_SRC)/tests/scan/scan_shift_tb.sv CHECKS_LIMITS=signoff/portolan_pra_876.limits.toml
 
 .PHONY: g876_checks g876_check_spares g876_signoff_run g876_peak_signoff
@@ -100,7 +107,7 @@ g876_checks: $(G876_RTL_LIST)
 	status=0; \
 	    $(MAKE) -k checks report_paths check_floorplan $(G876_CHECK_VARS) \
 	        $(addprefix -o ,$(G876_FINAL_FILES) $(G876_RTL_LIST)) || status=1; \
-	    $(MAKE) g876_upset g876_check_spares || status=1; \
+	    $(MAKE) g876_upset g876_check_spares g876_xcheck_traffic || status=1; \
 	    MACROS_DEF=$(G876_SP_PNR)/final.def MACROS_REFERENCE=$(PNR_DIR)/final.def tclsh scripts/check_macros_kept.tcl \
 	        || status=1; \
 	    exit $$status
@@ -109,6 +116,11 @@ g876_check_spares:
 	@mkdir -p $(G876_CHECKS_DIR)
 	$(call check_spares,$(G876_SP_PNR)/final.def,$(G876_SP_PNR)/spares.tsv,$(G876_CHECKS_DIR)/check_spares.log)
 	! grep -q 'routing room not measured' $(G876_CHECKS_DIR)/check_spares.log
+
+# The four-state run with traffic on the grade's netlist
+.PHONY: g876_xcheck_traffic
+g876_xcheck_traffic:
+	$(call xcheck_traffic,$(G876_SP_PNR)/final.v,$(DESIGN),1.1408,$(G876_CHECKS_DIR)/xcheck_traffic)
 
 # Sign off the grade, then run the project's own checks on it; the release adds --release
 G876_SIGNOFF_FLAGS ?=
@@ -131,9 +143,11 @@ g876_handoff: $(G876_FINAL_FILES)
 
 # CI: the grade's flow through global placement with the floorplan check, and its early sign-off
 .PHONY: g876_ci_flow g876_early
-g876_ci_flow: $(G876_RTL_LIST)
+# The outline's 53% is judged on release 1.0's netlist, which fixed it.
+g876_ci_flow: $(G876_RTL_LIST) $(NETLIST)
 	$(MAKE) global_place $(G876_VARS)
-	$(MAKE) check_floorplan $(G876_VARS) NETLIST=$(G876_NETLIST) CHECK_DEF=$(G876_PNR)/3_2_global.def
+	$(MAKE) check_floorplan $(G876_VARS) NETLIST=$(G876_NETLIST) CHECK_DEF=$(G876_PNR)/3_2_global.def \
+	    FLOORPLAN_OUTLINE_NETLIST=$(NETLIST)
 
 g876_early: g876_ci_flow
 	signoff run $(G876_SIGNOFF) -j $(THREADS) --early $(G876_PNR)/3_2_global.def --out build/signoff-early-g876

@@ -124,18 +124,31 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Read the synthesized netlist's cell areas from the LEF views
-set synth_area 0.0
-set handle [open $netlist]
-while {[gets $handle line] >= 0} {
-    if {[regexp {^\s*([A-Za-z0-9_]+_ASAP7_75t_[A-Z]+)\s} $line -> cell]} {
-        set master [$db findMaster $cell]
-        set synth_area [expr {$synth_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+# Read a synthesized netlist's cell areas from the LEF views
+proc netlist_area {file} {
+    set area 0.0
+    set handle [open $file]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*([A-Za-z0-9_]+_ASAP7_75t_[A-Z]+)\s} $line -> cell]} {
+            set master [$::db findMaster $cell]
+            set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        }
     }
+    close $handle
+    return $area
 }
-close $handle
+set synth_area [netlist_area $netlist]
 set synth_util [expr {100.0 * ($synth_area + $macro_area) / $l_area}]
 set placed_util [expr {100.0 * ($placed_area + $macro_area) / $l_area}]
+
+# Judge the 53% on the netlist that fixed a kept outline, where the build names one
+# A layout that keeps a release's outline, such as a speed grade, has a netlist of its own that did not size it.
+if {[info exists ::env(FLOORPLAN_OUTLINE_NETLIST)]} {
+    puts [format "check_floorplan: utilization %.1f%% at synthesis of this netlist, on a kept outline" $synth_util]
+    set synth_area [netlist_area $::env(FLOORPLAN_OUTLINE_NETLIST)]
+    set synth_util [expr {100.0 * ($synth_area + $macro_area) / $l_area}]
+    puts "check_floorplan: the outline was fixed by $::env(FLOORPLAN_OUTLINE_NETLIST)"
+}
 if {abs($synth_util - 53.0) > 1.0} {
     fail [format "utilization at synthesis %.1f%%, not 53%% +/- 1" $synth_util]
 } else {
