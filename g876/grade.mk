@@ -151,3 +151,9 @@ g876_ci_flow: $(G876_RTL_LIST) $(NETLIST)
 
 g876_early: g876_ci_flow
 	signoff run $(G876_SIGNOFF) -j $(THREADS) --early $(G876_PNR)/3_2_global.def --out build/signoff-early-g876
+
+# Picture of the grade's layout for the README
+.PHONY: g876_picture
+g876_picture: $(G876_FINAL_FILES)
+	PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" $(MAKE) picture PNR_DIR=$(G876_SP_PNR) PICTURE_DEF=$(G876_SP_PNR)/final.def \
+	    PICTURE_PNG=doc/$(DESIGN)_876.png $(addprefix -o ,$(G876_FINAL_FILES))

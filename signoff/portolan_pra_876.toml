@@ -15,6 +15,12 @@ start = "build/eco2/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the grade's slice takes release 2.3's place in the chip, so its outline, ports, pin shapes and pin order stay as they are"
 
+# The clock's mean arrival at the registers stays within 20 ps of release 2.3's 0.190 ns at SS, so that a chip that
+# clocks its slices for release 2.3 keeps its port timing
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.210
+
 # The two row-sum mutants that survived release 1.0, planted in the grade's copy, must still fail the bench
 [[fault]]
 patch = "tests/cases/faults/g876_row_sum_tail_add.patch"
