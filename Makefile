@@ -67,6 +67,7 @@ include g876/grade.mk
 include g876/halt_tb.mk
 include scripts/xcheck_traffic.mk
 include tests/compare/grade_compare.mk
+include scripts/mtbf.mk
 
 $(PNR_DIR)/%.def $(PNR_DIR)/%.v: $(PNR_DIR)/%.odb ;
 
@@ -167,16 +168,19 @@ signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(POWER_SO
 	    $(MAKE) g876_peak_signoff || status=1; \
 	    $(MAKE) halt_tb_runs halt_tb_fails || status=1; exit $$status
 
-# Release 2.3: ECO 2 on both blocks' release 2.2 layouts. Release 2.1's three layouts are built from the RTL, two at
-# a time, then each block's spares and its ECO 2 layout; both ECO 2 layouts are signed off with the release bars and
-# the project's own checks, one after the other, since each run takes up to 25 GB. The kept DEFs are compared last.
+# Release 2.4: the 876.56 MHz grade of the seven-lane block beside release 2.3's ECO 2 layouts. Release 2.1's three
+# layouts and the grade's are built from the RTL, three at a time, then each block's spares and its ECO 2 layout; both
+# ECO 2 layouts and the grade are signed off with the release bars and the project's own checks, one after the other,
+# since each run takes up to 25 GB, and the grade's busiest stretch is judged. The kept DEFs are compared last.
 .PHONY: release release_layouts released_defs released_defs_fails
 release:
-	$(MAKE) -j 2 release_layouts
+	$(MAKE) -j 3 release_layouts g876_layout
 	$(MAKE) -j 2 sp_layout l8sp_layout
 	$(MAKE) -j 2 eco2_layout l8eco2_layout eco2_synth l8eco2_synth
 	$(MAKE) eco2_signoff_run ECO2_SIGNOFF_FLAGS=--release; status=$$?; \
 	    $(MAKE) l8eco2_signoff_run ECO2_SIGNOFF_FLAGS=--release || status=1; \
+	    $(MAKE) g876_signoff_run G876_SIGNOFF_FLAGS=--release || status=1; \
+	    $(MAKE) g876_peak_signoff || status=1; \
 	    $(MAKE) released_defs || status=1; exit $$status
 
 release_layouts: $(ECO_PNR)/final.gds $(ECO_PNR)/final.def $(ECO_PNR)/final.v $(ECO_NETLIST) $(POWER_SOURCES) $(BUMP_RULE) \
@@ -187,7 +191,7 @@ l8_layout_for_release: $(L8_RTL_LIST)
 	$(MAKE) l8_layout
 	$(MAKE) l8_power_sources
 
-# The released layouts, release 2.3's ECO 2 layouts among them, are rebuilt byte for byte
+# The released layouts, release 2.3's ECO 2 layouts and the grade's among them, are rebuilt byte for byte
 RELEASED_DEFS := runs/released_defs.md5
 released_defs:
 	md5sum -c $(RELEASED_DEFS)

@@ -14,6 +14,21 @@ portolan_pra,setup_slack_ns,0.02788
 portolan_pra,synth_cells,50599
 portolan_pra,timed_endpoints,43574
 portolan_pra,wire_length_um,377482
+portolan_pra_876,bench_first_fill_cycles,22
+portolan_pra_876,bench_orders_per_lane_cycle,1
+portolan_pra_876,cell_area_um2,9904.72
+portolan_pra_876,core_area_um2,23609.5
+portolan_pra_876,die_area_um2,24984.7
+portolan_pra_876,excepted_endpoints,3554
+portolan_pra_876,exceptions,10
+portolan_pra_876,hold_slack_ns,0.006846
+portolan_pra_876,max_delays_ns,1.1408
+portolan_pra_876,period_ns,1.1408
+portolan_pra_876,power_mw,50.285
+portolan_pra_876,setup_slack_ns,0.028247
+portolan_pra_876,synth_cells,53064
+portolan_pra_876,timed_endpoints,44118
+portolan_pra_876,wire_length_um,390164
 portolan_pra_eco1,bench_first_fill_cycles,22
 portolan_pra_eco1,bench_orders_per_lane_cycle,1
 portolan_pra_eco1,cell_area_um2,9870.27
