@@ -157,3 +157,8 @@ g876_early: g876_ci_flow
 g876_picture: $(G876_FINAL_FILES)
 	PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" $(MAKE) picture PNR_DIR=$(G876_SP_PNR) PICTURE_DEF=$(G876_SP_PNR)/final.def \
 	    PICTURE_PNG=doc/$(DESIGN)_876.png $(addprefix -o ,$(G876_FINAL_FILES))
+
+# Power breakdown and hot leakage of the grade's sign-off run, with the macro estimate of its clock
+.PHONY: g876_power_report
+g876_power_report:
+	$(MAKE) power_report BREAKDOWN_RUN=$(G876_SIGNOFF_DIR) BREAKDOWN_DEF=$(G876_SP_PNR)/final.def BREAKDOWN_MACRO_MW=3.27

@@ -4,6 +4,7 @@ BREAKDOWN_RUN ?= build/signoff/$(DESIGN)
 BREAKDOWN_DEF ?= $(PNR_DIR)/final.def
 BREAKDOWN_DIR ?= build/power_report/$(notdir $(BREAKDOWN_RUN))
 BREAKDOWN_OPENROAD := openroad -no_splash -exit -threads 4
+BREAKDOWN_MACRO_MW ?= 3.0
 
 .PHONY: power_breakdown hot_leakage power_report power_report_fails
 
@@ -12,7 +13,8 @@ power_report: power_breakdown hot_leakage
 # Tabulate the run's power by group, unit and kind of cell
 power_breakdown:
 	@mkdir -p $(BREAKDOWN_DIR)
-	python3 scripts/power_breakdown.py $(BREAKDOWN_RUN) --output $(BREAKDOWN_DIR)/breakdown.rst
+	python3 scripts/power_breakdown.py $(BREAKDOWN_RUN) --macro-estimate-mw $(BREAKDOWN_MACRO_MW) \
+	    --output $(BREAKDOWN_DIR)/breakdown.rst
 
 # Take the layout's leakage at the slow and typical corners with the run's activity, and add its tables
 hot_leakage:
@@ -21,7 +23,7 @@ hot_leakage:
 	    LEAKAGE_TABLE=$(BREAKDOWN_DIR)/leakage.tsv $(BREAKDOWN_OPENROAD) scripts/hot_leakage.tcl \
 	    > $(BREAKDOWN_DIR)/hot_leakage.log 2>&1; status=$$?; grep '^hot_leakage' $(BREAKDOWN_DIR)/hot_leakage.log; \
 	    test $$status -eq 0 && grep -q '^hot_leakage: wrote' $(BREAKDOWN_DIR)/hot_leakage.log
-	python3 scripts/power_breakdown.py $(BREAKDOWN_RUN) --leakage $(BREAKDOWN_DIR)/leakage.tsv \
+	python3 scripts/power_breakdown.py $(BREAKDOWN_RUN) --macro-estimate-mw $(BREAKDOWN_MACRO_MW) --leakage $(BREAKDOWN_DIR)/leakage.tsv \
 	    --output $(BREAKDOWN_DIR)/power_report.rst
 
 # Run $(2), which must fail, into $(BREAKDOWN_CASES)/$(1).log, and find $(3) there
