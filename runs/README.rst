@@ -25,6 +25,10 @@ those two layouts (``portolan_pra_eco2``, ``portolan_pra_l8_eco2``), and run
 the changed nets' global route, and their DRC count is sign-off's routing
 check, since the ECO route session's own count (622 and 636) is of a
 database in which served pins are off their nets and kept wire is pins.
+Runs 33 to 35 are the 876.56 MHz grade of ``portolan_pra``
+(``portolan_pra_876``), at a period of 1,140.8 ps, where every other row is
+at 1,241.2 ps; rows 35A to 35D give the flow's own slack on the routed
+trial layouts.
 
 ===  ======================  =============  ======  =======  ====  ========  =========  ==========
 run  change                  stage reached  WNS     TNS      hold  overflow  DRC count  area (um²)
@@ -77,6 +81,19 @@ run  change                  stage reached  WNS     TNS      hold  overflow  DRC
 29   ECO 2 on the 2.2        sign-off       +21.7   0        +7.5  0         0          14,104
      derivative
 32   release build, e89ed7d  sign-off       +21.7   0        +7.5  0         0          14,104
+33a  876.56 MHz grade,       global route   +20.8   0        +5.1  1         not run    not kept
+     release 2.3's RTL
+33b  derate given to         global route   +14.2   0        +5.1  1         not run    not kept
+     synthesis
+34a  first grade layout      sign-off       +27.4   0        +7.1  1         0          12,535
+35A  grid trial, M8 in       routed         +18.7   0        +5.1  1         not run    not kept
+     three sets
+35B  as 35A, planned tree    routed         +21.0   0        +5.1  1         not run    not kept
+35C  as 35B, no synthesis    routed         +20.4   0        +5.1  1         not run    not kept
+     derate
+35D  M8 as one set of VSS,   routed         +19.9   0        +5.1  1         not run    not kept
+     VDD, VDD
+34   the grade's layout      sign-off       +28.2   0        +6.8  1         0          12,513
 ===  ======================  =============  ======  =======  ====  ========  =========  ==========
 
 The bar at placement is −62 ps (5% of the period). Runs 04 and 05 took in
@@ -191,3 +208,12 @@ describes. Each run that decided something has a record beside this table:
   to run 29's and signed off with ``--release``, the own checks and mask
   lists, both hand-offs and CI, in ``32_release.rst``. Its row gives the
   derivative, and its seven-lane layout gives run 29a's figures.
+- Run 33, baseline of the 876.56 MHz grade: release 2.3's RTL at the new
+  clock, with and without the derate in synthesis, and the 24 failing
+  classes of the first, in ``33_grade_baseline.rst``.
+- Run 34, the grade's layout: the first layout's slow tree and floorplan
+  check, the planned SLVT tree, and the sign-off of the layout that the
+  grade releases, in ``34_grade_layout.rst``.
+- Run 35, the grade's drop at the busiest stretch: release 2.3's layout at
+  the new clock, the grids tried and the VDD-rich M8, in
+  ``35_grade_grid.rst``.
