@@ -265,6 +265,19 @@ command                 objects                           modes      reason
 The configuration holds the longest ``set_max_delay`` to 1.2412 ns
 (``max_delay_ns``).
 
+The 876.56 MHz grade
+--------------------
+
+The grade's top file, ``constraints/portolan_pra_876.sdc``, sets
+``func_period`` to 1140.8 ps and reads ``portolan_pra.sdc``. The core clock's
+functional period and the crossing and reset-pin bound come from
+``func_period`` (1241.2 ps where no grade sets it), so every exception above
+holds at the grade with 1140.8 ps in place of 1241.2 ps: the faster clock then
+gives 2 × 1140.8 = 2281.6 ps before held data is captured, which still covers
+one core period of bound. Port budgets, drivers, loads, the grade and the
+transition limits do not change, since they are the neighbours' times and
+the kit's. The grade's plan (:doc:`speed_grade_876`) gives the rest.
+
 Checking the constraints
 ------------------------
 
