@@ -67,6 +67,7 @@ include g876/grade.mk
 include g876/halt_tb.mk
 include scripts/xcheck_traffic.mk
 include tests/compare/grade_compare.mk
+include scripts/mtbf.mk
 
 $(PNR_DIR)/%.def $(PNR_DIR)/%.v: $(PNR_DIR)/%.odb ;
 
