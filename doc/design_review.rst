@@ -409,12 +409,14 @@ H1     The spliced layouts break routing rules in    high        The trim remove
        under the minimum area where their lower                  shown to the router as obstructions.
        branch was trimmed, and new vias too close
        to kept cuts that the router cannot see.
-H2     The halt's bound at the ports fails for a     medium      The interface names the case: edge *W* then comes  document; no run covers it, and
-       ``CONTROL`` write whose setup phase is                    up to 14 ``clk`` cycles after the first access     the bench's bound check does not
-       sampled in the first two ``apb_clk`` edges                edge, and still 16 before ``apb_pready``.          take the case (a listed weakness
-       after ``apb_rst_n`` rises: edge *W* comes up                                                                 of the bench patch)
-       to 13 ``clk`` edges after the first access
-       edge.
+H2     The halt's bound at the ports fails for a     medium      The interface names the case: edge *W* then comes  the grade's halt run with
+       ``CONTROL`` write whose setup phase is                    up to 14 ``clk`` cycles after the third            ``+apb_reset_sweep`` (bench patch
+       sampled in the first two ``apb_clk`` edges                ``apb_clk`` edge after the rise, where the slave   ``g876/halt_tb.patch``), at both
+       after ``apb_rst_n`` rises: edge *W* comes up              takes the transfer, and still 16 before            periods (``make halt_tb_runs``);
+       to 13 ``clk`` edges after the first access                ``apb_pready``. A first wording counted from the   release 2.3's bench does not take
+       edge.                                                     first access edge, which a setup phase at the      the case
+                                                                 first edge after the rise misses by 6 to 8
+                                                                 (speed grade review).
 H3     Both first ECO 2 sign-off runs judged         medium      Both layouts were rebuilt once and signed off      run 29's sign-off runs
        layouts that were rewritten while they ran.               from the start on the settled layouts.
 H4     A stuck-at on the high address bits of the    low         The profiles run writes and reads the seven        the bench's profiles run
@@ -424,9 +426,11 @@ H4     A stuck-at on the high address bits of the    low         The profiles ru
                                                                  0x19C.
 H5     The four-state reset check runs on the RTL    low         Both ECO 2 netlists now run it on the kit's RVT    ``eco2_xcheck_netlist``,
        alone, so the hand-made gates are never                   models, less ``scan_out``, with a bad case. Its    ``l8eco2_xcheck_netlist`` and
-       simulated in four states.                                 bench offers no aggressor and no APB transfer,     ``eco2_xcheck_netlist_fails``
-                                                                 so an unknown ``HALT`` reaches no output there;
-                                                                 that part stays open.
+       simulated in four states.                                 bench offers no aggressor and no APB transfer,     ``eco2_xcheck_netlist_fails``;
+                                                                 so an unknown ``HALT`` reaches no output there.    ``eco2_xcheck_traffic``,
+                                                                 A four-state run with traffic (an update,          ``l8eco2_xcheck_traffic``,
+                                                                 aggressors, ``CONTROL`` and profile accesses)      ``g876_xcheck_traffic`` and
+                                                                 now runs on both ECO 2 netlists and the grade's.   ``eco2_xcheck_traffic_fails``
 H6     The plan cites the floorplan for free-track   low         The plan now gives the spare check's counts of     document
        counts that it does not give, and does not                run 25 and says that a change walks long signals
        say that a change walks past the 20 um                    across clusters, with the farthest gate.
@@ -444,3 +448,81 @@ unused inputs on ties and no functional net on a tie; no cell moved or
 resized; chain 6 one flop longer on each block; hold with no buffer (at
 least 9.56 and 29.29 ps on the ``HALT`` flop's scan input); and no mask above
 M4 changed.
+
+Speed grade 876.56 MHz
+----------------------
+
+The plan of the 876.56 MHz grade (:doc:`speed_grade_876`) was reviewed by a
+reviewer who had no part in it and who read the requirements, the plan, the
+specification, the interface, the constraints, the flow and the grade's
+first layout and sign-off run (run 34). The reviewer worked the cases below
+through them with the project's own scripts, read-only. Findings J1 to J10
+follow; the prefix J is new to this review.
+
+=====  ============================================  ==========  =================================================  ==================================
+id     failing case                                  severity    fix, or reason for none                            covered by
+=====  ============================================  ==========  =================================================  ==================================
+J1     The busiest stretch's drop fails on the kept  high        M8 is laid as VSS, VDD, VDD every 9 um, one strap  ``make g876_peak_signoff`` (run
+       grid: release 2.3's layout at the grade's                 set, since M8 is at its widest strap and the VDD   35)
+       clock and window reads 2.0996% on VDD (14.7               bumps stand farther from the north-west macros
+       mV at the row header), 1.9317% × 69.985 /                 than the VSS bumps. The grade reads 1.83% on VDD
+       64.39 mW.                                                 and 1.52% on VSS at the busiest stretch.
+J2     The tree is 79 ps slower at SS and 33 ps      high        The tree is built from planned SLVT buffers        sign-off's ``clock_latency_ns``
+       slower at FF than release 2.3's (269.4                    (clusters of 30 within 50 um, priced on M5), and   with the goal of the grade's
+       against 190.2 ps mean arrival): the tree                  the grade's configuration bounds the mean arrival  configuration (run 34)
+       builder picked RVT and LVT buffers, so a                  at SS to 0.210 ns. The grade reads 194.4 ps at SS
+       chip clocked for release 2.3 loses that time              and 120.9 ps at FF.
+       at the ports, by a different amount at each
+       corner.
+J3     The floorplan check fails on the grade:       medium      The check judges the 53% on the netlist that       ``make g876_checks`` and
+       utilization at synthesis 54.2% against 53                 fixed a kept outline (release 1.0's, 53.0%)        ``make g876_ci_flow``;
+       ± 1, and chains 0, 1 and 6 miss their                     and prints the grade's own figure; its clock       ``check_floorplan_fails``
+       domain, since eight planner flops are                     trace passes clock inverters.
+       clocked through a CKINVDC pair.
+J4     A stage between row issue and packing         medium      The plan says so: such a stage needs a ninth       bench figures
+       also costs throughput: with eight fill                    buffer entry. The grade adds no stage.             ``orders_per_lane_cycle`` and
+       buffer entries one row a cycle holds seven                                                                   ``first_fill_cycles``
+       reservations, and eight give 0.889 order
+       slots a lane and cycle.
+J5     The plan gives no mean time between           medium      ``make mtbf`` measures tau by transistor-level     ``make mtbf``, ``make mtbf_fails``
+       failures for the core-side synchronizers;                 runs on the kit's cells: 23.1 ps at SS 100 C
+       with 948.4 ps of resolution time, 40 MHz                  with aging, T0 6.5 ps, t_r 930.8 ps, 33.3 MHz of
+       of request toggles and a 20 ps window, a                  toggles: 2.98e12 s a block, 786 × ten years for
+       chip of 12 slices meets ten years only for                twelve slices. A cooler die raises tau (30 ps
+       a resolution constant of 26.7 ps or less.                 at 25 C), which stays open.
+J6     The RTL reserve misses the classes that set   low         The reserve is ordered by sign-off's worst         the plan; sign-off's slack
+       the period at sign-off (division by 100                   classes, and the plan's statements on macros,
+       +27.4 ps, prefix sums +35.2, clip +42.6),                 wire and the logic budget are corrected. None of
+       and three statements of the plan are                      the reserve was needed.
+       wrong (macro paths, wire, 1,063 ps of
+       logic).
+J7     A reserve fix moves a register by hand: a     low         The plan gives each moved register its new         the plan; no reserve fix was used
+       wrong stage qualifier (``stage_top[2]``                   cycle's qualifier and proves each changed module
+       for ``[1]``) skips the top slice on the                   equal to release 2.3's in every cycle after a
+       first row of a pass (10, 500, 500 with a                  reset before the bench.
+       cap of 1,000 and 600 no longer gives 10,
+       295, 295).
+J8     The grade is outside ``make signoff`` and     medium      Both now take it: layout, sign-off, own checks,    ``make signoff``, ``make ci``
+       CI.                                                       peak run and halt runs, and in CI the flow
+                                                                 through global placement, the floorplan check
+                                                                 and the early sign-off.
+J9     "Bounds stand at any period" is false for     low         The plan and the interface state it: the case      the halt run with
+       the case after an APB reset: it holds one                 holds one ``apb_clk`` period, and the bound holds  ``+apb_reset_sweep`` at both
+       ``apb_clk`` period, 9 ``clk`` edges here, so              for a ``clk`` period of 1.111 ns or more.          periods
+       *W* reaches exactly 14, and 15 below 1.111
+       ns.
+J10    The clock slew check times every layout       low         The check takes the build's constraints and        ``make g876_checks``; run 33
+       with the 1,241.2 ps constraints and                       limits; run 33 is recorded; the plan notes the
+       release 1.0's limits; the plan cites a run                bench's 1.141 ns.
+       record that was not written; the bench
+       runs at 1.141 ns.
+=====  ============================================  ==========  =================================================  ==================================
+
+The reviewer also found holding: setup at SS +27.4 ps on run 34 (release 2.3
++21.0); the clip's one-cycle loops at +63.6 and +73.7 ps; the crossing bounds
+with at least 920 ps of slack; ``HALT``'s normal case at 5 of 6 edges and
+17.5 cycles before ``apb_pready``; hold at FF +7.1 ps; clock slew 45.6 and
+35.2 ps; 98.6% of the trunk on M6 and M7; 65.6% placed utilization; 10.4%
+SLVT; every cell within 19.25 um of a full spare cluster; the die and every
+pin equal to release 2.3's; port budgets with at least 137 ps to spare; and
+the hand-off load at the grade's period.

@@ -159,3 +159,34 @@ reset takes one ``apb_clk`` period more, which holds 9 ``clk`` edges at this
 grade, so *W* reaches exactly the bound of 14 in the worst phase. The bound
 holds while one ``apb_clk`` period holds at most 9 ``clk`` periods, that is
 for a ``clk`` period of 1.111 ns or more.
+
+Synchronizers
+-------------
+
+A shorter period leaves less time for the first stage of a core-side
+synchronizer to resolve. ``make mtbf`` measures each stage cell's resolution
+constant (tau) and window (T0) by transistor-level runs on the kit's cell
+netlists, takes each synchronizer's resolution time from the grade's layout,
+and computes MTBF = exp(t_r / tau) / (T0 × f_clk × f_data). At SS 0.63 V
+100 C, with the 6% aging on tau and on the stages' delays:
+
+=================================  ==============  ==============  ==============
+figure                             request         core reset      APB side (3)
+                                   synchronizer    synchronizer
+=================================  ==============  ==============  ==============
+stage cell, tau, T0                SDFHx1 RVT,     SDFHx1 RVT,     SDFHx1, SDFHx2
+                                   23.1 ps,        23.1 ps         RVT
+                                   6.5 ps
+resolution time                    930.8 ps        933.5 ps        9,785 ps or more
+data toggles                       33.3 MHz        2 Hz (assumed)  33.3 MHz, 2 Hz
+MTBF at 876.56 MHz                 2.98e12 s       5.6e19 s        over 1e174 s
+MTBF at 805.66 MHz                 2.56e14 s       4.8e21 s        the same
+=================================  ==============  ==============  ==============
+
+The request toggles at most twice in six ``apb_clk`` cycles, since each level
+holds for three. The block reaches 2.98e12 s, 9,400 times the ten-year duty,
+and a chip of twelve slices 786 times. The figure falls fast as the die cools,
+because tau grows: at 25 C the same request synchronizer under back-to-back
+APB transfers reaches about a year, and SLVT stage cells keep tau near 8 ps
+even at 0 C. The grade keeps release 2.3's cells, which sign-off's corner
+judges, and the integration notes state the cold case.

@@ -1,5 +1,5 @@
 Run 35: the grade's drop at the busiest stretch, and the grid that holds it
-=========================================================================
+===========================================================================
 
 Release 2.3's seven-lane layout kept 0.07 points of the 2% drop limit on VDD
 at the busiest stretch of bank reads (run 28). Dynamic power and the macro
