@@ -107,7 +107,8 @@ Fixes, in the order tried
    reservations today, and eight would give 8 rows in 9 cycles (0.889 order
    slots a lane and cycle). Such a stage needs a ninth buffer entry.
 #. Threshold voltage: repair swaps cells to SLVT by slack, cone by cone, up
-   to the 35% bar. Hot leakage is reported against release 2.3.
+   to the 35% bar. The grade ends at 10.5% SLVT (release 2.3 9.4%), and its
+   leakage at SS 100 C is 2.188 mW against release 2.3's 2.119 mW.
 #. Floorplan: the macros keep release 2.3's places. The outline and pins
    are kept for the chip, and no class needs a macro moved.
 
