@@ -87,7 +87,7 @@ Fixes, in the order tried
    33 ps longer at FF than release 2.3's (run 34). A chip that clocks its
    slices for release 2.3 would lose that time at the ports.
 #. RTL, held in reserve for a class that still fails after routing, worst
-   class first at sign-off: the division by 100 (+27.4 ps on run 34), the
+   class first at sign-off: the division by 100 (+27.4 ps on the first layout, run 34a), the
    prefix sums (+35.2 ps), the write-back's row sums (+38.6 ps), the clip
    (+42.6 ps), the lanes' first multiply stage (+44.1 ps) and the planner's
    numerator (+57.9 ps). Each fix is a precomputation that adds no cycle:
