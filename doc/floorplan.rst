@@ -874,3 +874,19 @@ from each core M6 strap, over each macro of the north row, with vias to the
 macro grid's M5 and M7 straps. That doubles the crossings through which the
 macros draw current, at the cost of about 80 of the 525 M6 tracks over each macro (run
 26). The derivative reads 1.38% and keeps its grid.
+
+Speed grade 876.56 MHz
+----------------------
+
+The 876.56 MHz grade keeps this floorplan whole: outline, notch, pins, macro
+places and orientations, channels, rows and the grid's M1, M2 and M5 to M7
+straps with release 2.2's M6 straps over the north macro row. Two things
+differ, and the grade's plan (:doc:`speed_grade_876`) gives their reasons.
+The clock tree is built from SLVT buffers in clusters of 30 sinks within
+50 um, priced on M5, as for the recovered derivative. M8 is laid as VSS,
+VDD, VDD every 9 um in place of VSS, VDD every 6 um, because at the grade's
+clock the busiest stretch drew 2.10% on VDD at the header, M8 carries that
+current across the north row and is already at its widest strap, and the
+VSS bumps stand beside the header. M9, which meets the bumps, stays as it
+is. ``PDN_M8_VDD_DOUBLE`` selects that M8 in ``flow/pdn.tcl``, and
+``g876/grade.mk`` sets it with the tree's variables.
