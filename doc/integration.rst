@@ -692,3 +692,68 @@ and the trees are otherwise release 2.2's. The timing views are written anew
 from the ECO layouts with the same file names; the APB ports see the new
 register in their read path. The ``HALT`` flop joins chain 6 of each slice,
 which grows by one flop, so the chip's patterns for that chain change.
+
+Release 2.4
+-----------
+
+Release 2.4 adds the 876.56 MHz grade of the seven-lane slice,
+``portolan_pra`` at a ``clk`` of 876.5625 MHz (1,140.8 ps), for a chip of
+the faster grade (:doc:`speed_grade_876`). Its function, ports, registers,
+cell name, outline, notch, pins, pin order, macro places, supply pins and
+bump phase are release 2.3's, so a chip of the faster grade places the
+slice where it placed release 2.3's and applies the same bump placement
+rule. The layout is new: cells, nets, spares and every mask differ from
+release 2.3's, and the hand-off views carry the same file names in
+``build/g876/handoff/``. The eight-lane derivative is not yet at this grade:
+``portolan_pra_l8`` stays at release 2.3 and 805.66 MHz, so a chip of the
+faster grade carries only seven-lane slices.
+
+Clocks and timing views
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Clock the slice at 876.5625 MHz and keep ``apb_clk`` and the scan shift clock
+at 100 MHz. The port budgets are those of the other sections in nanoseconds,
+since the neighbours' times do not shrink with the period: aggressor 500 ps
+and book update 560 ps in, fills 435 ps out, APB 4.0 ns each way. The timing
+views are written from the grade's constraints at 1,140.8 ps. The tree is
+built from SLVT buffers and its mean arrival at the registers is 194.4 ps at
+SS and 120.9 ps at FF, against release 2.3's 190.2 ps and 117.1 ps, so the
+offsets for balancing release 2.3's slice hold within 4.2 ps; the grade's
+sign-off bounds the arrival at SS to 210 ps. ``make g876_handoff`` loads the
+slice into the small chip at the grade's period, where every pin binds at
+both corners.
+
+A ``CONTROL`` write whose setup phase falls in the first two ``apb_clk``
+edges after ``apb_rst_n`` rises takes effect at most 14 ``clk`` cycles after
+the third ``apb_clk`` edge after the rise. At this grade that bound is met
+exactly in the worst phase, and a faster ``clk`` than 1.111 ns would break
+it (:doc:`interface`, section "Trading halt").
+
+Power
+~~~~~
+
+Power and drop on the sustained workload and over the busiest stretch of
+bank reads at the grade's clock, with each macro at 3.27 mW beyond its
+Liberty figure (3 mW scaled with the clock), so these are estimates:
+
+=========================  ========  ========  ==========================  =======================
+slice                      average   busiest   drop at busiest, VDD / VSS  of which macro estimate
+=========================  ========  ========  ==========================  =======================
+``portolan_pra``, 2.4      50.29 mW  69.33 mW  1.83% / 1.52%               29.4 mW
+``portolan_pra``, 2.3      46.71 mW  64.39 mW  1.93% / 1.12% (2.2)         27 mW
+12 × ``portolan_pra``,     603.4 mW  832.0 mW  --                          353 mW
+2.4
+=========================  ========  ========  ==========================  =======================
+
+At 0.70 V twelve slices of the grade draw up to 1.19 A when all of them walk
+a full level at once. The grade lays its M8 as VSS, VDD, VDD every 9 um to
+hold the drop at the busiest stretch with release 2.3's bumps; its M9, which
+meets the bumps, is release 2.3's.
+
+Scan
+~~~~
+
+The grade has eight chains, seven on ``clk`` (1,458 flops each, the last
+1,456) and one on ``apb_clk`` (82 flops), with its 82 spare flops off the
+chains. The chains are new, so the chip's patterns for the grade are written
+from its scan report (``portolan_pra_scan.txt``).

@@ -94,6 +94,7 @@ run  change                  stage reached  WNS     TNS      hold  overflow  DRC
 35D  M8 as one set of VSS,   routed         +19.9   0        +5.1  1         not run    not kept
      VDD, VDD
 34   the grade's layout      sign-off       +28.2   0        +6.8  1         0          12,513
+37   release build, d84d314  sign-off       +28.2   0        +6.8  1         0          12,513
 ===  ======================  =============  ======  =======  ====  ========  =========  ==========
 
 The bar at placement is −62 ps (5% of the period). Runs 04 and 05 took in
@@ -217,3 +218,10 @@ describes. Each run that decided something has a record beside this table:
 - Run 35, the grade's drop at the busiest stretch: release 2.3's layout at
   the new clock, the grids tried and the VDD-rich M8, in
   ``35_grade_grid.rst``.
+- Run 36, DRC on the grade's layout: 29 draws of sign-off's windows with
+  seeds counted from 1, 192 of the 224 squares that hold shapes, square 8:12
+  among them, in ``36_drc_grade.rst``. It built no layout, so it has no row.
+- Run 37, release build of 2.4 from d84d314: ``make release`` in a fresh
+  clone, all three released layouts signed off with ``--release``, the
+  grade's layout equal to run 34's, in ``37_release.rst``. Its row gives the
+  grade.

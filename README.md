@@ -1,24 +1,28 @@
 # Portolan-PRA
 
-Release 2.3 adds ECO 2 to both blocks of release 2.2, in metal alone: a
-`CONTROL` register at 0x11C whose `HALT` bit stops a slice from taking
-aggressors, as a circuit breaker for one product group, and `REVISION` 2.
-The change is made on release 2.2's spare cells; every cell of release 2.2,
-fill included, keeps its master and place, and only V1, M2, V2, M3, V3 and
-M4 change. Both blocks were built and signed off from commit e89ed7d
-(run 32), as the [release notes](doc/release_2.3.rst) show. Release 2.2 was
-built from commit 161dc63 (run 28), release 2.1 from 07ca5cb (run 23),
-release 2.0 from 909d2a6 (run 20), release 1.1 from 4300cb3 (run 18) and
-release 1.0 from 977dacb (run 16), and `make` still builds those layouts
-byte for byte.
+Release 2.4 adds the 876.56 MHz grade of the seven-lane block
+(`portolan_pra_876`): release 2.3's function and RTL laid out anew with `clk`
+at 876.5625 MHz, a period of 1,140.8 ps, on release 2.3's outline, pins and
+supply feed, with the same targets, for a faster grade of the chip. Its
+synthesis times the aged slow corner, its clock tree is built from SLVT
+buffers, and its M8 carries two VDD straps for each VSS strap to hold the
+drop at the busiest stretch; the [plan](doc/speed_grade_876.rst) gives the
+reasons. Release 2.3's two layouts stay in the release beside it, and the
+eight-lane derivative stays at 805.66 MHz. All three layouts were built and
+signed off from commit d84d314 (run 37), as the
+[release notes](doc/release_2.4.rst) show. Release 2.3 was built from commit
+e89ed7d (run 32), release 2.2 from 161dc63 (run 28), release 2.1 from 07ca5cb
+(run 23), release 2.0 from 909d2a6 (run 20), release 1.1 from 4300cb3 (run
+18) and release 1.0 from 977dacb (run 16), and `make` still builds those
+layouts byte for byte.
 
 Portolan-PRA is the split FIFO and pro-rata allocator of a futures matching
 chip, one slice per product group. It holds the resting orders of one group
 in on-chip SRAM and cuts each incoming aggressor into fills, level by level:
 a top-order slice, a lead-market-maker share, a FIFO slice in time order and
 a pro-rata remainder, with the leftover swept FIFO. Each block is built flat
-in ASAP7 at 805.66 MHz and signed off at the aged slow corner and the unaged
-fast corner. `portolan_pra` has seven allocation lanes, nine SRAM macros and
+in ASAP7 at 805.66 MHz, the seven-lane block also at 876.56 MHz, and signed
+off at the aged slow corner and the unaged fast corner. `portolan_pra` has seven allocation lanes, nine SRAM macros and
 896 orders; `portolan_pra_l8` has eight lanes, ten macros and 1,024 orders,
 for a product group with a deeper book, on an outline of its own. Both check
 every row that a pass reads against the row sum in its header (ECO 1,
@@ -31,9 +35,57 @@ straps over the seven-lane block's north macro row. ECO 2
 ([doc/eco_2.rst](doc/eco_2.rst)) takes 47 and 46 of those spares, its
 `HALT` flop among them, and changes the wiring of 95 and 92 nets.
 
-![ECO 2 on portolan_pra_l8: macros in grey, spares in blue with the used ones in red, and the changed nets' routes on M2 (blue), M3 (green), M4 (orange) and their kept wire above](doc/portolan_pra_l8_eco2.png)
+![portolan_pra at 876.56 MHz, routed: the macros of the western leg, signal wire on M1 to M7, and the notch in the north-east](doc/portolan_pra_876.png)
 
 ## Targets and results
+
+### portolan_pra at 876.56 MHz (release 2.4)
+
+Every figure of this table comes from run 37, `make release` in a fresh clone
+of commit d84d314 with an empty build folder and an empty `HOME`, whose
+grade layout equals run 34's byte for byte, unless another run is named.
+
+| target | limit | measured (run 37) | from |
+|---|---|---|---|
+| release 2.3's function, RTL and registers (`REVISION` 2, `CONTROL` with `HALT`) | as specified | met in every run, the halt run with its sweep after an APB reset among them | sign-off `bench` (bench patches of ECO 2 and of the grade) |
+| the grade against release 2.3 at the ports | the same fills in the same order, the same register reads | every output equal in every cycle of all 13 runs (cycle-exact, no latency difference) | `make g876_compare`, own check |
+| netlist equal to the RTL | equal | equal | sign-off `equiv`, `rtl` |
+| setup at SS 0.63 V 100 C, aged, 37 ps uncertainty | slack ≥ 0 at 1140.8 ps | +28.2 ps | sign-off `slack` |
+| hold at FF, 8 ps uncertainty | slack ≥ 0 | +6.8 ps | sign-off `slack` |
+| data transition | ≤ 80 ps | 74.0 ps worst | sign-off `electrical` |
+| clock transition at every tree pin | ≤ 50 ps | 43.6 ps (SS), 30.5 ps (FF) | own check |
+| clock trunk on M6 and M7 | ≥ 95% | 98.61% | own check |
+| SLVT cells | ≤ 35% | 10.5% | own check |
+| port budgets, derates, uncertainty | as specified, in ns | met | sign-off `sdc`, `clocks` |
+| clock mean arrival at SS | ≤ 0.210 ns | 0.194 ns (release 2.3: 0.190) | sign-off `goals` |
+| static IR drop per rail, sustained workload | ≤ 2% | VDD 1.27%, VSS 1.04% (estimate) | sign-off `ir` |
+| static IR drop per rail, busiest stretch | ≤ 2% | VDD 1.83%, VSS 1.52% (estimate) | sign-off `ir`, `portolan_pra_876_peak` |
+| first fill after acceptance | ≤ 24 cycles | 22 | sign-off `goals`, `bench` |
+| order slots per lane and cycle | ≥ 1.0 | 1.0 | sign-off `goals`, `bench` |
+| die area, release 2.3's outline | ≤ 25,000 um² | 24,984.7 um² (193.59 × 129.06 um box) | sign-off `goals`, `placement` |
+| ports, pins, pin order and outline of release 2.3 | kept | kept | sign-off `frozen` |
+| size | about 50,000 instances | 53,064 cells at synthesis, 61,640 placed | sign-off `size`, `placement` |
+| spares: every standard cell within 20 um of a full cluster | all | 41 full clusters, worst cell 19.25 um | own check |
+| routing rules, router's check over the whole die | clean | 0 violations | sign-off `routing` |
+| DRC, kit's deck, every window that holds shapes | no judged marker | 0 judged markers in 192 of the 224 squares that hold shapes, 29 draws; 32 edge squares not drawn | sign-off `drc`, run 36 |
+| mutants, all and control logic | ≥ 85%, ≥ 70% | 96.7%, 80.0% | sign-off `mutants` |
+| coverage, lines and branches | ≥ 90% | 99.8%, 99.5% | sign-off `coverage` |
+| faults: the two row-sum mutants of release 1.0 planted in the grade's RTL | caught | caught | sign-off `faults` |
+| scan shift through every chain | all | 8 chains, 82 spare flops off them | own check |
+| four-state: no control output unknown, after reset and with traffic | none | none (RTL, and the netlist with traffic) | own checks |
+| upset run at the grade's period | passes | passes | own check |
+
+Reported without a bound, against release 2.3: power 50.29 mW on the
+sustained workload (46.71 mW) and 69.33 mW at the busiest stretch (64.39 mW
+at 805.66 MHz, run 28); leakage 1.31 mW at sign-off's corner and 2.188 mW hot, at SS 100 C (2.119 mW); clock latency
+194.4 ps and skew 23.6 ps (190.2 ps and 20.1 ps); utilization 53.4% by
+sign-off's count and 54.2% of the outline at synthesis (53.0%). The grade's
+figures are the work tree's run 34 too, since the release build rebuilt the
+same DEF. The core-side synchronizers' MTBF at the sign-off corner is
+2.98e12 s a block, 786 times the ten-year duty for twelve slices
+(`make mtbf`, measured on the kit's cells).
+
+### Release 2.3
 
 Every figure comes from run 32, `make release` in a fresh clone of commit
 e89ed7d with an empty build folder and an empty `HOME`, unless another run is
@@ -48,7 +100,7 @@ stretch's from run 28 on release 2.2: it was not judged again on ECO 2,
 whose power on the sustained workload is within 0.02 mW of release 2.2's. The
 run records in [runs/](runs/README.rst) hold the report excerpts.
 
-### portolan_pra_l8 (eight lanes, release 2.3)
+#### portolan_pra_l8 (eight lanes, release 2.3)
 
 | target | limit | measured (run 32) | from |
 |---|---|---|---|
@@ -85,7 +137,7 @@ run records in [runs/](runs/README.rst) hold the report excerpts.
 Reported without a bound: clock latency 201.7 ps at the slow corner and skew
 33.1 ps, as in release 2.2.
 
-### portolan_pra (seven lanes, release 2.3)
+#### portolan_pra (seven lanes, release 2.3)
 
 | target | limit | measured (run 32) | from |
 |---|---|---|---|
@@ -134,6 +186,14 @@ and [1.1](doc/release_1.1.rst) the earlier steps.
 
 ## Hand-off
 
+`make g876_handoff` builds the grade's views into `build/g876/handoff/`
+from its final layout and the sign-off run that judged it: the same views
+under the same file names as release 2.3's (no mask list, since every
+mask is new), its timing views written from the grade's constraints, and
+loads the slice into the small chip at 1,140.8 ps, where all 597 signal pins
+bind at both corners. The integration notes' section "Release 2.4" gives
+what the grade changes for the chip.
+
 `make eco2_handoff` and `make l8eco2_handoff` build the views of both ECO 2
 layouts into `build/eco2/handoff/` and `build/l8_eco2/handoff/`, each from
 its final layout and the sign-off run that judged it: the routed database
@@ -155,32 +215,54 @@ release 2.2's views.
 
 ## Closed and open
 
-Closed: both ECO 2 layouts sign off with every locked limit and goal and the
-release bars, `frozen` included, with no cell of release 2.2 added, removed,
-moved or resized; the mask list shows only V1, M2, V2, M3, V3 and M4 changed;
-the own checks pass on both, the spare check after the change and the
-four-state reset check on the netlists among them; every DRC square that
-the change touches was drawn with no judged marker; and the layouts of
-releases 1.0 to 2.2 are rebuilt byte for byte.
+Closed in release 2.4: the grade signs off with every locked limit and goal
+and the release bars, its own checks pass, its ports equal release 2.3's in
+every cycle of every run, and its drop at the busiest stretch holds on the
+chip's bumps. The bench now checks the halt's bound right after an APB reset,
+and a run writes `CONTROL` within the first two `apb_clk` edges after
+`apb_rst_n` rises, in a bench patch of its own (`g876/halt_tb.patch`); that
+run showed the interface's first wording of the bound to be wrong for a
+setup phase at the first edge, and the interface now counts it from the
+third edge, as release 2.3 behaves. A four-state run with traffic sees an
+unknown `HALT` on the grade's netlist and on both ECO 2 netlists (design
+review H2, H5).
+
+Closed in release 2.3: both ECO 2 layouts sign off with every locked limit
+and goal and the release bars, `frozen` included, with no cell of release
+2.2 added, removed, moved or resized; the mask list shows only V1, M2, V2,
+M3, V3 and M4 changed; the own checks pass on both; every DRC square that the
+change touches was drawn with no judged marker; and the layouts of releases
+1.0 to 2.2 are rebuilt byte for byte.
 
 Open, with each reason and record in the release notes of
-[2.3](doc/release_2.3.rst), [2.2](doc/release_2.2.rst),
-[2.1](doc/release_2.1.rst), [2.0](doc/release_2.0.rst),
-[1.1](doc/release_1.1.rst) and [1.0](doc/release_1.0.rst):
+[2.4](doc/release_2.4.rst), [2.3](doc/release_2.3.rst),
+[2.2](doc/release_2.2.rst), [2.1](doc/release_2.1.rst),
+[2.0](doc/release_2.0.rst), [1.1](doc/release_1.1.rst) and
+[1.0](doc/release_1.0.rst):
 
-- The four-state reset check on the ECO 2 netlists cannot see an unknown
-  `HALT`: its bench offers no aggressor and makes no APB transfer (design
-  review H5).
-- ECO 2's bench patch checks the halt's bound at the ports without the slower
-  case that the interface gives for a `CONTROL` write right after an APB
-  reset, and no run writes `CONTROL` there (H2).
+- The grade meets the halt's bound after an APB reset exactly in the worst
+  phase of the synchronizer; a `clk` faster than 1.111 ns breaks it (review
+  row J9). The bench runs the grade at 1.141 ns, since it rounds its half
+  period to the picosecond.
+- Sign-off's DRC draws reached 192 of the grade's 224 squares that hold
+  shapes in 29 runs, with no judged marker; the 32 others lie on the die's
+  edges, where the draw's weight is least, and were not drawn (run 36).
+- The synchronizers' MTBF is judged at SS 100 C. A cooler die raises the
+  first stage's resolution constant (about 30 ps at 25 C against 23 ps at
+  100 C), and the request synchronizer under back-to-back APB transfers then
+  reaches about a year a slice; SLVT stage cells would keep it near 8 ps.
+- The plan's RTL reserve was not needed, so its fixes are written down and
+  not tested.
+- Release 2.3's bench (`eco/eco2_tb.patch`, locked) keeps checking the halt
+  without the case after an APB reset; the grade's bench patch adds it.
 - The router's own marker count at the end of ECO 2's route session (622 and
   636) was not sorted into the session's artefacts and others; sign-off's
   routing check passes on both layouts.
 - The DRC drew again only the squares that ECO 2 touches; the others keep
-  release 2.2's shapes (the mask list) and record. Square 8:12 of the
-  seven-lane block, which the change does not touch, was never drawn (run
-  27).
+  release 2.2's shapes (the mask list) and record. Square 8:12 of release
+  2.3's seven-lane block, which the change does not touch, was never drawn
+  there (run 27); on the grade's layout it was drawn with no judged marker
+  (run 36).
 - At the busiest stretch the seven-lane block keeps 0.07 points of the 2%
   drop limit on VDD, on estimated macro power (release 2.2; not judged again
   on ECO 2, which adds one flop and rewires register-path nets). Dynamic
@@ -232,9 +314,13 @@ a scratch folder.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage groups, the lock, design and bench groups of ECO 1, of the derivative and of the recovered derivative, the lock and design groups of both spare layouts and of their busiest-stretch configurations, the lock, design and bench groups of both ECO 2 layouts (the halt run among them), the upset run of ECO 1 and of the recovered derivative, the latter's kill of the row-sum mutant that sign-off's bench leaves alive, the flow through global placement with its stage checks, equivalence of that netlist with the RTL, the early sign-off run, the floorplan check on a good and a bad design, the recovered derivative's port comparison and register equality with their bad cases, the spare stage on the placed 1.0 layout with the spare check and its bad cases, the ECO 2 mapping's and the mask list's bad cases, and the busiest-stretch search with its bad cases |
+| `make g876_layout`, `make g876_signoff_run`, `make g876_checks`, `make g876_peak_signoff`, `make g876_handoff`, `make g876_power_report` | the 876.56 MHz grade from release 2.3's sources to its GDS with the spares, its sign-off with the own checks, the busiest stretch, its views, and its power breakdown with hot leakage |
+| `make g876_base_place`, `make g876_base_derate_place`, `make g876_peak_window` | the grade's baselines (run 33), and its busiest stretch at the new period |
+| `make g876_compare`, `make g876_compare_fails`, `make halt_tb_runs`, `make halt_tb_fails`, `make g876_xcheck_traffic`, `make eco2_xcheck_traffic_fails` | the grade against release 2.3 at the ports, the halt bench patch's runs at both periods, and the four-state run with traffic, each with its bad case |
+| `make mtbf`, `make mtbf_fails`, `make drc_windows_portolan_pra_876` | the synchronizers' MTBF from the stage cells' characterization, and sign-off's DRC over the grade's draws |
+| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage groups, the lock, design and bench groups of ECO 1, of the derivative and of the recovered derivative, the lock and design groups of both spare layouts and of their busiest-stretch configurations, the lock, design and bench groups of both ECO 2 layouts (the halt run among them), the upset run of ECO 1 and of the recovered derivative, the latter's kill of the row-sum mutant that sign-off's bench leaves alive, the flow through global placement with its stage checks, equivalence of that netlist with the RTL, the early sign-off run, the floorplan check on a good and a bad design, the grade's lock, design and bench groups, its flow through global placement with the floorplan check and its early sign-off, the grade's port comparison and the halt patch's bad cases, the recovered derivative's port comparison and register equality with their bad cases, the spare stage on the placed 1.0 layout with the spare check and its bad cases, the ECO 2 mapping's and the mask list's bad cases, and the busiest-stretch search with its bad cases |
 | `make synth` ... `make final` | the flow stage by stage (synthesis, floorplan, grid, stitch, placement, clock tree, routing, repair, fill, GDS) |
-| `make release` | the release command of 2.3: rebuilds the 1.0 layout, ECO 1, release 2.0's derivative and the recovered derivative from the RTL, adds the spares to both release 2.1 layouts, makes ECO 2 on both spare layouts and synthesizes its reference netlists, signs off both ECO 2 layouts with `--release` and runs the project's own checks and the mask list on them, and compares the kept DEFs with `runs/released_defs.md5` |
+| `make release` | the release command of 2.4: rebuilds the 1.0 layout and the grade's, ECO 1, release 2.0's derivative and the recovered derivative from the RTL, adds the spares to both release 2.1 layouts, makes ECO 2 on both spare layouts and synthesizes its reference netlists, signs off both ECO 2 layouts and the grade with `--release` and runs the project's own checks and the mask list on them, judges the grade's busiest stretch, and compares the kept DEFs with `runs/released_defs.md5` |
 | `make eco2_layout`, `make l8eco2_layout`, `make eco2_signoff_run`, `make l8eco2_signoff_run` | the ECO 2 layouts from release 2.2's (mapping, route, splice, finish), and their sign-off with the own checks and the mask list |
 | `make eco2_checks`, `make eco2_mask_list`, `make eco2_map_fails`, `make eco2_xcheck_netlist_fails` (and `l8eco2_checks`, `l8eco2_mask_list` for the derivative) | the own checks on an ECO 2 layout, its mask list against release 2.2's GDS, and the bad cases of the mapping and of the netlist's four-state check |
 | `make eco2_handoff`, `make l8eco2_handoff`, `make eco2_pictures` | the views of both ECO 2 layouts with their spare and mask lists, loaded side by side into a small chip; the pictures of both layouts |
@@ -243,7 +329,7 @@ a scratch folder.
 | `make sp_checks`, `make sp_check_spares`, `make sp_check_spares_fails`, `make sp_scan_spare_fails` (and `l8sp_` for the derivative) | the own checks on a spare layout, the spare check, and their bad cases |
 | `make peak_window`, `make peak_window_fails` | the busiest stretch of order-bank reads over the bench's runs, and its bad cases |
 | `make sp_handoff`, `make l8sp_handoff` | the views of both spare layouts with their spare lists, read back and loaded side by side into a small chip |
-| `make signoff` | every layout from the RTL: the 1.0 layout, ECO 1, both derivatives, both spare layouts and both ECO 2 layouts signed off, with the own checks and the busiest-stretch runs |
+| `make signoff` | every layout from the RTL: the 1.0 layout, ECO 1, both derivatives, both spare layouts, both ECO 2 layouts and the grade signed off, with the own checks, the busiest-stretch runs and the halt patch's runs |
 | `make l8pr_layout`, `make l8pr_signoff`, `make l8pr_checks`, `make l8pr_upset`, `make l8pr_macros_kept` | the recovered derivative from its patched RTL to its GDS, its sign-off with its own checks, and those checks alone |
 | `make l8pr_compare`, `make l8pr_regs_equal` | every output port of the recovered derivative against release 2.0's in every cycle, and its rewritten registers against release 2.0's; each with a `_fails` bad case |
 | `make l8pr_power POWER_STAGE=4_cts`, `make power_report` | the flow's own power estimate of a stage with the workload's activity, and the breakdown and hot leakage of a sign-off run |
@@ -256,7 +342,11 @@ a scratch folder.
 
 ## Documents
 
-- [doc/release_2.3.rst](doc/release_2.3.rst),
+- [doc/speed_grade_876.rst](doc/speed_grade_876.rst): the 876.56 MHz grade's
+  plan: where the cycle goes, the fixes in the order tried, tree, hold, grid,
+  synchronizers and the halt's bounds at the new clock.
+- [doc/release_2.4.rst](doc/release_2.4.rst),
+  [doc/release_2.3.rst](doc/release_2.3.rst),
   [doc/release_2.2.rst](doc/release_2.2.rst),
   [doc/release_2.1.rst](doc/release_2.1.rst),
   [doc/release_2.0.rst](doc/release_2.0.rst),
