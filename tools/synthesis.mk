@@ -9,3 +9,5 @@ export SYNTH_EFFORT CLOCK_GATE_CELL SYNTH_DONT_USE
 $(NETLIST): tools/synth.tcl $(RTL_LIST) $(RTL_FILES) $(SDC_FILES)
 	@mkdir -p $(SYN_DIR)
 	$(SYNTH) tools/synth.tcl 2>&1 | tee $(SYN_DIR)/synth.log
+	$(if $(SYNC_STAGE_VT),python3 scripts/sync_stage_vt.py --netlist $@ --vt $(SYNC_STAGE_VT) --expect $(SYNC_STAGE_COUNT) \
+	    --report $(SYN_DIR)/sync_stages.txt)
