@@ -17,6 +17,9 @@ SDC_FILE := constraints/portolan_pra.sdc
 SDC_FILES := $(wildcard constraints/*)
 export DESIGN THREADS PLATFORM_DIR VT_LIST MACROS RTL_LIST SDC_FILE
 
+# Both stages of the five synchronizers, which a build can put on one Vt flavour (SYNC_STAGE_VT)
+SYNC_STAGE_COUNT := 10
+
 .PHONY: all synth floorplan pdn stitch global_place place cts global_route route eco final gds picture routed_picture ci ci-flow \
         signoff signoff-ci equivalence early check_floorplan check_floorplan_fails clean_pnr
 
@@ -64,6 +67,7 @@ include tests/compare/regs_equal.mk
 include tests/peak/peak.mk
 include tests/draws/draws.mk
 include g876/grade.mk
+include g876/l8.mk
 include g876/halt_tb.mk
 include scripts/xcheck_traffic.mk
 include tests/compare/grade_compare.mk

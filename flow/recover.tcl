@@ -75,12 +75,15 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 
 # Raise the threshold of cells whose paths keep the margin, SLVT to LVT and LVT to RVT
+# Synchronizer stages keep the flavour that synthesis gave them, since their slack says nothing of their MTBF.
+set keep_sync_stages [expr {[info exists ::env(SYNC_STAGE_VT)] && $::env(SYNC_STAGE_VT) ne ""}]
 foreach {from to} {SL L L R} {
     set swapped 0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [[$inst getMaster] getName]
         if {![regexp "^(\\w+)_ASAP7_75t_$from\$" $master -> base] || [regexp {^(TAPCELL|FILLER)} $base]} continue
         if {[$inst getFirstOutput] eq "NULL" || [dict exists $tree_cells [$inst getName]]} continue
+        if {$keep_sync_stages && [string match {*.sync_stage[12]*} [$inst getName]]} continue
         set other [$db findMaster ${base}_ASAP7_75t_$to]
         if {$other eq "NULL"} continue
         incr swapped [try_swap $inst $other $slew_target]
