@@ -68,6 +68,7 @@ include tests/peak/peak.mk
 include tests/draws/draws.mk
 include g876/grade.mk
 include g876/l8.mk
+include g876/l8_bench.mk
 include g876/halt_tb.mk
 include scripts/xcheck_traffic.mk
 include tests/compare/grade_compare.mk

@@ -68,3 +68,20 @@ sync_stage_vt_fails: $(L8G_NETLIST)
 	    tail -1 build/tests/sync_stage_missing.log; test $$status -ne 0
 	grep -q 'found 9 stage flops' build/tests/sync_stage_missing.log
 	@echo "sync_stage_vt_fails: the netlist with a stage missing was refused"
+
+# Setup slack of a stage by the units at both ends of its worst paths (make l8g_base_slack SLACK_STAGE=3_3_place)
+SLACK_STAGE ?= 3_3_place
+.PHONY: l8g_base_slack l8g_slack
+l8g_base_slack l8g_slack: l8g_%slack:
+	$(eval slack_dir := $(if $(filter base_,$*),$(L8G_DIR)/base/pnr,$(L8G_PNR)))
+	DESIGN=$(L8_DESIGN) PNR_DIR=$(slack_dir) SDC_FILE=$(G876_SDC) SLACK_STAGE=$(SLACK_STAGE) \
+	    SLACK_REPORT=$(slack_dir)/reports/$(SLACK_STAGE).units.txt $(PNR) scripts/slack_by_unit.tcl 2>&1 | grep -a '^slack_by_unit'
+
+# The flow's power estimate of a stage on the sustained workload at the grade's clock (make l8g_base_power
+# POWER_STAGE=5_1_grt); the workload's toggles are counted per cycle at the period it ran at
+.PHONY: l8g_base_power l8g_power
+l8g_base_power l8g_power: l8g_%power: $(L8PR_ACTIVITY)
+	$(eval power_dir := $(if $(filter base_,$*),$(L8G_DIR)/base/pnr,$(L8G_PNR)))
+	POWER_DEF=$(power_dir)/$(POWER_STAGE).def POWER_SAIF=$(L8PR_ACTIVITY) POWER_SDC=$(G876_SDC) POWER_SAIF_PERIOD_PS=1241.2 \
+	    POWER_REPORT=$(power_dir)/reports/$(POWER_STAGE).power.rpt $(POWER_OPENROAD) scripts/flow_power.tcl 2>&1 \
+	    | tee $(power_dir)/$(POWER_STAGE).power.log | grep '^flow_power'

@@ -62,7 +62,11 @@ foreach inst [$block getInsts] {
 }
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built [expr {$tree_cells > 0}]
-read_sdc constraints/portolan_pra.sdc
+set sdc_file constraints/portolan_pra.sdc
+if {[info exists ::env(POWER_SDC)]} {
+    set sdc_file $::env(POWER_SDC)
+}
+read_sdc $sdc_file
 if {$spef_file ne ""} {
     read_spef $spef_file
     puts "flow_power: wires from $spef_file"
@@ -117,7 +121,12 @@ close $handle
 if {$duration == 0 || [dict size $toggles] == 0} {
     give_up "$saif_file has no nets under $saif_scope"
 }
-set cycles [expr {$duration * $timescale / ($period * 1e-12)}]
+# Count the cycles at the period that the workload ran at, which a grade's estimate gives apart from its own
+set saif_period $period
+if {[info exists ::env(POWER_SAIF_PERIOD_PS)]} {
+    set saif_period $::env(POWER_SAIF_PERIOD_PS)
+}
+set cycles [expr {$duration * $timescale / ($saif_period * 1e-12)}]
 puts [format "flow_power: %d nets under %s, %.0f cycles of clk" [dict size $toggles] $saif_scope $cycles]
 
 # Set a pin's toggles per clk cycle and its time at 1
