@@ -191,3 +191,90 @@ because tau grows: at 25 C the same request synchronizer under back-to-back
 APB transfers reaches about a year, and SLVT stage cells keep tau near 8 ps
 even at 0 C. The grade keeps release 2.3's cells, which sign-off's corner
 judges, and the integration notes state the cold case.
+
+Eight-lane derivative
+---------------------
+
+The eight-lane derivative ``portolan_pra_l8`` is closed at the same grade and
+released as 2.5, so that a chip of the faster grade can carry slices of both
+kinds. Its function and RTL are release 2.3's eight-lane ones (the row-sum
+check, the recovery's clock gating, ``CONTROL`` with ``HALT``, ``REVISION``
+2), and it keeps release 2.3's eight-lane outline (204.12 by 136.08 um), its
+pins and pin order, its macro places and its supply feed at release 2.0's
+bump phase. The sign-off configuration is
+``signoff/portolan_pra_l8_876.toml`` (name ``portolan_pra_l8_876``, cell
+``portolan_pra_l8``), and ``make l8g_layout`` builds the layout into
+``build/l8_876``. The constraints are the seven-lane grade's.
+
+What differs from the seven-lane grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 38 takes release 2.3's eight-lane RTL through synthesis with the
+derate and the eight-lane flow to global route at the grade's clock. It
+meets at placement (+24.2 ps) and at global route (+11.8 ps) with no
+failing class, so the items below are judged on that run.
+
+=================================  =====================================================
+item                               at the grade
+=================================  =====================================================
+eighth lane and the clip's         the clip has the most endpoints near the worst at
+512-bit gather                     placement (143 within 7 ps of +24.2 ps); the repair
+                                   after the tree takes it out of the 60 ps window
+write-back row sums                the worst class at global route (+11.7 ps, 11 ends),
+                                   as on the seven-lane grade
+recovery's clock-gate enables      the worst enable meets with 134 ps at global route:
+                                   a gate's clock arrives about 100 ps before its flops',
+                                   which costs the enable path that much, and its
+                                   logic is short
+recovered power                    the cells draw 1.089 times release 2.3's at the
+                                   flow's estimate, against 1.088 for the clock alone,
+                                   so the derated synthesis's 1.5% more cells cost
+                                   about 0.01 mW over the scaled target
+tree                               the planned SLVT tree of release 2.1 stands (528
+                                   buffers against 519); its insertion is reported
+                                   against release 2.3's 0.202 ns, within 20 ps as a
+                                   goal
+busiest-stretch drop               release 2.2's 1.38% on VDD at 805.66 MHz scales to
+                                   about 1.50% with the clock, under the 2% limit, so
+                                   the grid stays release 2.3's eight-lane grid
+hold                               repaired at both corners with 5 ps on top of the
+                                   8 ps uncertainty, as at release 2.3 (+7.5 ps)
+=================================  =====================================================
+
+Fixes, in the order tried
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+#. Synthesis is given the aged derate, as for the seven-lane grade. No class
+   fails at placement or at global route (run 38).
+#. The recovery of release 2.1 is kept as it stands: flops on free-running
+   leaves sized down, then SLVT to LVT and LVT to RVT where each path keeps
+   15 ps of setup margin, the clock tree's cells kept. Synchronizer stages
+   are left out of the Vt raise, so that they stay SLVT.
+#. Should sign-off read the power over 47.60 mW, the recovery is taken
+   further at its cause, the clock tree and the clock pins of the flops,
+   which draw two thirds of the cells' power: the free-running flops' drive
+   first, then the margin of the Vt raise. The clock's period is not a
+   lever, and the macros are an estimate that no layout change moves.
+#. RTL, held in reserve for a class that fails after routing, with the
+   rules of the seven-lane grade (each fix a precomputation that adds no
+   cycle, loaded on the stage qualifier of its new cycle, proved equal to
+   release 2.3's module before the bench): the write-back's row sums as a
+   balanced tree, then the prefix sums and the clip, in the order of their
+   slack on the routed layout.
+#. No stage is added, for the reasons given for the seven-lane grade; with
+   eight lanes a row holds eight reservations, so one more stage would cost
+   throughput at once.
+#. Floorplan: the macros keep release 2.3's places. At the notch's inner
+   corner, where both rows of fill pins turn west, the soft blockage that
+   keeps logic off the corner widens from 6 to 10 um if global routing
+   leaves a gcell edge there over its share.
+
+Synchronizer stages
+~~~~~~~~~~~~~~~~~~~
+
+Synthesis maps both stages of the five synchronizers, then
+``scripts/sync_stage_vt.py`` moves all ten to their SLVT masters
+(``SYNC_STAGE_VT``) and refuses a netlist that has any other number of
+them. Scan turns each into the SLVT scan flop of the same drive, and the
+recovery leaves them SLVT. The section on synchronizers below gives the
+cells, their constants over temperature and the MTBF.
