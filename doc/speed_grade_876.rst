@@ -164,33 +164,245 @@ for a ``clk`` period of 1.111 ns or more.
 Synchronizers
 -------------
 
-A shorter period leaves less time for the first stage of a core-side
-synchronizer to resolve. ``make mtbf`` measures each stage cell's resolution
-constant (tau) and window (T0) by transistor-level runs on the kit's cell
-netlists, takes each synchronizer's resolution time from the grade's layout,
-and computes MTBF = exp(t_r / tau) / (T0 × f_clk × f_data). At SS 0.63 V
-100 C, with the 6% aging on tau and on the stages' delays:
+The block has five two-flop synchronizers, each built from the ``pra_sync``
+wrapper. Their stages are the flops ``<synchronizer>.sync_stage1`` and
+``<synchronizer>.sync_stage2``, which scan turns into ``SDFHx*`` cells. At
+this grade the core clock leaves about 1 ns for stage 1 to resolve, and at
+0.63 V the resolution constant (tau) of an RVT stage grows as the die cools.
+Release 2.5 therefore puts every stage on an SLVT master, and you judge each
+layout with ``make mtbf`` at 0 C, 25 C, 60 C and 100 C.
 
-=================================  ==============  ==============  ==============
-figure                             request         core reset      APB side (3)
-                                   synchronizer    synchronizer
-=================================  ==============  ==============  ==============
-stage cell, tau, T0                SDFHx1 RVT,     SDFHx1 RVT,     SDFHx1, SDFHx2
-                                   23.1 ps,        23.1 ps         RVT
-                                   6.5 ps
-resolution time                    930.8 ps        933.5 ps        9,785 ps or more
-data toggles                       33.3 MHz        2 Hz (assumed)  33.3 MHz, 2 Hz
-MTBF at 876.56 MHz                 2.98e12 s       5.6e19 s        over 1e174 s
-MTBF at 805.66 MHz                 2.56e14 s       4.8e21 s        the same
-=================================  ==============  ==============  ==============
+=================================  =========  ==============  ===============
+synchronizer                       clock      data            toggles per s
+=================================  =========  ==============  ===============
+``u_regs.u_request_sync``          ``clk``    ``xfer_req``    3.33e7
+``u_apb_slave.u_ack_sync``         apb_clk    ``xfer_ack``    3.33e7
+``u_apb_slave.u_core_reset_sync``  apb_clk    ``core_reset``  5e7
+``u_core_reset.u_sync``            ``clk``    ``rst_n``       5e7
+``u_apb_reset.u_sync``             apb_clk    ``apb_rst_n``   5e7
+=================================  =========  ==============  ===============
 
-The request toggles at most twice in six ``apb_clk`` cycles, since each level
-holds for three. The block reaches 2.98e12 s, 9,400 times the ten-year duty,
-and a chip of twelve slices 786 times. The figure falls fast as the die cools,
-because tau grows: at 25 C the same request synchronizer under back-to-back
-APB transfers reaches about a year, and SLVT stage cells keep tau near 8 ps
-even at 0 C. The grade keeps release 2.3's cells, which sign-off's corner
-judges, and the integration notes state the cold case.
+Toggle rates
+~~~~~~~~~~~~
+
+The rates are the fastest that the interface allows, not typical traffic.
+
+The handshake toggles at most twice in six ``apb_clk`` cycles. The APB
+slave raises ``xfer_req`` at the ``apb_clk`` edge after a setup phase. The
+core answers within a few ``clk`` cycles, so the rise of ``xfer_ack`` is
+taken by ``u_ack_sync`` at the next ``apb_clk`` edge at the earliest, and
+``xfer_req`` falls at the third edge after its rise. Its fall comes back the
+same way, and the next request rises at the third edge after the fall at
+the earliest, even under back-to-back transfers. ``xfer_ack`` follows each
+edge of ``xfer_req`` once. At 100 MHz this gives 3.33e7 toggles per second
+for both signals, which matches the four to six wait states that section
+"Registers" of the interface specification gives for a transfer.
+
+A reset level toggles at most twice in 40 ns. Section "Resets" of the
+interface specification asks for each reset pin to be held low for at
+least 40 ns and sets no minimum time high, so a pin pulsed as fast as the
+interface allows gives 5e7 toggles per second. ``core_reset`` is the core's
+reset state retimed in ``clk`` and toggles as often as ``rst_n``. A chip
+never resets a slice this often, so the reset rows are a bound, not an
+estimate.
+
+Stage cells
+~~~~~~~~~~~
+
+Each candidate stage cell is characterized by transistor-level runs of the
+kit's extracted cell netlist with the BSIM-CMG SS model card at 0.63 V, at
+0 C, 25 C, 60 C and 100 C, and with the TT card at 0.70 V and 25 C. The data
+edge is moved toward the metastable point by bisection, and clock-to-QN is
+fitted against the logarithm of the distance from that point, which gives
+tau and the window T0. The table gives the larger figure of the two data
+edges, without aging. ``make mtbf`` adds the 6% aging to tau, to the first
+stage's clock-to-QN and to the second stage's setup.
+
+=====================  ============  ============  ============  ============
+cell                   SS 0 C        SS 25 C       SS 100 C      TT 25 C
+                       tau (T0), ps  tau (T0), ps  tau (T0), ps  tau (T0), ps
+=====================  ============  ============  ============  ============
+SDFHx1_ASAP7_75t_R     36.0 (3.7)    30.2 (4.8)    21.8 (6.5)    13.3 (3.1)
+SDFHx2_ASAP7_75t_R     36.7 (3.1)    31.4 (3.6)    22.4 (5.3)    13.7 (2.5)
+SDFHx3_ASAP7_75t_R     39.4 (1.7)    32.5 (2.6)    23.4 (4.1)    14.1 (2.1)
+SDFHx4_ASAP7_75t_R     24.6 (1.5)    20.7 (2.1)    14.9 (3.6)    9.3 (2.0)
+SDFHx1_ASAP7_75t_SL    8.1 (3.5)     8.5 (3.5)     10.0 (3.9)    6.3 (2.9)
+SDFHx2_ASAP7_75t_SL    8.4 (3.3)     8.9 (3.2)     10.7 (3.8)    6.7 (2.4)
+SDFHx3_ASAP7_75t_SL    8.7 (2.6)     9.1 (3.0)     11.1 (3.5)    7.0 (2.5)
+SDFHx4_ASAP7_75t_SL    5.8 (2.0)     6.1 (2.0)     7.4 (2.8)     4.7 (1.7)
+=====================  ============  ============  ============  ============
+
+The figures come from ``make mtbf`` (its characterization step, kept in
+``build/mtbf``). The RVT cells resolve slowly when cold, because at 0.63 V
+their gates sit close to threshold. SLVT cells resolve faster when cold, so
+their worst case is 100 C. Tau changes monotonically between the four
+temperatures for every cell, so the four runs bound the range from 0 C to
+100 C. ``make mtbf`` refuses a characterization in which tau moves by less
+than 5% between 0 C and 100 C, since the model card then does not follow
+temperature, and ``make mtbf_fails`` shows this on a copy whose 0 C runs
+repeat the 100 C ones.
+
+Note that two runs needed help to converge. ``SDFHx2_ASAP7_75t_R`` at 0 C
+has no DC operating point in the simulator, so its runs carry a 1e12 ohm
+shunt on every node. The fall edge of the same cell at 60 C scatters near
+the metastable point, so its fit starts at 1e-16 s instead of 1e-17 s. The
+report marks both.
+
+Resolution time
+~~~~~~~~~~~~~~~
+
+The resolution time is the ``clk`` or ``apb_clk`` period less the setup
+uncertainty (37 ps), the delay from stage 1 to stage 2, any clock skew
+against the path, the second stage's setup and the first stage's
+clock-to-QN:
+
+    MTBF = exp(t_r / tau) / (T0 × f_clk × f_data)
+
+The stage cells' own figures come from the transistor-level runs at each
+temperature. The delay between the stages (an ``INVx1`` and its wire) and
+the skew come from static timing of the routed layout with its SPEF at
+SS 0.63 V 100 C, with the slow corner's derates, because the kit gives
+0.63 V Liberty only at 100 C. For the delay this is conservative: at 0.63 V
+the characterized cells' clock-to-QN is up to 7% shorter at 0 C than at
+100 C, and the copper is less resistive. The skew is a difference of two
+clock branches, which need not scale alike, so it is not conservative in
+itself. The report therefore stretches the delay by the largest ratio of
+any cell's clock-to-QN to its 100 C value (at most 1.012, one edge of
+``SDFHx3_ASAP7_75t_R``), and deducts the spread of those ratios (7.2% at
+0 C) of the longer branch after the common pin from the skew. These
+allowances cost at most 9 ps of *t*\ :sub:`r` (release 2.3's seven-lane core
+reset synchronizer, whose branches part early) and under 3 ps on release
+2.5's layouts.
+
+==========================  =========  ==========  ==========  ==========
+layout                      clk        request,    request,    core reset,
+                            period     0 C         100 C       100 C
+==========================  =========  ==========  ==========  ==========
+release 2.3, seven lanes    1.2412 ns  1,003.3 ps  1,001.1 ps  1,010.7 ps
+release 2.3, eight lanes    1.2412 ns  1,036.9 ps  1,029.2 ps  1,056.2 ps
+release 2.4                 1.1408 ns  938.4 ps    930.8 ps    933.5 ps
+release 2.5, seven lanes    1.1408 ns  1,003.7 ps  997.3 ps    999.3 ps
+release 2.5, eight lanes    1.1408 ns  1,005.2 ps  998.8 ps    992.3 ps
+==========================  =========  ==========  ==========  ==========
+
+The APB-side synchronizers have at least 9,785 ps, and their MTBF is over
+1e105 s in every case.
+
+MTBF by layout
+~~~~~~~~~~~~~~
+
+The target of release 2.5 is that a chip of twelve slices, at 0.63 V and
+aged, at every temperature from 0 C to 100 C and at the rates above,
+reaches 1,000 times its ten-year duty (3.156e8 s). The table gives the
+chip's MTBF as a multiple of the ten-year duty.
+
+==========================  ==================  ========  =======  =======  =======  ========
+layout                      stage cells         0 C       25 C     60 C     100 C    required
+==========================  ==================  ========  =======  =======  =======  ========
+release 2.3, seven lanes    x1, x2, x4 RVT,     4.1e-4    2.8e-2   11       3.3e3    no
+                            one x4 SLVT
+release 2.3, eight lanes    x1, x2, x4 RVT      2.9e-3    0.38     205      6.2e4    no
+release 2.4                 x1, x2 RVT          8.4e-5    6.8e-3   1.95     337      no
+release 2.5, seven lanes    x1, x2 SLVT         1.4e36    3.3e33   1.2e30   1.5e26   yes
+release 2.5, eight lanes    x1, x2 SLVT         2.3e34    3.9e31   8.3e27   5.2e23   yes
+==========================  ==================  ========  =======  =======  =======  ========
+
+Each row is one run of ``make mtbf`` with the layout's netlist, SPEF,
+constraints and period (``make mtbf_releases`` runs all five), and
+``build/mtbf/<layout>/mtbf.log`` names every stage's cell. Release 2.4 at
+0 C reaches 3.2e5 s a slice and 2.7e4 s for twelve slices. In every RVT
+layout the core-side request and reset synchronizers fail together, at
+roughly equal shares. Release 2.4's notes gave its chip 786 times the duty
+at 100 C, with the reset synchronizers taken at an assumed 2 Hz; at the
+interface's bound the same layout reads 337 times. Release 2.5's seven-lane netlist carries the same
+stage cells as release 2.4's netlist with the ten stages renamed to their
+SLVT masters, which ``make mtbf_trial`` judged before that layout existed.
+
+SLVT cells chosen
+~~~~~~~~~~~~~~~~~
+
+Every SLVT size holds the target with a wide margin. The weakest,
+``SDFHx3_ASAP7_75t_SL``, keeps 7e21 times the ten-year duty at 100 C on
+release 2.4's wire and skew. No RVT size holds it at 0 C. Release
+2.5 keeps the size of each stage and changes only its threshold voltage, so
+the seven-lane grade uses ``SDFHx1_ASAP7_75t_SL`` and
+``SDFHx2_ASAP7_75t_SL`` in place, and the eight-lane grade uses the same
+two sizes after synthesis and scan.
+
+Hold between the stages
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's fast corner uses the kit's FF libraries at 0.77 V and 0 C,
+unaged. In the FF tables an SLVT stage's clock-to-QN is 9.5 to 15 ps shorter
+than the RVT one of the same size (``SDFHx1``: 40.3/39.3 ps against
+29.0/26.7 ps rise/fall at 10 ps clock slew and 1.65 fF). The hold check
+from stage 1 to stage 2 and the worst hold check from stage 2 lose about
+that much:
+
+===================================  ==============  ==============  ==============  ==============
+synchronizer                         stage path,     stage path,     after stage 2,  after stage 2,
+                                     release 2.4     release 2.5     release 2.4     release 2.5
+===================================  ==============  ==============  ==============  ==============
+``u_regs.u_request_sync``            32.2 ps         20.7 ps         28.8 ps         15.1 ps
+``u_apb_slave.u_ack_sync``           35.8 ps         25.6 ps         37.6 ps         22.5 ps
+``u_apb_slave.u_core_reset_sync``    34.0 ps         24.4 ps         36.2 ps         21.2 ps
+``u_core_reset.u_sync``              30.0 ps         19.4 ps         26.8 ps         14.8 ps
+``u_apb_reset.u_sync``               28.0 ps         17.3 ps         23.3 ps         11.3 ps
+===================================  ==============  ==============  ==============  ==============
+
+The figures are the seven-lane layouts' slacks from ``make mtbf``, which
+include the 8 ps hold uncertainty. The in-place swap therefore leaves at
+least 11.3 ps of hold slack on these paths, above the grade's worst hold
+slack of 6.8 ps. On the eight-lane grade the tightest is 8.2 ps, after
+stage 2 of ``u_core_reset.u_sync``. Sign-off's own hold check on the final
+layouts stays the judge.
+
+Running the check
+~~~~~~~~~~~~~~~~~
+
+``make mtbf`` characterizes any stage cell not yet run (about 70 minutes on
+four cores for the eight cells at five corners, and seconds when every run
+is kept), times the stage paths at SS and FF, and writes
+``build/mtbf/<layout>/mtbf.log``. It always holds the block to 1,000 times
+the ten-year duty at 100 C, and with ``MTBF_REQUIRED=1`` also the chip of
+twelve slices at every temperature.
+
+=====================  =====================================  ==================================
+variable               default                                meaning
+=====================  =====================================  ==================================
+``MTBF_NETLIST``       ``build/g876/sp/final.v``              routed netlist, stage cells read
+                                                              from it
+``MTBF_SPEF``          the netlist's name with ``.spef``      parasitics
+``MTBF_SDC``           ``constraints/portolan_pra_876.sdc``   constraints, whose ``clk`` period
+                                                              must equal ``MTBF_PERIOD``
+``MTBF_DESIGN``        ``portolan_pra``                       top module
+``MTBF_PERIOD``        1.1408                                 ``clk`` period in ns
+``MTBF_REQUIRED``      0                                      1 holds the chip target
+=====================  =====================================  ==================================
+
+For the release 2.5 layouts you run, for example::
+
+    make mtbf MTBF_NETLIST=build/g876_vt/final.v MTBF_REQUIRED=1
+    make mtbf MTBF_NETLIST=build/l8_876/sp/final.v MTBF_DESIGN=portolan_pra_l8 MTBF_REQUIRED=1
+
+``make mtbf_fails`` must pass as well. It shows the report refuse a
+resolution time cut to about 10 ps, a fit over too narrow a window, release
+2.4's RVT stages against the chip target (it names the request and core
+reset synchronizers at each temperature), a characterization whose 0 C
+runs repeat the 100 C ones, and a layout that does not exist.
+
+What is not covered
+~~~~~~~~~~~~~~~~~~~
+
+- The stage paths are timed at 100 C only, with the allowances above for
+  the cooler die.
+- The toggle rates are derived from the RTL and the interface
+  specification, and no bench run measures them.
+- The supply is taken at 0.63 V. Static IR drop below it lengthens tau and
+  is not included.
+- The figures of the release 2.5 layouts are those of the netlists and SPEF
+  files that existed when this section was written. Run ``make mtbf`` again
+  on the final layouts.
 
 Eight-lane derivative
 ---------------------
@@ -276,5 +488,5 @@ Synthesis maps both stages of the five synchronizers, then
 ``scripts/sync_stage_vt.py`` moves all ten to their SLVT masters
 (``SYNC_STAGE_VT``) and refuses a netlist that has any other number of
 them. Scan turns each into the SLVT scan flop of the same drive, and the
-recovery leaves them SLVT. The section on synchronizers below gives the
+recovery leaves them SLVT. The section on synchronizers above gives the
 cells, their constants over temperature and the MTBF.
