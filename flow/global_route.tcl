@@ -75,6 +75,16 @@ detailed_placement
 set congestion_report $pnr_dir/reports/5_1_grt.congestion.rpt
 file delete $congestion_report
 global_route -end_incremental -congestion_report_file $congestion_report
+
+# Route every net again where the first route left markers, since the incremental route reports only its own
+# Its report would otherwise hold the first route's markers, whether or not the repair's routes cleared them.
+set first_markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$first_markers ne "NULL" && [file exists $congestion_report] && [file size $congestion_report] > 0} {
+    puts "global route: the first route's markers stand in the report, routing every net again"
+    odb::dbMarkerCategory_destroy $first_markers
+    file delete $congestion_report
+    global_route -congestion_iterations 100 -congestion_report_file $congestion_report
+}
 estimate_parasitics -global_routing
 
 # Stop before detailed routing if any gcell edge is left over its share

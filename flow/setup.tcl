@@ -52,6 +52,26 @@ proc read_stage {stage} {
     set_routing_layers -signal M2-M7 -clock M6-M7
 }
 
+# Put every synchronizer stage back on SYNC_STAGE_VT, keeping the drive that repair gave it
+# Repair sizes the stages like any flop, and took the core reset synchronizer's stages to LVT and RVT (run 39).
+proc keep_sync_stage_flavour {} {
+    if {![info exists ::env(SYNC_STAGE_VT)] || $::env(SYNC_STAGE_VT) eq ""} {
+        return
+    }
+    set flavour $::env(SYNC_STAGE_VT)
+    set count 0
+    set swapped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match {*.sync_stage[12]*} [$inst getName]]} continue
+        if {![regexp {^((SDFH|DFFHQN)x\d+)_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> base kind vt]} continue
+        incr count
+        if {$vt eq $flavour} continue
+        $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_$flavour]
+        incr swapped
+    }
+    puts "sync stages: $count stage flops, $swapped put back on $flavour"
+}
+
 # Source the tool's own version of a step, if there is one, and tell whether there was
 proc run_hook {step} {
     set hook $::env(HOOK_DIR)/$step.tcl
@@ -90,6 +110,7 @@ proc clear_blockages {} {
 
 # Save a stage as database, DEF and netlist
 proc write_stage {stage} {
+    keep_sync_stage_flavour
     write_db $::pnr_dir/$stage.odb
     write_def $::pnr_dir/$stage.def
     write_verilog -remove_cells $::tap_cell $::pnr_dir/$stage.v
