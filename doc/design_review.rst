@@ -526,3 +526,84 @@ with at least 920 ps of slack; ``HALT``'s normal case at 5 of 6 edges and
 SLVT; every cell within 19.25 um of a full spare cluster; the die and every
 pin equal to release 2.3's; port budgets with at least 137 ps to spare; and
 the hand-off load at the grade's period.
+
+Release 2.5: eight-lane derivative at 876.56 MHz and synchronizer stages
+--------------------------------------------------------------------------
+
+The plan of release 2.5, the eight-lane derivative at the 876.56 MHz grade
+and the synchronizer stages of both grades (:doc:`speed_grade_876`), was
+reviewed by a reviewer who had no part in it and who read the requirements,
+the plan, the flow and runs 33 to 38. The cases were timed with the
+project's own setup, read-only, on run 38's layout, on the derivative's
+layout as far as it was built at the review, on a routed trial at placement
+density 0.60 and on the swapped seven-lane layout. Findings K1 to K9
+follow; the prefix K is new to this review.
+
+=====  ============================================  ==========  =================================================  ==================================
+id     failing case                                  severity    fix, or reason for none                            covered by
+=====  ============================================  ==========  =================================================  ==================================
+K1     The derivative loses the SLVT stages of the   high        Fixed. Every stage's end puts the stage flops      ``make l8g_sync_stages`` (in
+       core reset synchronizer. Synthesis puts all               back on ``SYNC_STAGE_VT`` at their drive           ``l8g_checks``) on the final
+       ten stages on SLVT, but the repair at                     (``keep_sync_stage_flavour``; in run 39d two       netlist;
+       placement left stage 1 an ``SDFHx2`` LVT and              stages at placement and two after the tree), and   ``make l8g_sync_stages_fails``;
+       stage 2 an ``SDFHx1`` RVT, and the routed                 the final netlist is checked for ten SLVT stages.  run 39
+       trial ended with an ``SDFHx4`` RVT and an
+       ``SDFHx1`` LVT.
+K2     The plan's MTBF table takes 2 Hz of toggles   medium      Fixed. The reset synchronizers are judged at two   ``make mtbf``, ``make
+       on the reset synchronizers as an assumption.              toggles in 40 ns (5e7 a second), the interface's   mtbf_releases``
+       The interface bounds a reset only by its 40               bound, and the plan restates release 2.4's chip
+       ns low time, so a reset can toggle twice in               at 337 times the duty at 100 C.
+       40 ns. Release 2.4's chip of twelve slices
+       falls from 786 to 337 times the ten-year
+       duty at 100 C at that rate.
+K3     Release 2.5 is outside ``make signoff``,      medium      Fixed. ``make signoff`` builds and signs off both  ``make signoff``, ``make ci``,
+       ``make ci`` and ``make release``; the                     layouts with their own checks, the mask list and   ``make release``
+       derivative has no target for its own checks               ``mtbf_releases``; CI runs the derivative's and
+       or its sign-off.                                          the swap's quick sign-off groups,
+                                                                 ``l8g_compare(_fails)``, ``l8g_halt_fails`` and
+                                                                 ``sync_stage_vt_fails``; the release signs off
+                                                                 both with ``--release``.
+K4     Spare reach and utilization of the            medium      Fixed. ``l8g_checks`` runs the spare check on the  ``make l8g_checks`` (run 39)
+       derivative are not judged, and its                        spare layout (53 full clusters, no cell beyond
+       synthesis gives 54.4% of the kept outline                 20 um) and the floorplan check with its 53%
+       where the netlist that fixed it gave 53%.                 judged on release 2.0's eight-lane netlist, as
+                                                                 J3 does for the seven-lane grade.
+K5     The power goal of 47.60 mW is missed: the     medium      Fixed at the cause. The first full layout read     sign-off's ``power`` and ``goals``
+       flow's estimate gives the cells 1.111 times               47.62 mW at sign-off. At 32 ps the tree builder    (run 39)
+       release 2.3's on a routed trial, the tree                 took 468 leaf buffers (release 2.3: 436); the
+       3.822 against 3.284 mW, and the block about               tree now aims at 36 ps at the registers (421 leaf
+       47.68 mW.                                                 buffers), and the recovery keeps 10 ps of setup
+                                                                 margin in place of 15.
+K6     The derivative's layout stops at global       medium      Fixed. Global routing routes every net again       the flow's stop at global route on
+       route with a gcell edge one track over its                where the first route's markers would stand in     any edge over its share; run 39
+       share 23 um west of the notch's corner, and               the final report, and global placement aims at a
+       run 38's record and the flow's comment                    density of 0.60: at 0.65 three of four runs left
+       disagree.                                                 one to three edges a track over around the
+                                                                 notch's corner, with a keep-out of 6 or 10 um.
+                                                                 Run 39 records each attempt.
+K7     The swap shortens hold on the seven-lane      low         None while sign-off's hold stays at 0 or more,     ``make g876vt_stage_hold``;
+       APB reset synchronizer's scan hop at FF,                  since a hold buffer would change wires. The plan   sign-off's ``slack`` on
+       where the kit's libraries are at 0 C, from                gives the stage paths' hold before and after.      ``portolan_pra_876_vt``
+       +16.6 to +4.0 ps on the flow's timing.
+K8     A swap that changes more than the Vt layer:   low         The mask list allows the SLVT layer alone and      ``make g876vt_mask_list`` and
+       the SL and R stage masters have the same LEF              only under the ten stage flops, and sign-off's     ``g876vt_mask_list_fails``;
+       pins, but their Liberty pins load 6 to 12%                full timing judges the loads. The swap's own DEF   ``make vt_swap_fails``
+       more, and the swap's own DEF comparison has               comparison gets a bad case: a start DEF with one
+       no bad case.                                              via line changed.
+K9     The halt run's summary counts *W* from the    low         None in the bench, whose patch is locked. The      ``l8g_halt_runs``,
+       first access edge while the bound after an                plan gives *W* from the bound's origin, 13 or 14   ``l8g_halt_fails``
+       APB reset counts from the third ``apb_clk``               against 14 at this grade on both blocks.
+       edge, so the printed line cannot be checked
+       against the bound as printed.
+=====  ============================================  ==========  =================================================  ==================================
+
+The reviewer also found holding: every one of the 1,661 clock-gate enables
+meets at SS with the aged derate, the worst (``u_level.u_gate``) at +134.3
+ps in run 38 and +113.0 ps on the routed trial, since a gate's clock arrives
+about 100 ps before its flops'; the write-back's row sums at +11.7 ps in run
+38 and +17.8 ps routed, and the clip at +25.8 and +47.3 ps, the eighth lane
+not among its 25 worst endpoints; hold between the stages at FF at least
++16.4 ps on the routed trial; the stage cells' clock-to-Q at SS 0 C 2 to 6%
+below their 100 C figure, so delays taken at 100 C do not overstate the
+resolution time at 0 C; and the halt runs on the eight-lane sources at both
+periods.

@@ -30,8 +30,18 @@ $(eval $(call l8g_recover_rule,$(L8G_DIR)/base/pnr,$(L8G_BASE_VARS)))
 L8G_SYN_DIR := $(L8G_DIR)/syn
 L8G_NETLIST := $(L8G_SYN_DIR)/$(L8_DESIGN).v
 L8G_PNR := $(L8G_DIR)/pnr
-L8G_VARS = $(filter-out SYN_DIR=% PNR_DIR=% RTL_LIST=%,$(L8PR_VARS)) SYN_DIR=$(L8G_SYN_DIR) PNR_DIR=$(L8G_PNR) \
-    RTL_LIST=$(L8G_DIR)/files.f SDC_FILE=$(G876_SDC) SYNTH_DERATE=0.113 SYNC_STAGE_VT=SL
+# The notch's corner keeps logic 10 um off, and global placement aims at a density of 0.60 in place of 0.65, since
+# the repair at global routing left one to three gcell edges a track over their share around the notch's corner at
+# 0.65, with a keep-out of 6 um or 10 um (run 39).
+# The recovery keeps 10 ps of setup margin in place of 15, and the tree aims at 36 ps at the registers in place of
+# 32, for the power target: at 32 ps the tree builder took 468 leaf buffers where release 2.3 took 436, and the
+# block read 47.62 mW (run 39).
+L8G_RECOVER_MARGIN ?= 10
+L8G_CTS_SLEW_AIM ?= 36
+L8G_VARS = $(filter-out SYN_DIR=% PNR_DIR=% RTL_LIST=% NOTCH_CORNER_KEEPOUT=% RECOVER_SETUP_MARGIN=% CTS_SLEW_AIM=%, \
+    $(L8PR_VARS)) CTS_SLEW_AIM=$(L8G_CTS_SLEW_AIM) \
+    SYN_DIR=$(L8G_SYN_DIR) PNR_DIR=$(L8G_PNR) RTL_LIST=$(L8G_DIR)/files.f SDC_FILE=$(G876_SDC) SYNTH_DERATE=0.113 \
+    SYNC_STAGE_VT=SL NOTCH_CORNER_KEEPOUT=10 RECOVER_SETUP_MARGIN=$(L8G_RECOVER_MARGIN) PLACE_DENSITY=0.60
 $(eval $(call l8g_recover_rule,$(L8G_PNR),$(L8G_VARS)))
 
 .PHONY: l8g_synth l8g_place l8g_cts l8g_global_route l8g_final
@@ -59,7 +69,7 @@ $(L8G_SP_PNR)/final.gds: $(L8G_SP_PNR)/final.def flow/stream_gds.py
 
 # The stage rewrite must refuse a netlist that lacks one of the ten stage flops
 .PHONY: sync_stage_vt_fails
-sync_stage_vt_fails: $(L8G_NETLIST)
+sync_stage_vt_fails: $(NETLIST)
 	@mkdir -p build/tests
 	sed 's/u_request_sync\.sync_stage1/u_request_sync.sync_first/' $< > build/tests/sync_stage_missing.v
 	! cmp -s $< build/tests/sync_stage_missing.v
@@ -85,3 +95,63 @@ l8g_base_power l8g_power: l8g_%power: $(L8PR_ACTIVITY)
 	POWER_DEF=$(power_dir)/$(POWER_STAGE).def POWER_SAIF=$(L8PR_ACTIVITY) POWER_SDC=$(G876_SDC) POWER_SAIF_PERIOD_PS=1241.2 \
 	    POWER_REPORT=$(power_dir)/reports/$(POWER_STAGE).power.rpt $(POWER_OPENROAD) scripts/flow_power.tcl 2>&1 \
 	    | tee $(power_dir)/$(POWER_STAGE).power.log | grep '^flow_power'
+
+# The project's own checks on the derivative grade, as release 2.3's eight-lane layout has them, with its macros
+# against release 2.0's places, which release 2.3 keeps, and its 53% judged on release 2.0's netlist, which fixed the
+# outline
+L8G_CHECKS_DIR := build/checks_l8_876
+L8G_SIGNOFF := signoff/portolan_pra_l8_876.toml
+L8G_SIGNOFF_DIR := build/signoff/portolan_pra_l8_876
+L8G_CHECK_VARS = $(L8G_VARS) CHECKS_DIR=$(L8G_CHECKS_DIR) CHECKS_DEF=$(L8G_SP_PNR)/final.def \
+    CHECKS_NETLIST=$(L8G_SP_PNR)/final.v CHECKS_SIGNOFF=$(L8G_SIGNOFF_DIR) CHECK_DEF=$(L8G_SP_PNR)/final.def \
+    SCAN_BENCH=$(L8G_DIR)/src/tests/scan/scan_shift_tb.sv XCHECK_BENCH=$(L8G_DIR)/src/tb/xcheck_tb.sv \
+    CHECKS_LIMITS=signoff/portolan_pra_l8_876.limits.toml NETLIST=$(L8G_NETLIST) \
+    FLOORPLAN_OUTLINE_NETLIST=$(L8_NETLIST)
+
+.PHONY: l8g_checks l8g_check_spares l8g_xcheck_traffic l8g_sync_stages l8g_sync_stages_fails l8g_signoff_run \
+    l8g_peak_signoff
+l8g_checks: $(L8G_DIR)/files.f
+	status=0; \
+	    $(MAKE) -k checks report_paths check_floorplan $(L8G_CHECK_VARS) \
+	        $(addprefix -o ,$(L8G_FINAL_FILES) $(L8G_DIR)/files.f $(L8G_NETLIST)) || status=1; \
+	    $(MAKE) l8g_upset l8g_check_spares l8g_xcheck_traffic l8g_sync_stages || status=1; \
+	    MACROS_DEF=$(L8G_SP_PNR)/final.def MACROS_REFERENCE=$(L8_PNR)/final.def tclsh scripts/check_macros_kept.tcl \
+	        || status=1; \
+	    exit $$status
+
+l8g_check_spares:
+	@mkdir -p $(L8G_CHECKS_DIR)
+	$(call check_spares,$(L8G_SP_PNR)/final.def,$(L8G_SP_PNR)/spares.tsv,$(L8G_CHECKS_DIR)/check_spares.log)
+	! grep -q 'routing room not measured' $(L8G_CHECKS_DIR)/check_spares.log
+
+# The four-state run with traffic on the derivative grade's netlist
+l8g_xcheck_traffic:
+	$(call xcheck_traffic,$(L8G_SP_PNR)/final.v,$(L8_DESIGN),1.1408,$(L8G_CHECKS_DIR)/xcheck_traffic)
+
+# Sign off the derivative grade, then run the project's own checks on it; the release adds --release
+L8G_SIGNOFF_FLAGS ?=
+l8g_signoff_run:
+	signoff run $(L8G_SIGNOFF) -j $(SIGNOFF_JOBS) $(L8G_SIGNOFF_FLAGS); status=$$?; \
+	    $(MAKE) l8g_checks || status=1; exit $$status
+
+# Judge power and drop at the derivative grade's busiest stretch
+l8g_peak_signoff:
+	signoff run signoff/portolan_pra_l8_876_peak.toml --only power,ir -j $(SIGNOFF_JOBS) --out build/signoff-l8g-peak
+
+# Every synchronizer stage of the final netlist is SLVT
+l8g_sync_stages:
+	@mkdir -p $(L8G_CHECKS_DIR)
+	python3 scripts/sync_stage_vt.py --check --netlist $(L8G_SP_PNR)/final.v --vt SL --expect $(SYNC_STAGE_COUNT) \
+	    --report $(L8G_CHECKS_DIR)/sync_stages.txt | tail -1
+
+# The stage check must fail on a copy of the final netlist with the core reset synchronizer's first stage on RVT
+l8g_sync_stages_fails:
+	@mkdir -p build/tests
+	sed -E 's/^(\s*SDFHx[0-9]+_ASAP7_75t_)SL(\s+\\u_core_reset\.u_sync\.sync_stage1)/\1R\2/' $(L8G_SP_PNR)/final.v \
+	    > build/tests/sync_stage_rvt.v
+	! cmp -s $(L8G_SP_PNR)/final.v build/tests/sync_stage_rvt.v
+	python3 scripts/sync_stage_vt.py --check --netlist build/tests/sync_stage_rvt.v --vt SL --expect $(SYNC_STAGE_COUNT) \
+	    --report build/tests/sync_stage_rvt.txt > build/tests/sync_stage_rvt.log 2>&1; status=$$?; \
+	    tail -1 build/tests/sync_stage_rvt.log; test $$status -ne 0
+	grep -q 'u_core_reset.u_sync.sync_stage1.* is not on SL' build/tests/sync_stage_rvt.log
+	@echo "l8g_sync_stages_fails: the stage left on RVT was refused"

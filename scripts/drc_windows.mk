@@ -5,7 +5,7 @@ DRC_JOBS := 6
 DRC_SEEDS := runs/drc_seeds.txt
 
 .PHONY: drc_windows_portolan_pra_eco1 drc_windows_portolan_pra_l8_pr drc_windows_portolan_pra_sp \
-        drc_windows_portolan_pra_l8_sp drc_windows_portolan_pra_876 drc_windows_fails
+        drc_windows_portolan_pra_l8_sp drc_windows_portolan_pra_876 drc_windows_portolan_pra_l8_876 drc_windows_fails
 
 # Seeds of one layout, from its line in the seed list
 drc_seeds = $(shell awk '$$1 == "$(1)" { for (i = 2; i <= NF; i++) print $$i }' $(DRC_SEEDS))
@@ -44,6 +44,9 @@ drc_windows_portolan_pra_l8_sp:
 
 drc_windows_portolan_pra_876:
 	$(call drc_windows,portolan_pra_876,$(G876_SIGNOFF),$(G876_SP_PNR)/final.gds,$(G876_SP_PNR)/final.def)
+
+drc_windows_portolan_pra_l8_876:
+	$(call drc_windows,portolan_pra_l8_876,$(L8G_SIGNOFF),$(L8G_SP_PNR)/final.gds,$(L8G_SP_PNR)/final.def)
 
 # The table must fail on the first run alone, which leaves most squares undrawn, and on a run folder
 # that holds no report
