@@ -29,6 +29,21 @@ portolan_pra_876,setup_slack_ns,0.028247
 portolan_pra_876,synth_cells,53064
 portolan_pra_876,timed_endpoints,44118
 portolan_pra_876,wire_length_um,390164
+portolan_pra_876_vt,bench_first_fill_cycles,22
+portolan_pra_876_vt,bench_orders_per_lane_cycle,1
+portolan_pra_876_vt,cell_area_um2,9904.72
+portolan_pra_876_vt,core_area_um2,23609.5
+portolan_pra_876_vt,die_area_um2,24984.7
+portolan_pra_876_vt,excepted_endpoints,3554
+portolan_pra_876_vt,exceptions,10
+portolan_pra_876_vt,hold_slack_ns,0.0047
+portolan_pra_876_vt,max_delays_ns,1.1408
+portolan_pra_876_vt,period_ns,1.1408
+portolan_pra_876_vt,power_mw,50.2861
+portolan_pra_876_vt,setup_slack_ns,0.028247
+portolan_pra_876_vt,synth_cells,53064
+portolan_pra_876_vt,timed_endpoints,44118
+portolan_pra_876_vt,wire_length_um,390164
 portolan_pra_eco1,bench_first_fill_cycles,22
 portolan_pra_eco1,bench_orders_per_lane_cycle,1
 portolan_pra_eco1,cell_area_um2,9870.27
