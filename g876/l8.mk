@@ -155,3 +155,19 @@ l8g_sync_stages_fails:
 	    tail -1 build/tests/sync_stage_rvt.log; test $$status -ne 0
 	grep -q 'u_core_reset.u_sync.sync_stage1.* is not on SL' build/tests/sync_stage_rvt.log
 	@echo "l8g_sync_stages_fails: the stage left on RVT was refused"
+
+# Hand-off views of the derivative grade, with its spare list, loaded into the small test chip at the grade's clock
+# beside a slice of the seven-lane grade with SLVT stages
+L8G_HANDOFF_DIR := $(L8G_DIR)/handoff
+.PHONY: l8g_handoff
+l8g_handoff: $(L8G_FINAL_FILES)
+	$(MAKE) handoff handoff_load $(L8G_VARS) PNR_DIR=$(L8G_SP_PNR) HANDOFF_DIR=$(L8G_HANDOFF_DIR) \
+	    HANDOFF_SIGNOFF=$(L8G_SIGNOFF_DIR) HANDOFF_LIMITS=signoff/portolan_pra_l8_876.limits.toml LOAD_PERIOD=1140.8 \
+	    LOAD_BESIDE="$(DESIGN)=$(abspath $(G876VT_HANDOFF_DIR))" $(addprefix -o ,$(L8G_FINAL_FILES))
+	$(call spare_list,$(L8G_SP_PNR),$(L8G_HANDOFF_DIR)/$(L8_DESIGN)_spares.txt)
+
+# Picture of the derivative grade's layout for the README
+.PHONY: l8g_picture
+l8g_picture: $(L8G_FINAL_FILES)
+	PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" $(MAKE) picture $(L8G_VARS) PNR_DIR=$(L8G_SP_PNR) \
+	    PICTURE_DEF=$(L8G_SP_PNR)/final.def PICTURE_PNG=doc/$(L8_DESIGN)_876.png $(addprefix -o ,$(L8G_FINAL_FILES))
