@@ -107,3 +107,55 @@ Setup after the tree is the tree step's own figure before its repair
 synchronizer stages off SLVT at placement and two after the tree in try *d*,
 and the flow put them back; in try *f* it moved none. Every stage of the
 final netlist is SLVT (``make l8g_sync_stages``).
+
+Sign-off
+--------
+
+``make l8g_signoff_run`` on try *f* (about 33 minutes on four threads, beside
+another sign-off run and DRC draws) passed every group but ``record``, since
+``runs/signoff.csv`` had no rows for ``portolan_pra_l8_876`` yet; a second
+run with ``--record`` wrote them::
+
+    PASS  frozen       4 of 4 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+        drop/VDD 1.0223 % (at most 2), 7.16 mV at g_bank[0].u_bank.u_macro
+        drop/VSS 0.57643 % (at most 2), 4.04 mV at g_bank[3].u_bank.u_macro
+    PASS  drc          3 of 3 items passed
+    PASS  goals        5 of 5 items passed
+    figures: bench_orders_per_lane_cycle=1 bench_first_fill_cycles=22 synth_cells=58467 die_area_um2=27777
+             cell_area_um2=11218 power_mw=47.485 period_ns=1.1408 setup_slack_ns=0.021942 hold_slack_ns=0.00671
+    SIGNOFF FAIL portolan_pra_l8_876 (not signed off): 29 passed; failed: record; not applicable: antenna,
+             rebuilt, levels, faults
+
+The project's own checks passed on the same layout (``make l8g_checks``):
+clock slew at every tree pin 47.1 ps at SS and 40.5 ps at FF, at the first
+buffer behind one clock gate; 98.81% of the trunk on M6 and M7; SLVT 10.0% of
+68,947 cells; scan shift through 8 chains; the four-state checks with and
+without traffic; the floorplan check (52.9% of the outline on release 2.0's
+netlist, 54.3% on this one, 66.2% as placed); the spares (53 full clusters,
+the farthest cell 19.79 um from one); the macros in release 2.0's places;
+the upset run; and the ten SLVT stages.
+
+=============================  ===============  ===============
+figure                         release 2.3      try *f*
+=============================  ===============  ===============
+setup, SS, aged                +21.7 ps         +21.9 ps
+hold, FF                       +7.5 ps          +6.7 ps
+power, sustained workload      43.75 mW         47.485 mW
+clock network power            4.368 mW         4.776 mW
+leakage, sign-off's corner     1.469 mW         1.470 mW
+clock mean arrival, SS / FF    201.7 / 125.1    205.3 / 125.7
+                               ps               ps
+clock skew                     33.1 ps          44.0 ps
+drop, VDD / VSS                0.93% / 0.77%    1.02% / 0.58%
+cells at synthesis             57,589           58,467
+cells placed                   67,496           68,947
+cell area                      11,112 um²       11,218 um²
+first fill                     22 cycles        22 cycles
+mutants, all and control       96.7%, 80.0%     96.7%, 80.0%
+=============================  ===============  ===============
+
+Not checked here: DRC beyond sign-off's one draw (run 41), and flat timing
+at the chip.

@@ -26,9 +26,14 @@ the changed nets' global route, and their DRC count is sign-off's routing
 check, since the ECO route session's own count (622 and 636) is of a
 database in which served pins are off their nets and kept wire is pins.
 Runs 33 to 35 are the 876.56 MHz grade of ``portolan_pra``
-(``portolan_pra_876``), at a period of 1,140.8 ps, where every other row is
-at 1,241.2 ps; rows 35A to 35D give the flow's own slack on the routed
-trial layouts.
+(``portolan_pra_876``), at a period of 1,140.8 ps, where every row before
+them is at 1,241.2 ps; rows 35A to 35D give the flow's own slack on the routed
+trial layouts. Runs 38 and 39 are the eight-lane derivative at the grade
+(``portolan_pra_l8_876``) and run 40 the seven-lane grade with SLVT
+synchronizer stages (``portolan_pra_876_vt``), all at 1,140.8 ps; rows 39a,
+39b and 39e stopped at global route, where their final slack was not
+written, and rows 39c and 39d give the flow's own slack on the routed
+layouts.
 
 ===  ======================  =============  ======  =======  ====  ========  =========  ==========
 run  change                  stage reached  WNS     TNS      hold  overflow  DRC count  area (um²)
@@ -95,6 +100,21 @@ run  change                  stage reached  WNS     TNS      hold  overflow  DRC
      VDD, VDD
 34   the grade's layout      sign-off       +28.2   0        +6.8  1         0          12,513
 37   release build, d84d314  sign-off       +28.2   0        +6.8  1         0          12,513
+38   eight-lane grade,       global route   +11.8   0        +5.1  0         not run    not kept
+     release 2.3's RTL
+39a  eight-lane grade flow   global route   not     not      not   1         not run    not kept
+                                            kept    kept     kept
+39b  keep-out 10 um at the   global route   not     not      not   1         not run    not kept
+     notch                                  kept    kept     kept
+39c  placement density 0.60  routed         +16.7   0        +5.1  0         0          not kept
+39d  stages kept on SLVT,    routed         +16.2   0        +5.0  0         0          not kept
+     recovery margin 10 ps
+39e  tree aimed at 36 ps     global route   not     not      not   3         not run    not kept
+                                            kept    kept     kept
+39   density 0.60, tree at   sign-off       +21.9   0        +6.7  0         0          14,107
+     36 ps
+40   SLVT stages swapped in  sign-off       +28.2   0        +4.7  1         0          12,513
+     run 34's layout
 ===  ======================  =============  ======  =======  ====  ========  =========  ==========
 
 The bar at placement is −62 ps (5% of the period). Runs 04 and 05 took in
@@ -225,3 +245,13 @@ describes. Each run that decided something has a record beside this table:
   clone, all three released layouts signed off with ``--release``, the
   grade's layout equal to run 34's, in ``37_release.rst``. Its row gives the
   grade.
+- Run 38, baseline of the eight-lane derivative at the grade: release 2.3's
+  eight-lane RTL with the derated synthesis, no failing class at placement
+  or global route, and the nearest classes, in ``38_l8_grade_baseline.rst``.
+- Run 39, the derivative's layout: the gcell edges over their share around
+  the notch's corner, the power over its goal and the tree's slew aim that
+  cured it, and the sign-off of the layout that release 2.5 carries, in
+  ``39_l8_grade_layout.rst``.
+- Run 40, the seven-lane grade's synchronizer stages swapped to SLVT in
+  place: the DEF, the mask list, the sign-off and the hold of the stage
+  paths, in ``40_grade_vt_swap.rst``.
