@@ -282,7 +282,7 @@ release 2.3, seven lanes    1.2412 ns  1,003.3 ps  1,001.1 ps  1,010.7 ps
 release 2.3, eight lanes    1.2412 ns  1,036.9 ps  1,029.2 ps  1,056.2 ps
 release 2.4                 1.1408 ns  938.4 ps    930.8 ps    933.5 ps
 release 2.5, seven lanes    1.1408 ns  1,003.7 ps  997.3 ps    999.3 ps
-release 2.5, eight lanes    1.1408 ns  1,005.2 ps  998.8 ps    992.3 ps
+release 2.5, eight lanes    1.1408 ns  998.3 ps    991.7 ps    914.8 ps
 ==========================  =========  ==========  ==========  ==========
 
 The APB-side synchronizers have at least 9,785 ps, and their MTBF is over
@@ -304,7 +304,7 @@ release 2.3, seven lanes    x1, x2, x4 RVT,     4.1e-4    2.8e-2   11       3.3e
 release 2.3, eight lanes    x1, x2, x4 RVT      2.9e-3    0.38     205      6.2e4    no
 release 2.4                 x1, x2 RVT          8.4e-5    6.8e-3   1.95     337      no
 release 2.5, seven lanes    x1, x2 SLVT         1.4e36    3.3e33   1.2e30   1.5e26   yes
-release 2.5, eight lanes    x1, x2 SLVT         2.3e34    3.9e31   8.3e27   5.2e23   yes
+release 2.5, eight lanes    x1, x2 SLVT         1.9e30    6.3e27   3.3e24   5.6e20   yes
 ==========================  ==================  ========  =======  =======  =======  ========
 
 Each row is one run of ``make mtbf`` with the layout's netlist, SPEF,
@@ -351,11 +351,15 @@ synchronizer                         stage path,     stage path,     after stage
 ===================================  ==============  ==============  ==============  ==============
 
 The figures are the seven-lane layouts' slacks from ``make mtbf``, which
-include the 8 ps hold uncertainty. The in-place swap therefore leaves at
-least 11.3 ps of hold slack on these paths, above the grade's worst hold
-slack of 6.8 ps. On the eight-lane grade the tightest is 8.2 ps, after
-stage 2 of ``u_core_reset.u_sync``. Sign-off's own hold check on the final
-layouts stays the judge.
+include the 8 ps hold uncertainty, on the stages' data inputs. Sign-off
+found one path tighter on the swapped layout: in the chain, the scan input of
+``u_apb_reset.u_sync``'s second stage follows its first stage with no cell
+between them, and that hop falls from +17.2 to +4.7 ps, now the block's
+worst hold path (run 40). A swap in place cannot add a hold cell, and
+sign-off's hold stays at 0 or more. On the eight-lane grade, whose stages
+are SLVT from synthesis and repaired as usual, the stage paths keep at least
+21.6 ps and the paths after stage 2 at least 12.2 ps (run 39), and the
+block's worst hold is +6.7 ps elsewhere.
 
 Running the check
 ~~~~~~~~~~~~~~~~~
@@ -400,9 +404,8 @@ What is not covered
   specification, and no bench run measures them.
 - The supply is taken at 0.63 V. Static IR drop below it lengthens tau and
   is not included.
-- The figures of the release 2.5 layouts are those of the netlists and SPEF
-  files that existed when this section was written. Run ``make mtbf`` again
-  on the final layouts.
+- The figures of release 2.5's layouts are those of their final netlists
+  and SPEF files (runs 39 and 40).
 
 Eight-lane derivative
 ---------------------
