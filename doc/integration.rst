@@ -757,3 +757,121 @@ The grade has eight chains, seven on ``clk`` (1,458 flops each, the last
 1,456) and one on ``apb_clk`` (82 flops), with its 82 spare flops off the
 chains. The chains are new, so the chip's patterns for the grade are written
 from its scan report (``portolan_pra_scan.txt``).
+
+Release 2.5
+-----------
+
+Release 2.5 brings the eight-lane slice to the 876.56 MHz grade and gives
+the synchronizers of both grades SLVT stage cells, so that a chip of the
+faster grade can carry slices of both kinds and keep its synchronizers'
+MTBF on a cool die (:doc:`speed_grade_876`).
+
+=================================  ===============================  ============================
+slice                              layout                           views
+=================================  ===============================  ============================
+``portolan_pra_l8`` at the grade   new, on release 2.3's eight-     ``build/l8_876/handoff/``
+(``portolan_pra_l8_876``)          lane outline, pins, pin order,
+                                   macro places and supply feed
+``portolan_pra`` at the grade      release 2.4's, with the ten      ``build/g876_vt/handoff/``
+with SLVT stages                   synchronizer stages swapped to
+(``portolan_pra_876_vt``)          SLVT in place
+=================================  ===============================  ============================
+
+The eight-lane slice keeps release 2.3's function, registers, cell name,
+ports, outline, notch, pins, pin order and bump phase, so the chip places it
+where it placed release 2.3's and applies the same bump placement rule
+(:doc:`bump_placement_l8`). Its cells, nets, spares and masks are new. The
+seven-lane slice is release 2.4's in every shape but the SLVT implant of ten
+cells.
+
+Clocks and timing views
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Clock both slices at 876.5625 MHz and keep ``apb_clk`` and the scan shift
+clock at 100 MHz, with the port budgets of release 2.4. The timing views of
+both are written from the grade's constraints at 1,140.8 ps, one corner a
+session.
+
+=============================  =================  =================  ===========
+slice                          mean arrival, SS   mean arrival, FF   worst hold
+=============================  =================  =================  ===========
+``portolan_pra_l8``, 2.5       205.3 ps           125.7 ps           +6.7 ps
+``portolan_pra_l8``, 2.3       201.7 ps           125.1 ps           +7.5 ps
+``portolan_pra``, 2.5          194.4 ps           120.9 ps           +4.7 ps
+``portolan_pra``, 2.4          194.4 ps           120.9 ps           +6.8 ps
+=============================  =================  =================  ===========
+
+The eight-lane slice's arrival is 3.6 ps later than release 2.3's at SS, so
+the offsets for balancing release 2.3's slice hold within that. The swap
+leaves the seven-lane slice's tree as it was. Its worst hold is now the scan
+hop into the second stage of the APB reset synchronizer, inside the block, at
++4.7 ps. Flat timing of the chip can read hold inside a block a few
+picoseconds worse than the block alone, so time the chip flat with this
+slice before tape-out.
+
+The halt's bound after an APB reset is met exactly in the worst phase at
+this grade by both slices (section "Release 2.4").
+
+Power
+~~~~~
+
+Power and drop on the sustained workload and at the busiest stretch of bank
+reads, at the grade's clock, with each macro at 3.27 mW beyond its Liberty
+figure, so these are estimates:
+
+==================================  ========  ========  ==========================
+slice or mix                        average   busiest   drop at busiest, VDD / VSS
+==================================  ========  ========  ==========================
+``portolan_pra_l8``, 2.5            47.49 mW  73.69 mW  1.51% / 0.87%
+``portolan_pra``, 2.5               50.29 mW  69.33 mW  1.83% / 1.52% (release 2.4)
+12 × ``portolan_pra_l8``            569.8 mW  884.3 mW  --
+6 × each                            586.6 mW  858.2 mW  --
+12 × ``portolan_pra``               603.4 mW  832.0 mW  --
+==================================  ========  ========  ==========================
+
+The eight-lane slice draws less than the seven-lane one on the sustained
+workload, since it keeps release 2.1's clock gating. The swapped slice's
+power on the sustained workload equals release 2.4's to 0.01 mW, and its
+busiest stretch was not judged again. At 0.70 V twelve eight-lane slices
+draw up to 1.26 A when all of them walk a full level at once.
+
+Masks of the swap
+~~~~~~~~~~~~~~~~~
+
+The swap changes one mask, SLVT (97/0), under the ten stage flops; every
+other layer is release 2.4's shape for shape, and no cell moves. The views
+folder holds the mask list (``portolan_pra_masks.txt``). A chip that already
+holds release 2.4's slice therefore changes one implant mask for it.
+
+Synchronizers over temperature
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The MTBF of a chip of twelve slices, as a multiple of its ten-year duty, at
+0.63 V and aged, with the request handshake at 3.33e7 toggles a second and
+the reset pins at the interface's bound of two toggles in 40 ns:
+
+==========================  ========  =======  =======  =======
+layout                      0 C       25 C     60 C     100 C
+==========================  ========  =======  =======  =======
+release 2.3, seven lanes    4.1e-4    2.8e-2   11       3.3e3
+release 2.3, eight lanes    2.9e-3    0.38     205      6.2e4
+release 2.4                 8.4e-5    6.8e-3   1.95     337
+release 2.5, seven lanes    1.4e36    3.3e33   1.2e30   1.5e26
+release 2.5, eight lanes    1.9e30    6.3e27   3.3e24   5.6e20
+==========================  ========  =======  =======  =======
+
+A chip of twelve slices of release 2.4 reaches 2.7e4 s (about 7 hours) at
+0 C, and one of twelve of release 2.3's seven-lane slices about 1.5 days,
+with the handshake and the reset pins both toggled at their bounds, which no
+use of the chip comes near. Release 2.3's and 2.4's layouts keep their RVT
+stages, so use them only where the die stays warm, or move to release 2.5's
+slices.
+
+Scan
+~~~~
+
+The eight-lane slice has eight chains, seven on ``clk`` (1,596 flops each,
+the last 1,595) and one on ``apb_clk`` (82 flops), with its spare flops off
+the chains; the chains are new, so the chip's patterns are written from its
+scan report (``portolan_pra_l8_scan.txt``). The seven-lane slice's chains are
+release 2.4's.
