@@ -1,20 +1,20 @@
 # Portolan-PRA
 
-Release 2.4 adds the 876.56 MHz grade of the seven-lane block
-(`portolan_pra_876`): release 2.3's function and RTL laid out anew with `clk`
-at 876.5625 MHz, a period of 1,140.8 ps, on release 2.3's outline, pins and
-supply feed, with the same targets, for a faster grade of the chip. Its
-synthesis times the aged slow corner, its clock tree is built from SLVT
-buffers, and its M8 carries two VDD straps for each VSS strap to hold the
-drop at the busiest stretch; the [plan](doc/speed_grade_876.rst) gives the
-reasons. Release 2.3's two layouts stay in the release beside it, and the
-eight-lane derivative stays at 805.66 MHz. All three layouts were built and
-signed off from commit d84d314 (run 37), as the
-[release notes](doc/release_2.4.rst) show. Release 2.3 was built from commit
-e89ed7d (run 32), release 2.2 from 161dc63 (run 28), release 2.1 from 07ca5cb
-(run 23), release 2.0 from 909d2a6 (run 20), release 1.1 from 4300cb3 (run
-18) and release 1.0 from 977dacb (run 16), and `make` still builds those
-layouts byte for byte.
+Release 2.5 brings the eight-lane derivative to the 876.56 MHz grade
+(`portolan_pra_l8_876`): release 2.3's eight-lane function and RTL laid out
+anew with `clk` at 876.5625 MHz on release 2.3's eight-lane outline, pins
+and supply feed, with release 2.1's power recovery kept, so that a chip of
+the faster grade can carry slices of both kinds. It also puts the
+synchronizer stages of both grades on SLVT cells, which hold the
+synchronizers' MTBF on a cool die: chosen at synthesis in the eight-lane
+grade, and swapped in place on release 2.4's routed seven-lane layout
+(`portolan_pra_876_vt`), a change of one implant mask. The
+[plan](doc/speed_grade_876.rst) gives the reasons and the
+[release notes](doc/release_2.5.rst) the figures. Release 2.4 was built from
+commit d84d314 (run 37), release 2.3 from e89ed7d (run 32), release 2.2 from
+161dc63 (run 28), release 2.1 from 07ca5cb (run 23), release 2.0 from
+909d2a6 (run 20), release 1.1 from 4300cb3 (run 18) and release 1.0 from
+977dacb (run 16), and `make` still builds those layouts byte for byte.
 
 Portolan-PRA is the split FIFO and pro-rata allocator of a futures matching
 chip, one slice per product group. It holds the resting orders of one group
@@ -35,9 +35,62 @@ straps over the seven-lane block's north macro row. ECO 2
 ([doc/eco_2.rst](doc/eco_2.rst)) takes 47 and 46 of those spares, its
 `HALT` flop among them, and changes the wiring of 95 and 92 nets.
 
-![portolan_pra at 876.56 MHz, routed: the macros of the western leg, signal wire on M1 to M7, and the notch in the north-east](doc/portolan_pra_876.png)
+![portolan_pra_l8 at 876.56 MHz, routed: the ten macros, signal wire on M1 to M7, and the notch in the north-east](doc/portolan_pra_l8_876.png)
 
 ## Targets and results
+
+### portolan_pra_l8 at 876.56 MHz (release 2.5)
+
+The figures come from run 39 (`make l8g_layout`, `make l8g_signoff_run`,
+`make l8g_peak_signoff`, `make mtbf_releases`), unless another run is named.
+
+| target | limit | measured (run 39) | from |
+|---|---|---|---|
+| release 2.3's eight-lane function, RTL and registers | as specified | met in every run, the halt run with its sweep after an APB reset among them | sign-off `bench` |
+| the grade against release 2.3's eight-lane RTL at the ports | the same outputs | every output equal in every cycle of all 13 runs | `make l8g_compare`, own check |
+| netlist equal to the RTL | equal | equal | sign-off `equiv`, `rtl` |
+| setup at SS 0.63 V 100 C, aged, 37 ps uncertainty | slack ≥ 0 at 1140.8 ps | +21.9 ps | sign-off `slack` |
+| hold at FF, 8 ps uncertainty | slack ≥ 0 | +6.7 ps | sign-off `slack` |
+| data transition | ≤ 80 ps | met | sign-off `electrical` |
+| clock transition at every tree pin | ≤ 50 ps | 47.1 ps (SS), 40.5 ps (FF) | own check |
+| clock trunk on M6 and M7 | ≥ 95% | 98.81% | own check |
+| SLVT cells | ≤ 35% | 10.0% | own check |
+| port budgets, derates, uncertainty | as specified, in ns | met | sign-off `sdc`, `clocks` |
+| static IR drop per rail, sustained workload | ≤ 2% | VDD 1.02%, VSS 0.58% (estimate) | sign-off `ir` |
+| static IR drop per rail, busiest stretch | ≤ 2% | VDD 1.51%, VSS 0.87% (estimate) | sign-off `ir`, `portolan_pra_l8_876_peak` |
+| first fill after acceptance | ≤ 24 cycles | 22 | sign-off `goals`, `bench` |
+| order slots per lane and cycle | ≥ 1.0 | 1.0 | sign-off `goals`, `bench` |
+| die area, release 2.3's eight-lane outline | ≤ 28,500 um² | 27,776.6 um² (204.12 × 136.08 um box) | sign-off `goals`, `placement` |
+| power on the sustained workload | ≤ 47.60 mW | 47.485 mW (estimate) | sign-off `power`, `goals` |
+| clock mean arrival at SS, near release 2.3's 0.202 ns | ≤ 0.222 ns (goal) | 0.205 ns | sign-off `goals` |
+| ports, pins, pin order and outline of release 2.3 | kept | kept | sign-off `frozen` |
+| cells | ≤ 115,000 | 58,467 at synthesis, 68,947 placed | sign-off `size`, `placement` |
+| synchronizer MTBF, chip of 12, 0 C to 100 C | ≥ 1,000 × ten years | 5.6e20 × at 100 C, 1.9e30 × at 0 C | `make mtbf`, own check |
+| every synchronizer stage on SLVT | 10 of 10 | 10 of 10 | `make l8g_sync_stages`, own check |
+| spares: every standard cell within 20 um of a full cluster | all | 53 full clusters, worst cell 19.79 um | own check |
+| routing rules, router's check over the whole die | clean | 0 violations | sign-off `routing` |
+| DRC, kit's deck, every window that holds shapes | no judged marker | see the release notes (run 41) | sign-off `drc` |
+| mutants, all and control logic | ≥ 85%, ≥ 70% | 96.7%, 80.0% | sign-off `mutants` |
+| scan shift through every chain | all | 8 chains | own check |
+| four-state: no control output unknown, after reset and with traffic | none | none | own checks |
+
+Reported without a bound, against release 2.3's eight-lane block: power
+73.69 mW at the busiest stretch; leakage 1.470 mW at sign-off's corner
+(1.469 mW); SLVT 10.0% (9.8%); 58,467 cells at synthesis (57,589) and
+68,947 placed (67,496); clock latency 205.3 ps and skew 44.0 ps (201.7 ps and
+33.1 ps); hold +6.7 ps (+7.5 ps); first fill 22 cycles (22).
+
+### portolan_pra at 876.56 MHz with SLVT synchronizer stages (release 2.5)
+
+Run 40 (`make g876vt_layout`, `make g876vt_signoff_run`) signs off release
+2.4's layout with the ten stage flops swapped to SLVT in place: SIGNOFF PASS
+with the DEF equal to release 2.4's but for ten masters, no cell added or
+moved and no net rerouted (sign-off `frozen` over every metal and via
+layer), and the GDS changed on the SLVT layer alone (`make
+g876vt_mask_list`). Every figure of the release 2.4 table below holds on it
+but hold, which falls from +6.8 to +4.7 ps on a scan hop into the APB reset
+synchronizer's second stage; the chip of twelve slices keeps 1.5e26 times
+its ten-year duty at 100 C and 1.4e36 at 0 C (release 2.4: 337 and 8.4e-5).
 
 ### portolan_pra at 876.56 MHz (release 2.4)
 
@@ -81,9 +134,11 @@ at 805.66 MHz, run 28); leakage 1.31 mW at sign-off's corner and 2.188 mW hot, a
 194.4 ps and skew 23.6 ps (190.2 ps and 20.1 ps); utilization 53.4% by
 sign-off's count and 54.2% of the outline at synthesis (53.0%). The grade's
 figures are the work tree's run 34 too, since the release build rebuilt the
-same DEF. The core-side synchronizers' MTBF at the sign-off corner is
-2.98e12 s a block, 786 times the ten-year duty for twelve slices
-(`make mtbf`, measured on the kit's cells).
+same DEF. Release 2.4 stated its synchronizers' MTBF at 786 times the
+ten-year duty for twelve slices at SS 100 C with the reset pins taken at 2 Hz;
+at the interface's bound on a reset's toggles the same layout reads 337
+times at 100 C and 8.4e-5 at 0 C (`make mtbf_releases`), which release 2.5's
+SLVT stages cure.
 
 ### Release 2.3
 
@@ -186,6 +241,15 @@ and [1.1](doc/release_1.1.rst) the earlier steps.
 
 ## Hand-off
 
+`make g876vt_handoff` and `make l8g_handoff` build the views of release
+2.5's two slices into `build/g876_vt/handoff/` and `build/l8_876/handoff/`,
+each from its final layout and the sign-off run that judged it, under the
+same file names as before: the swapped seven-lane slice with release 2.4's
+spare list and the mask list of the swap (SLVT alone), the eight-lane slice
+with its own spare list. `make l8g_handoff` then loads both into the small
+chip at 1,140.8 ps, where every pin of each binds at both corners. The
+integration notes' section "Release 2.5" gives what they change for the chip.
+
 `make g876_handoff` builds the grade's views into `build/g876/handoff/`
 from its final layout and the sign-off run that judged it: the same views
 under the same file names as release 2.3's (no mask list, since every
@@ -215,6 +279,18 @@ release 2.2's views.
 
 ## Closed and open
 
+Closed in release 2.5: the eight-lane derivative signs off at the grade with
+every locked limit and goal, on release 2.3's outline, pins and supply feed,
+with the recovery's power kept under 47.60 mW, its ports equal to release
+2.3's eight-lane RTL in every cycle of every run, and its own checks passing.
+The synchronizer stages of both grades are SLVT, and a chip of twelve slices
+of either kind keeps at least 1.5e26 (seven lanes) and 5.6e20 (eight lanes)
+times its ten-year duty from 0 C to 100 C. The seven-lane grade's swap
+changes the SLVT mask alone and signs off with every cell, wire, via and fill
+shape of release 2.4 kept. The reset synchronizers are now judged at the
+interface's bound on a reset's toggles, not at an assumed 2 Hz (review rows
+K1 to K9).
+
 Closed in release 2.4: the grade signs off with every locked limit and goal
 and the release bars, its own checks pass, its ports equal release 2.3's in
 every cycle of every run, and its drop at the busiest stretch holds on the
@@ -235,11 +311,17 @@ change touches was drawn with no judged marker; and the layouts of releases
 1.0 to 2.2 are rebuilt byte for byte.
 
 Open, with each reason and record in the release notes of
-[2.4](doc/release_2.4.rst), [2.3](doc/release_2.3.rst),
+[2.5](doc/release_2.5.rst), [2.4](doc/release_2.4.rst), [2.3](doc/release_2.3.rst),
 [2.2](doc/release_2.2.rst), [2.1](doc/release_2.1.rst),
 [2.0](doc/release_2.0.rst), [1.1](doc/release_1.1.rst) and
 [1.0](doc/release_1.0.rst):
 
+- The swap leaves the seven-lane slice's worst hold at +4.7 ps, on a scan hop
+  into the APB reset synchronizer's second stage, which a swap in place
+  cannot pad; flat timing of a chip with it was not run (run 40).
+- The derivative's power keeps 0.115 mW of its 47.60 mW goal, on estimated
+  macro power, and its global route met the flow's bar only at a placement
+  density of 0.60 (run 39).
 - The grade meets the halt's bound after an APB reset exactly in the worst
   phase of the synchronizer; a `clk` faster than 1.111 ns breaks it (review
   row J9). The bench runs the grade at 1.141 ns, since it rounds its half
@@ -247,10 +329,11 @@ Open, with each reason and record in the release notes of
 - Sign-off's DRC draws reached 192 of the grade's 224 squares that hold
   shapes in 29 runs, with no judged marker; the 32 others lie on the die's
   edges, where the draw's weight is least, and were not drawn (run 36).
-- The synchronizers' MTBF is judged at SS 100 C. A cooler die raises the
-  first stage's resolution constant (about 30 ps at 25 C against 23 ps at
-  100 C), and the request synchronizer under back-to-back APB transfers then
-  reaches about a year a slice; SLVT stage cells would keep it near 8 ps.
+- Release 2.3's and 2.4's layouts keep their RVT synchronizer stages: a chip
+  of twelve of their slices misses release 2.5's MTBF target of 1,000 times
+  the ten-year duty at 60 C and below, and release 2.4's at 100 C too (337
+  times), down to 8.4e-5 times at 0 C (integration notes, section "Release
+  2.5"). Release 2.5's slices hold it at every temperature.
 - The plan's RTL reserve was not needed, so its fixes are written down and
   not tested.
 - Release 2.3's bench (`eco/eco2_tb.patch`, locked) keeps checking the halt
@@ -314,13 +397,18 @@ a scratch folder.
 
 | command | what it does |
 |---|---|
+| `make l8g_layout`, `make l8g_signoff_run`, `make l8g_checks`, `make l8g_peak_signoff`, `make l8g_handoff`, `make l8g_picture` | the eight-lane derivative at the grade from release 2.3's eight-lane sources to its GDS with the spares, its sign-off with the own checks, the busiest stretch, its views loaded beside the swapped seven-lane slice, and its picture |
+| `make l8g_base_place`, `make l8g_base_global_route`, `make l8g_base_slack`, `make l8g_base_power`, `make l8g_peak_window` | the derivative grade's baseline (run 38), its slack by unit and the flow's power estimate, and its busiest stretch |
+| `make l8g_compare`, `make l8g_compare_fails`, `make l8g_halt_runs`, `make l8g_halt_fails`, `make l8g_upset`, `make l8g_sync_stages`, `make l8g_sync_stages_fails`, `make sync_stage_vt_fails` | the derivative grade against release 2.3's eight-lane RTL at the ports, the halt patch's runs, the upset run, and the SLVT stage check, each with its bad case |
+| `make g876vt_layout`, `make g876vt_signoff_run`, `make g876vt_checks`, `make g876vt_mask_list`, `make g876vt_mask_list_fails`, `make vt_swap_fails`, `make g876vt_stage_hold`, `make g876vt_handoff` | the SLVT swap on release 2.4's layout, its sign-off with the own checks and the mask list, their bad cases, the stages' hold before and after, and its views |
+| `make mtbf_releases`, `make mtbf_trial`, `make drc_windows_portolan_pra_l8_876` | the synchronizers' MTBF over temperature on every layout of releases 2.3 to 2.5, and sign-off's DRC over the derivative grade's draws |
 | `make g876_layout`, `make g876_signoff_run`, `make g876_checks`, `make g876_peak_signoff`, `make g876_handoff`, `make g876_power_report` | the 876.56 MHz grade from release 2.3's sources to its GDS with the spares, its sign-off with the own checks, the busiest stretch, its views, and its power breakdown with hot leakage |
 | `make g876_base_place`, `make g876_base_derate_place`, `make g876_peak_window` | the grade's baselines (run 33), and its busiest stretch at the new period |
 | `make g876_compare`, `make g876_compare_fails`, `make halt_tb_runs`, `make halt_tb_fails`, `make g876_xcheck_traffic`, `make eco2_xcheck_traffic_fails` | the grade against release 2.3 at the ports, the halt bench patch's runs at both periods, and the four-state run with traffic, each with its bad case |
 | `make mtbf`, `make mtbf_fails`, `make drc_windows_portolan_pra_876` | the synchronizers' MTBF from the stage cells' characterization, and sign-off's DRC over the grade's draws |
-| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage groups, the lock, design and bench groups of ECO 1, of the derivative and of the recovered derivative, the lock and design groups of both spare layouts and of their busiest-stretch configurations, the lock, design and bench groups of both ECO 2 layouts (the halt run among them), the upset run of ECO 1 and of the recovered derivative, the latter's kill of the row-sum mutant that sign-off's bench leaves alive, the flow through global placement with its stage checks, equivalence of that netlist with the RTL, the early sign-off run, the floorplan check on a good and a bad design, the grade's lock, design and bench groups, its flow through global placement with the floorplan check and its early sign-off, the grade's port comparison and the halt patch's bad cases, the recovered derivative's port comparison and register equality with their bad cases, the spare stage on the placed 1.0 layout with the spare check and its bad cases, the ECO 2 mapping's and the mask list's bad cases, and the busiest-stretch search with its bad cases |
+| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage groups, the lock, design and bench groups of ECO 1, of the derivative and of the recovered derivative, the lock and design groups of both spare layouts and of their busiest-stretch configurations, the lock, design and bench groups of both ECO 2 layouts (the halt run among them), the upset run of ECO 1 and of the recovered derivative, the latter's kill of the row-sum mutant that sign-off's bench leaves alive, the flow through global placement with its stage checks, equivalence of that netlist with the RTL, the early sign-off run, the floorplan check on a good and a bad design, the grade's lock, design and bench groups, its flow through global placement with the floorplan check and its early sign-off, the grade's port comparison and the halt patch's bad cases, the recovered derivative's port comparison and register equality with their bad cases, the spare stage on the placed 1.0 layout with the spare check and its bad cases, the ECO 2 mapping's and the mask list's bad cases, the busiest-stretch search with its bad cases, the eight-lane grade's lock, design and bench groups and its busiest-stretch configuration's lock and design groups, the swap's lock and design groups, the eight-lane grade's port comparison and halt bad cases, and the stage rewrite's bad case. What needs a layout (the layouts, their sign-off and own checks, the mask lists and the MTBF) runs in `make signoff` and `make release` |
 | `make synth` ... `make final` | the flow stage by stage (synthesis, floorplan, grid, stitch, placement, clock tree, routing, repair, fill, GDS) |
-| `make release` | the release command of 2.4: rebuilds the 1.0 layout and the grade's, ECO 1, release 2.0's derivative and the recovered derivative from the RTL, adds the spares to both release 2.1 layouts, makes ECO 2 on both spare layouts and synthesizes its reference netlists, signs off both ECO 2 layouts and the grade with `--release` and runs the project's own checks and the mask list on them, judges the grade's busiest stretch, and compares the kept DEFs with `runs/released_defs.md5` |
+| `make release` | the release command of 2.5: rebuilds every layout of releases 1.0 to 2.5 from the RTL (the 1.0 layout, ECO 1, release 2.0's derivative, the recovered derivative, both spare layouts, both ECO 2 layouts, the seven-lane grade, the eight-lane grade and the swap), signs off release 2.5's two layouts with `--release` and runs the project's own checks and the mask list on them, judges the eight-lane grade's busiest stretch, runs the MTBF over temperature on every layout of releases 2.3 to 2.5, and compares every kept DEF with `runs/released_defs.md5`; the layouts of releases 1.0 to 2.4 are signed off by their own release runs (37 and earlier) on the same DEFs |
 | `make eco2_layout`, `make l8eco2_layout`, `make eco2_signoff_run`, `make l8eco2_signoff_run` | the ECO 2 layouts from release 2.2's (mapping, route, splice, finish), and their sign-off with the own checks and the mask list |
 | `make eco2_checks`, `make eco2_mask_list`, `make eco2_map_fails`, `make eco2_xcheck_netlist_fails` (and `l8eco2_checks`, `l8eco2_mask_list` for the derivative) | the own checks on an ECO 2 layout, its mask list against release 2.2's GDS, and the bad cases of the mapping and of the netlist's four-state check |
 | `make eco2_handoff`, `make l8eco2_handoff`, `make eco2_pictures` | the views of both ECO 2 layouts with their spare and mask lists, loaded side by side into a small chip; the pictures of both layouts |
@@ -329,7 +417,7 @@ a scratch folder.
 | `make sp_checks`, `make sp_check_spares`, `make sp_check_spares_fails`, `make sp_scan_spare_fails` (and `l8sp_` for the derivative) | the own checks on a spare layout, the spare check, and their bad cases |
 | `make peak_window`, `make peak_window_fails` | the busiest stretch of order-bank reads over the bench's runs, and its bad cases |
 | `make sp_handoff`, `make l8sp_handoff` | the views of both spare layouts with their spare lists, read back and loaded side by side into a small chip |
-| `make signoff` | every layout from the RTL: the 1.0 layout, ECO 1, both derivatives, both spare layouts, both ECO 2 layouts and the grade signed off, with the own checks, the busiest-stretch runs and the halt patch's runs |
+| `make signoff` | every layout from the RTL: the 1.0 layout, ECO 1, both derivatives, both spare layouts, both ECO 2 layouts, the grade, the eight-lane grade and the swap signed off, with the own checks, the busiest-stretch runs, the halt patch's runs and the MTBF over temperature |
 | `make l8pr_layout`, `make l8pr_signoff`, `make l8pr_checks`, `make l8pr_upset`, `make l8pr_macros_kept` | the recovered derivative from its patched RTL to its GDS, its sign-off with its own checks, and those checks alone |
 | `make l8pr_compare`, `make l8pr_regs_equal` | every output port of the recovered derivative against release 2.0's in every cycle, and its rewritten registers against release 2.0's; each with a `_fails` bad case |
 | `make l8pr_power POWER_STAGE=4_cts`, `make power_report` | the flow's own power estimate of a stage with the workload's activity, and the breakdown and hot leakage of a sign-off run |
@@ -344,8 +432,10 @@ a scratch folder.
 
 - [doc/speed_grade_876.rst](doc/speed_grade_876.rst): the 876.56 MHz grade's
   plan: where the cycle goes, the fixes in the order tried, tree, hold, grid,
-  synchronizers and the halt's bounds at the new clock.
-- [doc/release_2.4.rst](doc/release_2.4.rst),
+  the halt's bounds at the new clock, the synchronizers over temperature and
+  the eight-lane derivative at the grade.
+- [doc/release_2.5.rst](doc/release_2.5.rst),
+  [doc/release_2.4.rst](doc/release_2.4.rst),
   [doc/release_2.3.rst](doc/release_2.3.rst),
   [doc/release_2.2.rst](doc/release_2.2.rst),
   [doc/release_2.1.rst](doc/release_2.1.rst),
