@@ -89,6 +89,21 @@ portolan_pra_l8,setup_slack_ns,0.026657
 portolan_pra_l8,synth_cells,56126
 portolan_pra_l8,timed_endpoints,48260
 portolan_pra_l8,wire_length_um,443146
+portolan_pra_l8_876,bench_first_fill_cycles,22
+portolan_pra_l8_876,bench_orders_per_lane_cycle,1
+portolan_pra_l8_876,cell_area_um2,11218
+portolan_pra_l8_876,core_area_um2,26325.6
+portolan_pra_l8_876,die_area_um2,27776.6
+portolan_pra_l8_876,excepted_endpoints,3588
+portolan_pra_l8_876,exceptions,10
+portolan_pra_l8_876,hold_slack_ns,0.00671
+portolan_pra_l8_876,max_delays_ns,1.1408
+portolan_pra_l8_876,period_ns,1.1408
+portolan_pra_l8_876,power_mw,47.4847
+portolan_pra_l8_876,setup_slack_ns,0.021942
+portolan_pra_l8_876,synth_cells,58467
+portolan_pra_l8_876,timed_endpoints,49832
+portolan_pra_l8_876,wire_length_um,483743
 portolan_pra_l8_eco2,bench_first_fill_cycles,22
 portolan_pra_l8_eco2,bench_orders_per_lane_cycle,1
 portolan_pra_l8_eco2,cell_area_um2,11112.4
