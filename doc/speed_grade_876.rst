@@ -463,13 +463,19 @@ Fixes, in the order tried
    fails at placement or at global route (run 38).
 #. The recovery of release 2.1 is kept as it stands: flops on free-running
    leaves sized down, then SLVT to LVT and LVT to RVT where each path keeps
-   15 ps of setup margin, the clock tree's cells kept. Synchronizer stages
-   are left out of the Vt raise, so that they stay SLVT.
+   its setup margin, the clock tree's cells kept. Synchronizer stages are
+   left out of the Vt raise, and every stage's end puts them back on SLVT
+   where repair sized them to another flavour, so that they stay SLVT.
 #. Should sign-off read the power over 47.60 mW, the recovery is taken
    further at its cause, the clock tree and the clock pins of the flops,
-   which draw two thirds of the cells' power: the free-running flops' drive
-   first, then the margin of the Vt raise. The clock's period is not a
-   lever, and the macros are an estimate that no layout change moves.
+   which draw two thirds of the cells' power. The clock's period is not a
+   lever, and the macros are an estimate that no layout change moves. Run
+   39's first full layout read 47.619 mW: the tree drew 1.113 times release
+   2.3's, since the builder took 468 leaf buffers where release 2.3 took
+   436. The tree now aims at 36 ps at the registers in place of 32 ps (421
+   leaf buffers at the same placement, 14 ps under the limit), and the Vt
+   raise keeps 10 ps of setup margin in place of 15 ps; the layout reads
+   47.485 mW.
 #. RTL, held in reserve for a class that fails after routing, with the
    rules of the seven-lane grade (each fix a precomputation that adds no
    cycle, loaded on the stage qualifier of its new cycle, proved equal to
@@ -480,9 +486,13 @@ Fixes, in the order tried
    eight lanes a row holds eight reservations, so one more stage would cost
    throughput at once.
 #. Floorplan: the macros keep release 2.3's places. At the notch's inner
-   corner, where both rows of fill pins turn west, the soft blockage that
-   keeps logic off the corner widens from 6 to 10 um if global routing
-   leaves a gcell edge there over its share.
+   corner, where both rows of fill pins turn west, global routing left one
+   to three gcell edges a track over their share in three of four layouts
+   at release 2.3's placement density of 0.65, whether the soft blockage
+   that keeps logic off the corner was 6 or 10 um; each edge had free
+   tracks, and each layout put it elsewhere. The grade places at a density
+   of 0.60 with the 10 um blockage, which spreads the logic round the corner
+   and routes with no edge over its share (run 39).
 
 Synchronizer stages
 ~~~~~~~~~~~~~~~~~~~
