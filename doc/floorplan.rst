@@ -890,3 +890,19 @@ current across the north row and is already at its widest strap, and the
 VSS bumps stand beside the header. M9, which meets the bumps, stays as it
 is. ``PDN_M8_VDD_DOUBLE`` selects that M8 in ``flow/pdn.tcl``, and
 ``g876/grade.mk`` sets it with the tree's variables.
+
+Eight-lane derivative at 876.56 MHz
+-----------------------------------
+
+The eight-lane derivative at the grade keeps release 2.3's eight-lane
+floorplan: outline, notch, pins, macro places and orientations, rows and
+grid, with release 2.1's SLVT tree. Three settings differ, and the grade's
+plan (:doc:`speed_grade_876`) gives their reasons. Global placement aims at
+a density of 0.60 in place of 0.65, and the soft blockage at the notch's
+inner corner is 10 um deep in place of 6 um, since at 0.65 the repair at
+global routing left a gcell edge or three a track over their share where
+both rows of fill pins turn west. The tree aims at 36 ps at the registers in
+place of 32 ps, which took 47 leaf buffers and 0.17 mW (the flow's
+estimate) out of the tree on the same placement (run 39). Utilization is 53.6% at global route, and the 53% of the outline is
+judged on release 2.0's eight-lane netlist, which fixed it. ``g876/l8.mk``
+sets all three.
