@@ -48,6 +48,25 @@ drc_windows_portolan_pra_876:
 drc_windows_portolan_pra_l8_876:
 	$(call drc_windows,portolan_pra_l8_876,$(L8G_SIGNOFF),$(L8G_SP_PNR)/final.gds,$(L8G_SP_PNR)/final.def)
 
+# The swap changes ten cells, so only the squares that hold them are drawn again, with the seeds that drew them on
+# release 2.4's layout, whose wires the swap keeps
+VT_POINTS = $(G876VT_DIR)/vt_points.txt
+vt_points = python3 scripts/vt_points.py --def $(G876VT_DIR)/final.def --swaps $(G876VT_DIR)/vt_swap.tsv \
+    --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef --out $(VT_POINTS)
+.PHONY: drc_vt_seeds drc_windows_portolan_pra_876_vt drc_vt_windows
+drc_vt_seeds:
+	$(vt_points)
+	python3 scripts/drc_pick_seeds.py --points $(VT_POINTS) --squares runs/drc_windows_portolan_pra_876.csv \
+	    --seeds runs/drc_runs_portolan_pra_876.csv
+
+drc_windows_portolan_pra_876_vt:
+	$(call drc_windows,portolan_pra_876_vt,$(G876VT_SIGNOFF),$(G876VT_DIR)/final.gds,$(G876VT_DIR)/final.def,--partial)
+
+drc_vt_windows:
+	$(vt_points)
+	python3 scripts/drc_spare_windows.py --before runs/drc_windows_portolan_pra_876.csv \
+	    --after runs/drc_windows_portolan_pra_876_vt.csv --points $(VT_POINTS)
+
 # The table must fail on the first run alone, which leaves most squares undrawn, and on a run folder
 # that holds no report
 DRC_CASES := $(DRC_DIR)/cases
@@ -111,3 +130,13 @@ drc_eco2_windows:
 	$(call eco2_points,$(L8SP_PNR),$(L8ECO2_PNR))
 	python3 scripts/drc_spare_windows.py --before runs/drc_windows_portolan_pra_l8_sp.csv \
 	    --after runs/drc_windows_portolan_pra_l8_eco2.csv --points $(L8ECO2_PNR)/eco2_points.txt
+
+# The points must be refused on release 2.4's DEF, whose stages are still RVT
+.PHONY: vt_points_fails
+vt_points_fails:
+	@mkdir -p build/tests
+	python3 scripts/vt_points.py --def $(G876_SP_PNR)/final.def --swaps $(G876VT_DIR)/vt_swap.tsv \
+	    --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef --out build/tests/vt_points_rvt.txt \
+	    > build/tests/vt_points_rvt.log 2>&1; status=$$?; cat build/tests/vt_points_rvt.log; test $$status -ne 0
+	grep -q 'vt_points: FAIL, .* is a SDFHx[12]_ASAP7_75t_R, not SDFHx[12]_ASAP7_75t_SL' build/tests/vt_points_rvt.log
+	@echo "vt_points_fails: the stages still on RVT were refused"
