@@ -115,6 +115,7 @@ run  change                  stage reached  WNS     TNS      hold  overflow  DRC
      36 ps
 40   SLVT stages swapped in  sign-off       +28.2   0        +4.7  1         0          12,513
      run 34's layout
+42   release build, f3eb20b  sign-off       +21.9   0        +6.7  0         0          14,107
 ===  ======================  =============  ======  =======  ====  ========  =========  ==========
 
 The bar at placement is −62 ps (5% of the period). Runs 04 and 05 took in
@@ -255,3 +256,10 @@ describes. Each run that decided something has a record beside this table:
 - Run 40, the seven-lane grade's synchronizer stages swapped to SLVT in
   place: the DEF, the mask list, the sign-off and the hold of the stage
   paths, in ``40_grade_vt_swap.rst``.
+- Run 41, DRC on the eight-lane grade's layout and on the swap's changed
+  squares, in ``41_drc_l8_grade.rst``. It built no layout, so it has no row.
+- Run 42, release build of 2.5 from f3eb20b: ``make release`` in a fresh
+  clone, both of release 2.5's layouts signed off with ``--release``, the
+  MTBF over temperature on every layout of releases 2.3 to 2.5, every kept
+  DEF equal to the recorded one, in ``42_release.rst``. Its row gives the
+  eight-lane grade.
