@@ -18,6 +18,7 @@ Commits
 ================  ==========  ==================================================
 part              commit      content
 ================  ==========  ==================================================
+release build     f3eb20b     the commit that run 42 builds and signs off
 limits            45fedad     the derivative grade's locked limits
 synthesis         ab587b8     the stage flavour after mapping
 build             faed3a5,    the derivative grade's make include, sources,
@@ -31,6 +32,8 @@ layout            5c32f77     density, keep-out, tree aim and recovery margin
 swap              3e3e8c1     the SLVT swap on release 2.4's database, its
                               configuration, mask list and sign-off rows
 release target    e5d0e9a     CI, ``make signoff`` and ``make release``
+sign-off record   f3eb20b     the eight-lane grade's rows of ``runs/signoff.csv``
+released DEFs     e5d0e9a     both new DEFs among the released ones
 ================  ==========  ==================================================
 
 Later commits add run records, the derivative grade's sign-off rows and
@@ -59,14 +62,16 @@ on their SLVT masters; no other cell, wire, via or fill shape differs.
 Targets
 -------
 
-The figures are those of runs 39 and 40 unless another run is named; the
-README gives the full table.
+The figures are those of runs 39 and 40, which run 42 rebuilt byte for byte
+and signed off with ``--release`` (``make release`` in a fresh clone of
+f3eb20b, exit 0 in 5,331 s), unless another run is named; the README gives
+the full table.
 
 ==============================================  ================  ===================  ===================
 target                                          limit             eight lanes          seven lanes, swap
 ==============================================  ================  ===================  ===================
-SIGNOFF PASS with every locked limit and goal   yes               yes (run 39, with    yes (run 40)
-                                                                  ``--record``)
+SIGNOFF PASS with every locked limit and goal,  yes               yes (run 42)         yes (run 42)
+``--release``
 setup at SS, aged, 37 ps uncertainty            ≥ 0 at 1140.8 ps  +21.9 ps             +28.2 ps
 hold at FF, 8 ps uncertainty                    ≥ 0               +6.7 ps              +4.7 ps
 clock transition at every tree pin              ≤ 50 ps           47.1 ps (SS),        43.6 ps (SS)

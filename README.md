@@ -10,7 +10,9 @@ synchronizers' MTBF on a cool die: chosen at synthesis in the eight-lane
 grade, and swapped in place on release 2.4's routed seven-lane layout
 (`portolan_pra_876_vt`), a change of one implant mask. The
 [plan](doc/speed_grade_876.rst) gives the reasons and the
-[release notes](doc/release_2.5.rst) the figures. Release 2.4 was built from
+[release notes](doc/release_2.5.rst) the figures. Both layouts were built and
+signed off with `--release` from commit f3eb20b, with every kept DEF of
+releases 1.0 to 2.5 equal to the recorded one (run 42). Release 2.4 was built from
 commit d84d314 (run 37), release 2.3 from e89ed7d (run 32), release 2.2 from
 161dc63 (run 28), release 2.1 from 07ca5cb (run 23), release 2.0 from
 909d2a6 (run 20), release 1.1 from 4300cb3 (run 18) and release 1.0 from
@@ -42,7 +44,10 @@ straps over the seven-lane block's north macro row. ECO 2
 ### portolan_pra_l8 at 876.56 MHz (release 2.5)
 
 The figures come from run 39 (`make l8g_layout`, `make l8g_signoff_run`,
-`make l8g_peak_signoff`, `make mtbf_releases`), unless another run is named.
+`make l8g_peak_signoff`, `make mtbf_releases`), unless another run is named;
+run 42, `make release` in a fresh clone of commit f3eb20b with an empty build
+folder and an empty `HOME`, rebuilt the same DEF and signed it off with
+`--release` with the same figures.
 
 | target | limit | measured (run 39) | from |
 |---|---|---|---|
@@ -82,8 +87,8 @@ Reported without a bound, against release 2.3's eight-lane block: power
 
 ### portolan_pra at 876.56 MHz with SLVT synchronizer stages (release 2.5)
 
-Run 40 (`make g876vt_layout`, `make g876vt_signoff_run`) signs off release
-2.4's layout with the ten stage flops swapped to SLVT in place: SIGNOFF PASS
+Run 40 (`make g876vt_layout`, `make g876vt_signoff_run`), and run 42 with
+`--release` from a fresh clone, sign off release 2.4's layout with the ten stage flops swapped to SLVT in place: SIGNOFF PASS
 with the DEF equal to release 2.4's but for ten masters, no cell added or
 moved and no net rerouted (sign-off `frozen` over every metal and via
 layer), and the GDS changed on the SLVT layer alone (`make
