@@ -101,6 +101,16 @@ chip of twelve eight-lane slices reaches 2.9e-3 times the ten-year duty at
 0 C and 6.2e4 at 100 C, and release 2.4's 8.4e-5 and 337. The drop and
 power figures are estimates, since the macros have typical-only views.
 
+DRC
+---
+
+Run 41 drew the eight-lane grade's layout with 24 seeds: 243 of the 246
+squares that hold shapes, with no judged marker. Squares 8:1, 10:0 and 20:0
+lie on the die's edges, where the draw weighs least, and were not drawn when
+the session's time for DRC ended. The swap's layout keeps release 2.4's
+wires, so run 36's seeds 6, 16 and 27 drew the four squares that hold the
+swapped cells, with no judged marker and the same stock markers as before.
+
 What the chip sees
 ------------------
 
@@ -131,4 +141,6 @@ Open
 - The synchronizers' toggle rates are bounds from the RTL and the
   interface, and the stage paths are timed at 100 C with allowances for a
   cooler die.
+- Three edge squares of the eight-lane grade's layout were not drawn by
+  sign-off's DRC (run 41).
 - Release 2.4's open items stand (README).

@@ -74,7 +74,7 @@ folder and an empty `HOME`, rebuilt the same DEF and signed it off with
 | every synchronizer stage on SLVT | 10 of 10 | 10 of 10 | `make l8g_sync_stages`, own check |
 | spares: every standard cell within 20 um of a full cluster | all | 53 full clusters, worst cell 19.79 um | own check |
 | routing rules, router's check over the whole die | clean | 0 violations | sign-off `routing` |
-| DRC, kit's deck, every window that holds shapes | no judged marker | see the release notes (run 41) | sign-off `drc` |
+| DRC, kit's deck, every window that holds shapes | no judged marker | 0 judged markers in 243 of the 246 squares that hold shapes, 24 draws; 3 edge squares not drawn | sign-off `drc`, run 41 |
 | mutants, all and control logic | ≥ 85%, ≥ 70% | 96.7%, 80.0% | sign-off `mutants` |
 | scan shift through every chain | all | 8 chains | own check |
 | four-state: no control output unknown, after reset and with traffic | none | none | own checks |
@@ -321,6 +321,10 @@ Open, with each reason and record in the release notes of
 [2.0](doc/release_2.0.rst), [1.1](doc/release_1.1.rst) and
 [1.0](doc/release_1.0.rst):
 
+- Sign-off's DRC draws reached 243 of the eight-lane grade's 246 squares that
+  hold shapes in 24 runs, with no judged marker; squares 8:1, 10:0 and 20:0,
+  on the die's edges, were not drawn when the session's time for DRC ended
+  (run 41). The swap's four changed squares were drawn with no judged marker.
 - The swap leaves the seven-lane slice's worst hold at +4.7 ps, on a scan hop
   into the APB reset synchronizer's second stage, which a swap in place
   cannot pad; flat timing of a chip with it was not run (run 40).
