@@ -21,14 +21,14 @@ port           dir   use
 =============  ====  ===========================================================
 
 Each reset is synchronized in its own domain by two flip-flops and then acts
-synchronously. You must hold each reset low for at least the time given in
-section "Resets".
+synchronously. You must hold each reset low for at least the time given in section "Resets".
 
 Ports
 -----
 
-Every input goes straight into a flip-flop and every output comes straight
-from one.
+Every output comes straight from a flip-flop. Every input of the aggressor
+and book update ports goes straight into one. ``fill_ready`` and the APB
+inputs pass through logic first (Timing constraints, section "Port budgets").
 
 Aggressor input (west edge):
 
@@ -110,7 +110,10 @@ accepted aggressor always starts at once.
 
 ``fill_valid`` and the beat stay stable until the transfer. ``fill_ready``
 may change in any cycle. It loads the output register directly, so with
-``fill_ready`` held high the port moves one beat every cycle.
+``fill_ready`` held high the port moves one beat every cycle. While
+``fill_ready`` is low the engine goes on until its fill buffer has no room
+left. A running aggressor then waits before its next row or its summary, and
+every later operation, updates included, waits for it.
 
 Aggressor
 ---------
@@ -133,10 +136,11 @@ range ends. The range is empty when ``first`` > ``last`` with ``dir`` = 0, or
 ``first`` < ``last`` with ``dir`` = 1. An aggressor of quantity 0, or one whose
 range holds no order, gets only its summary.
 
-The profile is read once, at acceptance. A profile write that ends (its
-``apb_pready``) before an aggressor is accepted applies to that aggressor. One
-that starts (``apb_psel`` rises) after the aggressor is accepted does not. For
-a write that overlaps the acceptance, either is correct.
+The profile is read once, at acceptance. A profile write that ends (the
+``apb_clk`` edge at which ``apb_pready`` is high) before an aggressor is
+accepted applies to that aggressor. One that starts (``apb_psel`` rises) after
+the aggressor is accepted does not. For a write that overlaps the acceptance,
+either is correct.
 
 Book update
 -----------
@@ -257,11 +261,12 @@ bits       field   meaning
 31:16      qty     quantity allocated to it; 0 marks an unused entry
 =========  ======  ============================================================
 
-``fill_level`` gives the level and ``fill_last`` is 0. A row holds at most
-``LANES`` orders, so in ``portolan_pra`` entry 7 (``fill_data[255:224]``) is
-always 0, while in ``portolan_pra_l8`` it carries the eighth order's fill. A row with no
-allocation sends no beat. One order can appear twice for one aggressor: once
-in the first pass and once in the sweep.
+An unused entry is 0. ``fill_level`` gives the level and ``fill_last`` is 0.
+A row holds at most ``LANES`` orders, so in ``portolan_pra`` entry 7
+(``fill_data[255:224]``) is always 0, while in ``portolan_pra_l8`` it carries
+the eighth order's fill. A row with no allocation sends no beat. One order
+can appear twice for one aggressor: once in the first pass and once in the
+sweep.
 
 After its last fill beat, every aggressor sends exactly one summary beat, with
 ``fill_last`` = 1 and ``fill_level`` = 0:
@@ -323,7 +328,10 @@ address     name                 type  content
 ==========  ===================  ====  ==========================================
 
 Bits that the table does not name read 0 and are ignored on writes. The
-counters count up by one for each event and wrap at 2\ :sup:`32`.
+counters count up by one for each event and wrap at 2\ :sup:`32`. A read
+that starts after the engine has taken a later operation, or after an
+aggressor's summary beat has been taken, shows every earlier operation, in
+the counters and in ``FREE_ROWS``.
 
 A profile takes effect when its ``PROF_MIX`` word is written. A write to
 ``PROF_TOP[p]`` is held aside, and the next accepted write to ``PROF_MIX[p]``
@@ -340,8 +348,10 @@ A transfer ends with ``apb_pslverr`` = 1, and changes nothing, when:
 - it writes ``PROF_MIX`` with LMM percent plus FIFO percent over 100;
 - the core is in reset, or left it in the last three ``apb_clk`` cycles.
 
-Refused transfers end in their first access cycle. Others take the
-crossing's wait states, normally four to six ``apb_clk`` cycles.
+Refused transfers end in their first access cycle, except one whose setup
+phase is sampled at one of the first two ``apb_clk`` edges after
+``apb_rst_n`` rises, which ends at the fourth edge after the rise. Others take
+the crossing's wait states, normally four to six ``apb_clk`` cycles.
 
 Trading halt
 ~~~~~~~~~~~~
@@ -394,9 +404,10 @@ reset              effect
                    until at least the third edge after it rises. A beat in flight is
                    withdrawn.
 ``apb_rst_n``      returns the APB slave to idle, with ``apb_pready`` and
-                   ``apb_pslverr`` low. The book, the profiles, the
-                   counters and ``HALT`` keep their state. A write in flight
-                   takes effect completely or not at all.
+                   ``apb_pslverr`` low. The book, the profiles with their
+                   held ``PROF_TOP`` words, the counters and ``HALT`` keep
+                   their state. A write in flight takes effect completely or
+                   not at all.
 =================  ============================================================
 
 Minimum lengths:
@@ -407,6 +418,7 @@ Minimum lengths:
 - ``apb_rst_n`` low for 40 ns, which covers its synchronizer, and lets the
   core side see the request drop and finish the handshake.
 - Both together: 40 ns.
+- Both clocks must run through each reset's minimum length.
 
 A transfer that starts in the first ``clk`` cycle after the engine's ready
 rises again is taken normally. An APB transfer that starts in the first
@@ -436,8 +448,11 @@ high                                     raised ``agg_ready`` at edge *W*;
                                          one waits
 ``HALT`` write and an update together    the update is taken as without a
                                          halt
-``rst_n`` during a ``CONTROL`` write     ``HALT`` is 0 after the reset; the
-                                         write is refused or has no effect
+``rst_n`` during a register write        the register holds its reset value
+                                         after the reset and may hold the
+                                         written value until the reset acts;
+                                         the write ends with or without
+                                         ``apb_pslverr``
 ``apb_rst_n`` during a ``CONTROL``       ``HALT`` takes the written value or
 write                                    keeps its old one, never another
 add to a full book                       refused, ``ADD_NO_ROW``

@@ -63,7 +63,7 @@ folder and an empty `HOME`, rebuilt the same DEF and signed it off with
 | port budgets, derates, uncertainty | as specified, in ns | met | sign-off `sdc`, `clocks` |
 | static IR drop per rail, sustained workload | ≤ 2% | VDD 1.02%, VSS 0.58% (estimate) | sign-off `ir` |
 | static IR drop per rail, busiest stretch | ≤ 2% | VDD 1.51%, VSS 0.87% (estimate) | sign-off `ir`, `portolan_pra_l8_876_peak` |
-| first fill after acceptance | ≤ 24 cycles | 22 | sign-off `goals`, `bench` |
+| first fill after acceptance | ≤ 24 cycles | 22 where the first walked row gets an allocation; up to 40 + *N* otherwise (missed) | sign-off `goals`, `bench` |
 | order slots per lane and cycle | ≥ 1.0 | 1.0 | sign-off `goals`, `bench` |
 | die area, release 2.3's eight-lane outline | ≤ 28,500 um² | 27,776.6 um² (204.12 × 136.08 um box) | sign-off `goals`, `placement` |
 | power on the sustained workload | ≤ 47.60 mW | 47.485 mW (estimate) | sign-off `power`, `goals` |
@@ -118,7 +118,7 @@ grade layout equals run 34's byte for byte, unless another run is named.
 | clock mean arrival at SS | ≤ 0.210 ns | 0.194 ns (release 2.3: 0.190) | sign-off `goals` |
 | static IR drop per rail, sustained workload | ≤ 2% | VDD 1.27%, VSS 1.04% (estimate) | sign-off `ir` |
 | static IR drop per rail, busiest stretch | ≤ 2% | VDD 1.83%, VSS 1.52% (estimate) | sign-off `ir`, `portolan_pra_876_peak` |
-| first fill after acceptance | ≤ 24 cycles | 22 | sign-off `goals`, `bench` |
+| first fill after acceptance | ≤ 24 cycles | 22 where the first walked row gets an allocation; up to 40 + *N* otherwise (missed) | sign-off `goals`, `bench` |
 | order slots per lane and cycle | ≥ 1.0 | 1.0 | sign-off `goals`, `bench` |
 | die area, release 2.3's outline | ≤ 25,000 um² | 24,984.7 um² (193.59 × 129.06 um box) | sign-off `goals`, `placement` |
 | ports, pins, pin order and outline of release 2.3 | kept | kept | sign-off `frozen` |
@@ -175,7 +175,7 @@ run records in [runs/](runs/README.rst) hold the report excerpts.
 | SLVT cells | ≤ 35% | 9.8% | `make release`, own check |
 | static IR drop per rail, sustained workload | ≤ 2% | VDD 0.93%, VSS 0.77% (estimate) | sign-off `ir` |
 | static IR drop per rail, busiest stretch | ≤ 2% | VDD 1.38%, VSS 0.91% on release 2.2 (estimate; run 28) | sign-off `ir`, `portolan_pra_l8_sp_peak` |
-| first fill after acceptance | ≤ 24 cycles | 22 | sign-off `goals`, `bench` |
+| first fill after acceptance | ≤ 24 cycles | 22 where the first walked row gets an allocation; up to 40 + *N* otherwise (missed) | sign-off `goals`, `bench` |
 | order slots per lane and cycle | ≥ 1.0 | 1.0 | sign-off `goals`, `bench` |
 | die area | ≤ 28,500 um² | 27,776.6 um² (204.12 × 136.08 um box) | sign-off `goals`, `placement` |
 | ports, pins, pin order, outline and base layers of release 2.2; M5 to M9 and V4 to V8 unchanged | kept | kept | sign-off `frozen` |
@@ -211,7 +211,7 @@ Reported without a bound: clock latency 201.7 ps at the slow corner and skew
 | SLVT cells | ≤ 35% | 9.4% | `make release`, own check |
 | static IR drop per rail, sustained workload | ≤ 2% | VDD 1.34%, VSS 0.76% (estimate) | sign-off `ir` |
 | static IR drop per rail, busiest stretch | ≤ 2% | VDD 1.93%, VSS 1.12% on release 2.2 (estimate; run 28) | sign-off `ir`, `portolan_pra_sp_peak` |
-| first fill after acceptance | ≤ 24 cycles | 22 | sign-off `goals`, `bench` |
+| first fill after acceptance | ≤ 24 cycles | 22 where the first walked row gets an allocation; up to 40 + *N* otherwise (missed) | sign-off `goals`, `bench` |
 | order slots per lane and cycle | ≥ 1.0 | 1.0 | sign-off `goals`, `bench` |
 | die area, outline frozen with the RTL | ≤ 25,000 um² | 24,984.7 um² (193.59 × 129.06 um box) | sign-off `goals`, `placement` |
 | ports, pins, pin order, outline and base layers of release 2.2; M5 to M9 and V4 to V8 unchanged | kept | kept | sign-off `frozen` |
