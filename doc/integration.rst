@@ -95,8 +95,10 @@ Resets
 ------
 
 Each reset is asserted low and asynchronous at its pin, and it is
-synchronized by two flip-flops in its own domain. The behaviour of each is in
-the interface description, section "Resets".
+synchronized by two flip-flops in its own domain; in release 2.6 the core's
+reset reaches the logic behind the ports one ``clk`` cycle after the port
+registers. The behaviour of each is in the interface description, section
+"Resets".
 
 =============  ======================  ================  ==================
 reset          domain                  pin               minimum length

@@ -21,7 +21,11 @@ port           dir   use
 =============  ====  ===========================================================
 
 Each reset is synchronized in its own domain by two flip-flops and then acts
-synchronously. You must hold each reset low for at least the time given in section "Resets".
+synchronously. The core's reset reaches its port registers first and the
+rest of the core one ``clk`` edge later (section "Resets"). Edges are counted
+from a reset pin's change: a change that falls within the synchronizer's
+setup and hold window of an edge may be seen one edge later. You must hold
+each reset low for at least the time given in section "Resets".
 
 Ports
 -----
@@ -99,7 +103,10 @@ Handshakes
 
 A transfer takes place at a rising edge of ``clk`` where valid and ready are
 both high. Once a sender raises a valid it must hold it, with its data
-unchanged, until the transfer.
+unchanged, until the transfer. Where this page says that an output is high
+or low at an edge, it gives the value that the output takes at that edge and
+holds until the next one; a transfer at an edge sees the value taken at the
+edge before.
 
 The engine runs one operation at a time. It raises ``agg_ready`` or
 ``upd_ready`` for exactly one cycle, never both, and only when it can start
@@ -399,10 +406,17 @@ reset              effect
 =================  ============================================================
 ``rst_n``          empties the book, clears every pipeline and the fill
                    output, restores the default profiles and clears the
-                   counters and ``HALT``. ``agg_ready``, ``upd_ready`` and ``fill_valid``
-                   are low from the third ``clk`` edge after ``rst_n`` falls
-                   until at least the third edge after it rises. A beat in flight is
-                   withdrawn.
+                   counters and ``HALT``. ``agg_ready``, ``upd_ready`` and
+                   ``fill_valid`` are low at every ``clk`` edge from the
+                   third after ``rst_n`` falls until at least the third
+                   after it rises, so no transfer or beat is taken from the
+                   fourth edge after the fall to the fourth after the rise.
+                   The rest of the core takes the reset at every edge from
+                   the fourth after the fall to the third after the rise, so
+                   an operation taken at the first, second or third edge
+                   after the fall reaches logic that is not yet in reset,
+                   and is cleared with the pipelines at the fourth; no fill
+                   or summary follows it. A beat in flight is withdrawn.
 ``apb_rst_n``      returns the APB slave to idle, with ``apb_pready`` and
                    ``apb_pslverr`` low. The book, the profiles with their
                    held ``PROF_TOP`` words, the counters and ``HALT`` keep
@@ -419,6 +433,10 @@ Minimum lengths:
   core side see the request drop and finish the handshake.
 - Both together: 40 ns.
 - Both clocks must run through each reset's minimum length.
+
+Releases 1.0 to 2.5 clear the port registers and the rest of the core at the
+same edges, from the third after ``rst_n`` falls, so there an operation taken
+at the third edge is lost without a fill or summary.
 
 A transfer that starts in the first ``clk`` cycle after the engine's ready
 rises again is taken normally. An APB transfer that starts in the first

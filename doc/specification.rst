@@ -253,6 +253,9 @@ module                 job
 ``pra_clock_gate``     ICG cell wrapper
 ``pra_sync``           two-flop synchronizer
 ``pra_reset_sync``     reset synchronizer with the test-mode bypass
+``pra_reset_stage``    one further ``clk`` stage of the core's reset, with its
+                       own bypass, for every core register but the port
+                       registers (release 2.6)
 =====================  =======================================================
 
 Size and lane count
@@ -345,6 +348,19 @@ Each reset is synchronized by two flip-flops in its own domain and acts
 synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. In
 test mode the reset pin acts directly. Every clock-gate enable includes its
 domain's reset, so gated registers see the reset.
+
+In release 2.6's blocks the synchronized core reset goes to the port
+registers alone: ``agg_ready`` and ``upd_ready`` with the registered valids
+behind them, ``fill_valid`` and ``fill_last``, and the copy of the reset
+state that the APB side reads. ``pra_reset_stage`` delays it by one ``clk``
+cycle for every other core register. A grant that stands at the edge where
+the port registers are cleared is then taken by logic that is not yet in
+reset, and is cleared with it at the next edge, so no port takes a transfer
+while the logic behind it is in reset. At that edge the fill buffer may still
+hand a beat to the port register, which drops it; the buffer and the pipe are
+cleared one edge later, so nothing of it reaches the port. The stage adds a
+cycle of latency and no reset length: every register still takes the reset
+at as many edges as the synchronizer sees ``rst_n`` low.
 
 The minimum reset lengths of :doc:`interface` follow from these depths:
 
