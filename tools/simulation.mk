@@ -37,6 +37,9 @@ sim_activity = $(SIM) --timescale 1ns/1ps $(SIM_CELLS) $(SIM_MACROS) -f $(1) -I 
     $(2)/portolan_pra_tb.sv --top portolan_pra_tb +test=workload +period_ns=1.2412 +vcd_arrays \
     --activity $(3) --activity-scope portolan_pra_tb.dut 2>&1 | tee $(4)
 
+# The define that opens the units' reset to the bench, as the reset offer run needs
+SIM_RESET_ACCESS := +define+RESET_ACCESS
+
 # Run the bench with one line of plusargs: $(1) file list, $(2) folder holding the bench as tb/, $(3) plusargs, $(4) log
 sim_bench = $(SIM) --timescale 1ns/1ps +incdir+$(2)/tb -f $(1) $(SIM_MACROS) $(SIM_CELLS) $(2)/tb/portolan_pra_tb.sv \
     --top portolan_pra_tb $(3) > $(4) 2>&1 < /dev/null
