@@ -71,6 +71,8 @@ include g876/l8.mk
 include g876/l8_bench.mk
 include g876/vt.mk
 include g876/halt_tb.mk
+include g876/rs.mk
+include g876/reset_tb.mk
 include scripts/xcheck_traffic.mk
 include tests/compare/grade_compare.mk
 include scripts/mtbf.mk
@@ -148,7 +150,8 @@ check_floorplan_fails: $(CHECK_DEF)
 ci: signoff-ci ci-flow equivalence early upset l8pr_upset l8pr_upset_fails l8pr_compare l8pr_compare_fails l8pr_regs_equal \
         l8pr_regs_equal_fails ci_spares eco2_map_fails ci_mask_list peak_window peak_window_fails g876_compare \
         g876_compare_fails halt_tb_fails g876_ci_flow g876_early l8g_compare l8g_compare_fails l8g_halt_fails \
-        sync_stage_vt_fails
+        sync_stage_vt_fails reset_tb_runs reset_tb_fails g876rs_compare g876rs_ci_flow g876rs_early l8g_ci_flow \
+        l8g_early
 	$(MAKE) check_floorplan_fails CHECK_DEF=$(PNR_DIR)/3_2_global.def
 
 # Sign-off: every level from the RTL to GDS, the sign-off command, then the project's own checks, on the 1.0
@@ -177,28 +180,31 @@ signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(POWER_SO
 	    $(MAKE) l8g_layout || status=1; \
 	    $(MAKE) l8g_signoff_run || status=1; \
 	    $(MAKE) l8g_peak_signoff l8g_sync_stages_fails l8g_halt_runs || status=1; \
-	    $(MAKE) g876vt_layout || status=1; \
-	    $(MAKE) g876vt_signoff_run || status=1; \
+	    $(MAKE) g876rs_layout || status=1; \
+	    $(MAKE) g876rs_signoff_run || status=1; \
+	    $(MAKE) g876rs_peak_signoff reset_tb_runs reset_tb_fails || status=1; \
 	    $(MAKE) mtbf_releases mtbf_fails || status=1; exit $$status
 
-# Release 2.5: the eight-lane derivative at the 876.56 MHz grade and the seven-lane grade with SLVT synchronizer
-# stages. Every layout of releases 1.0 to 2.4 is built from the RTL as before, three at a time, with the derivative
-# grade beside them; then the spares, the ECO 2 layouts and the swap on release 2.4's layout. Release 2.5's two
-# layouts are signed off with the release bars and the project's own checks, one after the other, since each run
-# takes up to 25 GB, beside the synchronizers' MTBF over temperature; the derivative's busiest stretch is judged, and
-# every kept DEF, release 2.4's and 2.3's among them, is compared with the one that its own release signed off.
+# Release 2.6: both blocks at the 876.56 MHz grade with the port registers' reset one clk edge ahead of the core's
+# and SLVT synchronizer stages, each laid out again. Every layout of releases 1.0 to 2.4 is built from the RTL as
+# before, three at a time, with release 2.6's two beside them; then the spares and the ECO 2 layouts. Release 2.6's
+# two layouts are signed off with the release bars and the project's own checks, one after the other, since each run
+# takes up to 25 GB, beside the synchronizers' MTBF over temperature; both busiest stretches are judged, and every
+# kept DEF, release 2.4's and 2.3's among them, is compared with the one that its own release signed off.
 .PHONY: release release_layouts release_signoff released_defs released_defs_fails
 release:
-	$(MAKE) -j 4 release_layouts g876_layout l8g_layout
+	$(MAKE) -j 4 release_layouts g876_layout l8g_layout g876rs_layout
 	$(MAKE) -j 2 sp_layout l8sp_layout
-	$(MAKE) -j 2 eco2_layout l8eco2_layout eco2_synth l8eco2_synth g876vt_layout
+	$(MAKE) -j 2 eco2_layout l8eco2_layout eco2_synth l8eco2_synth
 	$(MAKE) -j 2 -k release_signoff mtbf_releases; status=$$?; \
 	    $(MAKE) released_defs || status=1; exit $$status
 
 release_signoff:
 	$(MAKE) l8g_signoff_run L8G_SIGNOFF_FLAGS=--release; status=$$?; \
 	    $(MAKE) l8g_peak_signoff || status=1; \
-	    $(MAKE) g876vt_signoff_run G876VT_SIGNOFF_FLAGS=--release || status=1; exit $$status
+	    $(MAKE) g876rs_signoff_run G876RS_SIGNOFF_FLAGS=--release || status=1; \
+	    $(MAKE) g876rs_peak_signoff || status=1; \
+	    $(MAKE) reset_tb_runs reset_tb_fails g876rs_compare l8g_compare || status=1; exit $$status
 
 release_layouts: $(ECO_PNR)/final.gds $(ECO_PNR)/final.def $(ECO_PNR)/final.v $(ECO_NETLIST) $(POWER_SOURCES) $(BUMP_RULE) \
         l8_layout_for_release l8pr_layout
@@ -208,7 +214,7 @@ l8_layout_for_release: $(L8_RTL_LIST)
 	$(MAKE) l8_layout
 	$(MAKE) l8_power_sources
 
-# The released layouts, release 2.5's two among them, are rebuilt byte for byte
+# The released layouts, release 2.6's two among them, are rebuilt byte for byte
 RELEASED_DEFS := runs/released_defs.md5
 released_defs:
 	md5sum -c $(RELEASED_DEFS)
@@ -223,7 +229,8 @@ released_defs_fails:
 	grep -q 'build/tests/changed_final.def: FAILED' build/tests/released_defs.log
 	@echo "released_defs_fails: the changed DEF was rejected"
 
-signoff-ci: $(ECO_RTL_LIST) $(L8_RTL_LIST) $(L8PR_RTL_LIST) $(ECO2_RTL_LIST) $(L8ECO2_RTL_LIST) $(G876_RTL_LIST) $(L8G_RTL_LIST)
+signoff-ci: $(ECO_RTL_LIST) $(L8_RTL_LIST) $(L8PR_RTL_LIST) $(ECO2_RTL_LIST) $(L8ECO2_RTL_LIST) $(G876_RTL_LIST) $(L8G_RTL_LIST) \
+        $(G876RS_RTL_LIST)
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 	signoff run $(ECO_SIGNOFF) -j $(THREADS) --only lock,design,bench --out build/signoff-ci-eco1
 	signoff run $(L8_SIGNOFF) -j $(THREADS) --only lock,design,bench --out build/signoff-ci-l8
@@ -238,7 +245,8 @@ signoff-ci: $(ECO_RTL_LIST) $(L8_RTL_LIST) $(L8PR_RTL_LIST) $(ECO2_RTL_LIST) $(L
 	signoff run signoff/$(DESIGN)_876_peak.toml -j $(THREADS) --only lock,design --out build/signoff-ci-g876-peak
 	signoff run $(L8G_SIGNOFF) -j $(THREADS) --only lock,design,bench --out build/signoff-ci-l8g
 	signoff run signoff/$(L8_DESIGN)_876_peak.toml -j $(THREADS) --only lock,design --out build/signoff-ci-l8g-peak
-	signoff run $(G876VT_SIGNOFF) -j $(THREADS) --only lock,design --out build/signoff-ci-g876vt
+	signoff run $(G876RS_SIGNOFF) -j $(THREADS) --only lock,design,bench --out build/signoff-ci-g876rs
+	signoff run signoff/$(DESIGN)_876_rs_peak.toml -j $(THREADS) --only lock,design --out build/signoff-ci-g876rs-peak
 
 ci-flow: global_place
 	$(MAKE) check_floorplan CHECK_DEF=$(PNR_DIR)/3_2_global.def

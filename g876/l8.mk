@@ -163,8 +163,19 @@ L8G_HANDOFF_DIR := $(L8G_DIR)/handoff
 l8g_handoff: $(L8G_FINAL_FILES)
 	$(MAKE) handoff handoff_load $(L8G_VARS) PNR_DIR=$(L8G_SP_PNR) HANDOFF_DIR=$(L8G_HANDOFF_DIR) \
 	    HANDOFF_SIGNOFF=$(L8G_SIGNOFF_DIR) HANDOFF_LIMITS=signoff/portolan_pra_l8_876.limits.toml LOAD_PERIOD=1140.8 \
-	    LOAD_BESIDE="$(DESIGN)=$(abspath $(G876VT_HANDOFF_DIR))" $(addprefix -o ,$(L8G_FINAL_FILES))
+	    LOAD_BESIDE="$(DESIGN)=$(abspath $(G876RS_HANDOFF_DIR))" $(addprefix -o ,$(L8G_FINAL_FILES))
 	$(call spare_list,$(L8G_SP_PNR),$(L8G_HANDOFF_DIR)/$(L8_DESIGN)_spares.txt)
+
+# CI: the derivative grade's flow through global placement with the floorplan check, and its early sign-off
+# The outline's 53% is judged on release 2.0's netlist, which fixed it.
+.PHONY: l8g_ci_flow l8g_early
+l8g_ci_flow: $(L8G_DIR)/files.f $(L8_NETLIST)
+	$(MAKE) global_place $(L8G_VARS)
+	$(MAKE) check_floorplan $(L8G_VARS) NETLIST=$(L8G_NETLIST) CHECK_DEF=$(L8G_PNR)/3_2_global.def \
+	    FLOORPLAN_OUTLINE_NETLIST=$(L8_NETLIST)
+
+l8g_early: l8g_ci_flow
+	signoff run $(L8G_SIGNOFF) -j $(THREADS) --early $(L8G_PNR)/3_2_global.def --out build/signoff-early-l8g
 
 # Picture of the derivative grade's layout for the README
 .PHONY: l8g_picture

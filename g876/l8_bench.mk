@@ -2,11 +2,11 @@
 
 L8G_DIR ?= build/l8_876
 
-# The derivative grade's sources: release 2.3's eight-lane sources, then the grade's halt bench patch
-# The patch touches only the bench, so the RTL stays release 2.3's eight-lane RTL.
+# The derivative grade's sources: release 2.3's eight-lane sources, the grade's halt bench patch, then the port
+# registers' reset one clk edge ahead of the core's and its bench patch
 L8G_SRC := $(L8G_DIR)/src
 L8G_RTL_LIST := $(L8G_DIR)/files.f
-L8G_PATCHES := $(L8ECO2_PATCHES) g876/halt_tb.patch
+L8G_PATCHES := $(L8ECO2_PATCHES) g876/halt_tb.patch g876/reset_l8_rtl.patch g876/reset_tb.patch
 L8G_DESIGN_JSON := g876/design_l8.json
 
 .PHONY: l8g_sources
@@ -29,8 +29,8 @@ l8g_compare_bench = $(call compare_bench,$(1),$(2),$(3),$(L8_DESIGN),--inputs)
 .PHONY: l8g_compare l8g_compare_fails
 l8g_compare: $(L8ECO2_RTL_LIST) $(L8G_RTL_LIST)
 	$(grade_compare_period)
-	@cmp -s $(L8ECO2_RTL_LIST) <(sed 's@^$(L8G_SRC)/@$(L8ECO2_SRC)/@' $(L8G_RTL_LIST)) \
-	    || { echo "l8g_compare: FAIL, the file lists of release 2.3 and the grade differ"; exit 1; }
+	@cmp -s $(L8ECO2_RTL_LIST) <(sed -e 's@^$(L8G_SRC)/@$(L8ECO2_SRC)/@' -e '\@/rtl/pra_reset_stage\.sv$$@d' $(L8G_RTL_LIST)) \
+	    || { echo "l8g_compare: FAIL, the file lists of release 2.3 and the grade differ beyond the reset stage"; exit 1; }
 	@diff -rq $(L8ECO2_SRC)/rtl $(L8G_SRC)/rtl > /dev/null \
 	    && echo "compare: the grade's RTL equals release 2.3's eight-lane RTL file by file" \
 	    || echo "compare: note, the grade's RTL differs from release 2.3's eight-lane RTL"

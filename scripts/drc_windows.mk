@@ -5,7 +5,8 @@ DRC_JOBS := 6
 DRC_SEEDS := runs/drc_seeds.txt
 
 .PHONY: drc_windows_portolan_pra_eco1 drc_windows_portolan_pra_l8_pr drc_windows_portolan_pra_sp \
-        drc_windows_portolan_pra_l8_sp drc_windows_portolan_pra_876 drc_windows_portolan_pra_l8_876 drc_windows_fails
+        drc_windows_portolan_pra_l8_sp drc_windows_portolan_pra_876 drc_windows_portolan_pra_l8_876 \
+        drc_windows_portolan_pra_876_rs drc_windows_fails
 
 # Seeds of one layout, from its line in the seed list
 drc_seeds = $(shell awk '$$1 == "$(1)" { for (i = 2; i <= NF; i++) print $$i }' $(DRC_SEEDS))
@@ -47,6 +48,9 @@ drc_windows_portolan_pra_876:
 
 drc_windows_portolan_pra_l8_876:
 	$(call drc_windows,portolan_pra_l8_876,$(L8G_SIGNOFF),$(L8G_SP_PNR)/final.gds,$(L8G_SP_PNR)/final.def)
+
+drc_windows_portolan_pra_876_rs:
+	$(call drc_windows,portolan_pra_876_rs,$(G876RS_SIGNOFF),$(G876RS_SP_PNR)/final.gds,$(G876RS_SP_PNR)/final.def)
 
 # The swap changes ten cells, so only the squares that hold them are drawn again, with the seeds that drew them on
 # release 2.4's layout, whose wires the swap keeps

@@ -61,7 +61,8 @@ $(MTBF_TRIAL): build/g876/sp/final.v tests/cases/mtbf/stage_cells_sl.sed
 mtbf_trial: $(MTBF_TRIAL)
 	$(MAKE) mtbf MTBF_NETLIST=$(MTBF_TRIAL) MTBF_SPEF=build/g876/sp/final.spef MTBF_REQUIRED=1
 
-# Every layout of releases 2.3 to 2.5: the chip target is stated for the RVT layouts and must hold for release 2.5's
+# Every layout of releases 2.3, 2.4 and 2.6: the chip target is stated for the RVT layouts and must hold for release
+# 2.6's
 mtbf_releases:
 	status=0; \
 	$(MAKE) mtbf MTBF_NETLIST=build/eco2/pnr/final.v MTBF_SDC=constraints/portolan_pra.sdc MTBF_PERIOD=1.2412 \
@@ -69,7 +70,7 @@ mtbf_releases:
 	$(MAKE) mtbf MTBF_NETLIST=build/l8_eco2/pnr/final.v MTBF_SDC=constraints/portolan_pra.sdc MTBF_PERIOD=1.2412 \
 	    MTBF_DESIGN=portolan_pra_l8 || status=1; \
 	$(MAKE) mtbf MTBF_NETLIST=build/g876/sp/final.v || status=1; \
-	$(MAKE) mtbf MTBF_NETLIST=build/g876_vt/final.v MTBF_REQUIRED=1 || status=1; \
+	$(MAKE) mtbf MTBF_NETLIST=build/g876_rs/sp/final.v MTBF_REQUIRED=1 || status=1; \
 	$(MAKE) mtbf MTBF_NETLIST=build/l8_876/sp/final.v MTBF_DESIGN=portolan_pra_l8 MTBF_REQUIRED=1 || status=1; \
 	exit $$status
 

@@ -1,4 +1,5 @@
-# Eight-lane derivative portolan_pra_l8 at the 876.56 MHz grade, release 2.5
+# Eight-lane derivative portolan_pra_l8 at the 876.56 MHz grade, release 2.6: the port registers take the core's
+# reset one clk edge ahead of the logic behind them, and every synchronizer stage is SLVT
 # The derivative keeps release 2.3's outline, grid and bump phase, so its supply feed stands.
 include = ["signoff/portolan_pra_l8_876.limits.toml", "signoff/portolan_pra_l8_power_sources.toml"]
 name = "portolan_pra_l8_876"
