@@ -29,6 +29,21 @@ portolan_pra_876,setup_slack_ns,0.028247
 portolan_pra_876,synth_cells,53064
 portolan_pra_876,timed_endpoints,44118
 portolan_pra_876,wire_length_um,390164
+portolan_pra_876_rs,bench_first_fill_cycles,22
+portolan_pra_876_rs,bench_orders_per_lane_cycle,1
+portolan_pra_876_rs,cell_area_um2,9944.89
+portolan_pra_876_rs,core_area_um2,23609.5
+portolan_pra_876_rs,die_area_um2,24984.7
+portolan_pra_876_rs,excepted_endpoints,3556
+portolan_pra_876_rs,exceptions,10
+portolan_pra_876_rs,hold_slack_ns,0.006856
+portolan_pra_876_rs,max_delays_ns,1.1408
+portolan_pra_876_rs,period_ns,1.1408
+portolan_pra_876_rs,power_mw,50.5999
+portolan_pra_876_rs,setup_slack_ns,0.026993
+portolan_pra_876_rs,synth_cells,52528
+portolan_pra_876_rs,timed_endpoints,44122
+portolan_pra_876_rs,wire_length_um,397478
 portolan_pra_876_vt,bench_first_fill_cycles,22
 portolan_pra_876_vt,bench_orders_per_lane_cycle,1
 portolan_pra_876_vt,cell_area_um2,9904.72
@@ -91,19 +106,19 @@ portolan_pra_l8,timed_endpoints,48260
 portolan_pra_l8,wire_length_um,443146
 portolan_pra_l8_876,bench_first_fill_cycles,22
 portolan_pra_l8_876,bench_orders_per_lane_cycle,1
-portolan_pra_l8_876,cell_area_um2,11218
+portolan_pra_l8_876,cell_area_um2,11491.8
 portolan_pra_l8_876,core_area_um2,26325.6
 portolan_pra_l8_876,die_area_um2,27776.6
-portolan_pra_l8_876,excepted_endpoints,3588
+portolan_pra_l8_876,excepted_endpoints,3590
 portolan_pra_l8_876,exceptions,10
-portolan_pra_l8_876,hold_slack_ns,0.00671
+portolan_pra_l8_876,hold_slack_ns,0.007086
 portolan_pra_l8_876,max_delays_ns,1.1408
 portolan_pra_l8_876,period_ns,1.1408
-portolan_pra_l8_876,power_mw,47.4847
-portolan_pra_l8_876,setup_slack_ns,0.021942
-portolan_pra_l8_876,synth_cells,58467
-portolan_pra_l8_876,timed_endpoints,49832
-portolan_pra_l8_876,wire_length_um,483743
+portolan_pra_l8_876,power_mw,47.5109
+portolan_pra_l8_876,setup_slack_ns,0.021065
+portolan_pra_l8_876,synth_cells,57983
+portolan_pra_l8_876,timed_endpoints,49836
+portolan_pra_l8_876,wire_length_um,487220
 portolan_pra_l8_eco2,bench_first_fill_cycles,22
 portolan_pra_l8_eco2,bench_orders_per_lane_cycle,1
 portolan_pra_l8_eco2,cell_area_um2,11112.4
