@@ -607,3 +607,92 @@ not among its 25 worst endpoints; hold between the stages at FF at least
 below their 100 C figure, so delays taken at 100 C do not overstate the
 resolution time at 0 C; and the halt runs on the eight-lane sources at both
 periods.
+
+Release 2.6: the port registers' reset ahead of the core's
+----------------------------------------------------------
+
+The reset stage of release 2.6 (its RTL patches on both blocks, the offer
+bench patch and its make rules, the interface's, specification's and
+integration notes' text on resets, and the build, sign-off and CI
+configuration of both layouts) was reviewed by a reviewer who had no part in
+it and who read the requirements, the bug report, the change and the locked
+bench. The reviewer ran the bench on fresh copies of both blocks, with and
+without the mend, and with the patch's checks switched on in the listed
+runs. Findings L1 to L15 follow; the prefix L is new to this review.
+
+=====  ============================================  ==========  =================================================  ==================================
+id     failing case                                  severity    fix, or reason for none                            covered by
+=====  ============================================  ==========  =================================================  ==================================
+L1     The restated rst_n row said the ready         medium      Fixed in the words. Section "Handshakes" now says  interface, sections "Handshakes"
+       outputs are low from the third edge and, in               once that an output high or low at an edge is the  and "Resets"
+       the same row, that a transfer is taken at                 value it takes at that edge, which both sections
+       the third edge, which section "Handshakes"                use, and the row names the edges at which no
+       reads as ready high there; section "Trading               transfer is taken (fourth after the fall to
+       halt" words its edges the same way.                       fourth after the rise).
+L2     The interface stated the split reset for      medium      Fixed. Section "Resets" says that releases 1.0 to  interface, section "Resets";
+       both blocks without a release, while rtl/                 2.5 lose an operation taken at the third edge;     release notes 2.6
+       and the layouts of releases 1.0 to 2.4,                   the specification and the integration notes name
+       which make still builds, clear every core                 release 2.6 as the first with the stage.
+       register at the third edge and lose an
+       operation taken there.
+L3     The offer run covered only an idle engine:    medium      Fixed. +reset_watch turns the per-edge checks on   make reset_tb_runs, make
+       the mid-traffic grant on the second edge was              in the listed resets, crossing and random runs;    reset_tb_fails
+       not run, its fill_valid checks never met a                reset_offer fails unless each port has a take at
+       beat at the port, and nothing required an                 the third edge and none in the window, and adds
+       offer to be taken at the third edge.                      falls with fill beats waiting at the port (12 of
+                                                                 12 with a beat there). The seven-lane resets run
+                                                                 at 1.2412 ns has no grant at the third edge, so
+                                                                 its bad case is not required there.
+L4     CI never placed the new seven-lane sources    medium      Fixed. CI runs g876rs_ci_flow, g876rs_early,       make ci, make release
+       or ran an early sign-off on either release                l8g_ci_flow, l8g_early and g876rs_compare; make
+       2.6 block, and no target ran the seven-lane               release runs both comparisons.
+       comparison with release 2.3.
+L5     runs/released_defs.md5 still listed release   medium      Fixed. The list holds release 2.6's two DEFs in    make released_defs
+       2.5's swap and eight-lane DEFs, which make                place of release 2.5's; the configuration is
+       no longer builds, and lacked the new                      retitled; the README names commit 8a660c2 for
+       seven-lane DEF; the eight-lane                            release 2.5's layouts and the swap's scripts.
+       configuration's title still named release
+       2.5.
+L6     The README's command table and notes          medium      Fixed. README, release notes 2.6 and the           README
+       described make release, make signoff and the              integration notes' section "Release 2.6".
+       hand-off of release 2.5 and named no release
+       2.6 target.
+L7     At the third edge the fill buffer can still   low         None in the RTL: the buffer and the pipe are       specification, section on clocks
+       hand a beat to the fill port register, which              cleared at the next edge and nothing of the beat   and resets
+       is then in reset, and the beat is dropped.                reaches the port, so the hand-over has no effect;
+                                                                 the specification states it.
+L8     The row's "taken at the third edge or         low         Fixed. The row names the first, second or third    interface, section "Resets"
+       earlier" reached back to operations long                  edge after the fall, and ends the window at the
+       finished, and the window of no transfers had              fourth edge after the rise.
+       no end.
+L9     The specification missed fill_last and the    low         Fixed. Both are named; the stage is stated as      specification
+       APB side's copy of the reset among the                    latency, and the depth table and the 40 ns
+       registers on the early reset, and counted                 derivation are as before.
+       the stage's cycle of latency as a reset
+       length.
+L10    The seven-lane busiest-stretch configuration  low         Fixed. The search was run on both blocks' release  make g876rs_peak_window, make
+       gave release 2.4's window as found by a                   2.6 sources and found the same windows (run 43).   l8g_peak_window
+       search that had not been run on the new
+       sources.
+L11    The new seven-lane DRC target had no seed     low         Fixed in the list: both layouts take the seeds of  make
+       line, and the eight-lane DRC record                       their predecessors; the draws run in run 44 count  drc_windows_portolan_pra_876_rs,
+       described release 2.5's routing.                          the squares of the new routing.                    make
+                                                                                                                    drc_windows_portolan_pra_l8_876
+L12    The seven-lane sign-off with --record judged  low         The patch leaves every listed run's log unchanged  run 45
+       the bench before the offer patch was in its               without +reset_watch; the release build's
+       sources.                                                  sign-off judges the patched bench.
+L13    make release ran neither the offer runs nor   low         Fixed. release_signoff runs reset_tb_runs,         make release
+       their bad case nor the comparisons.                       reset_tb_fails, g876rs_compare and l8g_compare.
+L14    The design review had no entry for the split  low         Fixed: this table.                                 this section
+       reset.
+L15    A comment in the tools' simulation include    low         Fixed.                                             tools/simulation.mk
+       called the define a plusarg.
+=====  ============================================  ==========  =================================================  ==================================
+
+The reviewer also found holding: no grant or beat passes at the rise, since
+the arbiter's registered valids are cleared at the second edge after the
+rise and the buffer is in reset until the third; the APB side's view of the
+core's reset keeps its edges; ``HALT`` is 0 when the arbiter leaves reset;
+the new stage's test-mode bypass gives the pin to every register, and
+sign-off's crossing report lists no new crossing; and a mutant that leaves
+the fill port on the later reset is caught by the locked bench.

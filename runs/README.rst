@@ -33,7 +33,10 @@ trial layouts. Runs 38 and 39 are the eight-lane derivative at the grade
 synchronizer stages (``portolan_pra_876_vt``), all at 1,140.8 ps; rows 39a,
 39b and 39e stopped at global route, where their final slack was not
 written, and rows 39c and 39d give the flow's own slack on the routed
-layouts.
+layouts. Run 43 lays out both blocks again with the reset stage of
+release 2.6 at 1,140.8 ps: row 43a the seven-lane block
+(``portolan_pra_876_rs``) and row 43 the eight-lane one
+(``portolan_pra_l8_876``).
 
 ===  ======================  =============  ======  =======  ====  ========  =========  ==========
 run  change                  stage reached  WNS     TNS      hold  overflow  DRC count  area (um²)
@@ -116,6 +119,10 @@ run  change                  stage reached  WNS     TNS      hold  overflow  DRC
 40   SLVT stages swapped in  sign-off       +28.2   0        +4.7  1         0          12,513
      run 34's layout
 42   release build, f3eb20b  sign-off       +21.9   0        +6.7  0         0          14,107
+43a  seven lanes, reset      sign-off       +27.0   0        +6.9  0         0          12,538
+     stage, SLVT stages
+43   eight lanes, reset      sign-off       +21.1   0        +7.1  0         0          14,363
+     stage
 ===  ======================  =============  ======  =======  ====  ========  =========  ==========
 
 The bar at placement is −62 ps (5% of the period). Runs 04 and 05 took in
@@ -263,3 +270,8 @@ describes. Each run that decided something has a record beside this table:
   MTBF over temperature on every layout of releases 2.3 to 2.5, every kept
   DEF equal to the recorded one, in ``42_release.rst``. Its row gives the
   eight-lane grade.
+- Run 43, release 2.6's layouts: the reset stage's first form and why it
+  changed, both blocks laid out and signed off with ``--record``, their own
+  checks, the comparisons with release 2.3, the offer runs and their bad
+  cases, the busiest stretches and the seven-lane views, in
+  ``43_reset_stage_layouts.rst``.
