@@ -169,7 +169,8 @@ l8g_handoff: $(L8G_FINAL_FILES)
 # CI: the derivative grade's flow through global placement with the floorplan check, and its early sign-off
 # The outline's 53% is judged on release 2.0's netlist, which fixed it.
 .PHONY: l8g_ci_flow l8g_early
-l8g_ci_flow: $(L8G_DIR)/files.f $(L8_NETLIST)
+l8g_ci_flow: $(L8G_DIR)/files.f $(L8_RTL_LIST)
+	$(MAKE) l8_synth
 	$(MAKE) global_place $(L8G_VARS)
 	$(MAKE) check_floorplan $(L8G_VARS) NETLIST=$(L8G_NETLIST) CHECK_DEF=$(L8G_PNR)/3_2_global.def \
 	    FLOORPLAN_OUTLINE_NETLIST=$(L8_NETLIST)
