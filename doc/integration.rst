@@ -877,3 +877,92 @@ the last 1,595) and one on ``apb_clk`` (82 flops), with its spare flops off
 the chains; the chains are new, so the chip's patterns are written from its
 scan report (``portolan_pra_l8_scan.txt``). The seven-lane slice's chains are
 release 2.4's.
+
+Release 2.6
+-----------
+
+Release 2.6 mends the core reset of both slices (:doc:`release_2.6`): the
+port registers take the synchronized reset one ``clk`` edge ahead of the
+logic behind them, so an aggressor or an update taken at the third edge
+after ``rst_n`` falls is no longer lost in reset. The reset windows at the
+ports, the APB side and every output in the comparison runs are release
+2.3's; only the logic behind the ports takes the reset one edge later. Both
+slices are laid out again, with SLVT synchronizer stages.
+
+=================================  ===============================  ============================
+slice                              layout                           views
+=================================  ===============================  ============================
+``portolan_pra`` at the grade      new, on release 2.3's outline,   ``build/g876_rs/handoff/``
+(``portolan_pra_876_rs``)          pins, pin order, macro places
+                                   and supply feed
+``portolan_pra_l8`` at the grade   new, on release 2.3's eight-     ``build/l8_876/handoff/``
+(``portolan_pra_l8_876``)          lane outline, pins, pin order,
+                                   macro places and supply feed
+=================================  ===============================  ============================
+
+Both slices keep release 2.3's function, registers, cell names, ports,
+outlines, pins, pin order and bump phase, so the chip places them where it
+placed release 2.5's and applies the same bump placement rules. Their cells,
+nets, spares, chains and masks are new, so a chip that moves from release
+2.5 to 2.6 takes every mask of the slices anew.
+
+Clocks and timing views
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Clock both slices as in release 2.5. The views are written from the grade's
+constraints at 1,140.8 ps, one corner a session, and both slices loaded side
+by side into the small chip bind all 597 signal pins at both corners.
+
+=============================  =================  =================  ===========
+slice                          mean arrival, SS   views' mean        worst hold
+                               (sign-off)         arrival, SS / FF
+=============================  =================  =================  ===========
+``portolan_pra``, 2.6          194.2 ps           180.1 / 115.8 ps   +6.9 ps
+``portolan_pra_l8``, 2.6       203.6 ps           189.5 / 120.8 ps   +7.1 ps
+=============================  =================  =================  ===========
+
+Release 2.5's seven-lane slice had its worst hold at +4.7 ps after the swap;
+the new layout's is +6.9 ps. Flat timing of the chip can read hold inside a
+block a few picoseconds worse than the block alone, so time the chip flat
+with these slices before tape-out.
+
+Power
+~~~~~
+
+On the sustained workload and at the busiest stretch of bank reads, at the
+grade's clock, with each macro at 3.27 mW beyond its Liberty figure, so these
+are estimates:
+
+==================================  ========  ========  ==========================
+slice                               average   busiest   drop at busiest, VDD / VSS
+==================================  ========  ========  ==========================
+``portolan_pra``, 2.6               50.60 mW  69.73 mW  1.84% / 1.52%
+``portolan_pra_l8``, 2.6            47.51 mW  74.13 mW  1.54% / 0.88%
+==================================  ========  ========  ==========================
+
+Synchronizers over temperature
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The MTBF of a chip of twelve slices, as a multiple of its ten-year duty, on
+the same terms as in section "Release 2.5" (run 45):
+
+==========================  ========  =======  =======  =======
+layout                      0 C       25 C     60 C     100 C
+==========================  ========  =======  =======  =======
+release 2.6, seven lanes    3.4e34    1.3e32   8.5e28   1.9e25
+release 2.6, eight lanes    1.3e30    4.2e27   2.2e24   3.6e20
+==========================  ========  =======  =======  =======
+
+Both hold the target of 1,000 times at every temperature. The seven-lane
+figures are below release 2.5's swap (1.5e26 at 100 C), since the new
+layout places and times its stages anew; the core reset synchronizer gives
+most of the rate.
+
+Scan
+~~~~
+
+The seven-lane slice has eight chains, seven on ``clk`` (1,458 flops each,
+one of 1,457) and one on ``apb_clk`` (82 flops); the eight-lane slice has
+seven on ``clk`` of 1,596 flops each and one on ``apb_clk`` of 82. Both keep
+their spare flops off the chains. The chains are new, so the chip's patterns are written from each slice's scan report
+(``portolan_pra_scan.txt``, ``portolan_pra_l8_scan.txt``).

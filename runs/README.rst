@@ -123,6 +123,7 @@ run  change                  stage reached  WNS     TNS      hold  overflow  DRC
      stage, SLVT stages
 43   eight lanes, reset      sign-off       +21.1   0        +7.1  0         0          14,363
      stage
+45   release build, 6eb2970  sign-off       +21.1   0        +7.1  0         0          14,363
 ===  ======================  =============  ======  =======  ====  ========  =========  ==========
 
 The bar at placement is −62 ps (5% of the period). Runs 04 and 05 took in
@@ -275,3 +276,11 @@ describes. Each run that decided something has a record beside this table:
   checks, the comparisons with release 2.3, the offer runs and their bad
   cases, the busiest stretches and the seven-lane views, in
   ``43_reset_stage_layouts.rst``.
+- Run 44, DRC draws on release 2.6's layouts, stopped for the release
+  build, in ``44_drc_reset_stage.rst``. It built no layout, so it has no
+  row.
+- Run 45, release build of 2.6 from 6eb2970: ``make release`` in a fresh
+  clone, both of release 2.6's layouts signed off with ``--release``, the
+  offer runs and both comparisons, the MTBF over temperature on every layout
+  of releases 2.3, 2.4 and 2.6, every kept DEF equal to the recorded one,
+  and CI, in ``45_release.rst``. Its row gives the eight-lane block.

@@ -1,22 +1,30 @@
 # Portolan-PRA
 
-Release 2.5 brings the eight-lane derivative to the 876.56 MHz grade
-(`portolan_pra_l8_876`): release 2.3's eight-lane function and RTL laid out
-anew with `clk` at 876.5625 MHz on release 2.3's eight-lane outline, pins
-and supply feed, with release 2.1's power recovery kept, so that a chip of
-the faster grade can carry slices of both kinds. It also puts the
-synchronizer stages of both grades on SLVT cells, which hold the
-synchronizers' MTBF on a cool die: chosen at synthesis in the eight-lane
-grade, and swapped in place on release 2.4's routed seven-lane layout
-(`portolan_pra_876_vt`), a change of one implant mask. The
-[plan](doc/speed_grade_876.rst) gives the reasons and the
-[release notes](doc/release_2.5.rst) the figures. Both layouts were built and
-signed off with `--release` from commit f3eb20b, with every kept DEF of
-releases 1.0 to 2.5 equal to the recorded one (run 42). Release 2.4 was built from
-commit d84d314 (run 37), release 2.3 from e89ed7d (run 32), release 2.2 from
-161dc63 (run 28), release 2.1 from 07ca5cb (run 23), release 2.0 from
-909d2a6 (run 20), release 1.1 from 4300cb3 (run 18) and release 1.0 from
-977dacb (run 16), and `make` still builds those layouts byte for byte.
+Release 2.6 mends the core reset of both blocks at the 876.56 MHz grade. In
+every earlier release a grant made at the second `clk` edge after `rst_n`
+falls was taken at the third edge by logic that the reset was clearing, so
+the aggressor or update was lost with nothing at the ports to say so. The
+port registers (`agg_ready`, `upd_ready`, `fill_valid`) now take the
+synchronized reset one edge ahead of the logic behind them, which takes it
+through one more flop (`pra_reset_stage`), so such a transfer reaches logic
+that is not yet in reset and is cleared with the pipelines
+([interface](doc/interface.rst), section "Resets"). Both blocks were laid
+out again with SLVT synchronizer stages: the seven-lane grade
+(`portolan_pra_876_rs`) on release 2.3's outline, pins and supply feed, and
+the eight-lane derivative at the grade (`portolan_pra_l8_876`) on release
+2.3's eight-lane outline. Their outputs equal release 2.3's in every cycle of
+every comparison run. The [release notes](doc/release_2.6.rst) give the
+figures. Both layouts were built and signed off with `--release` from
+commit 6eb2970 (run 45), and CI passed on 9c93d90. Release 2.5 was built from commit f3eb20b
+(run 42), and its two layouts are built at commit 8a660c2; the scripts of
+its SLVT swap (`flow/vt_swap.tcl`, `g876/vt.mk`,
+`signoff/portolan_pra_876_vt.toml`) stay in the tree, outside `make
+release`, `make signoff` and CI, and run as at that commit. Release
+2.4 was built from commit d84d314 (run 37), release 2.3 from e89ed7d (run
+32), release 2.2 from 161dc63 (run 28), release 2.1 from 07ca5cb (run 23),
+release 2.0 from 909d2a6 (run 20), release 1.1 from 4300cb3 (run 18) and
+release 1.0 from 977dacb (run 16), and `make` still builds those layouts
+byte for byte.
 
 Portolan-PRA is the split FIFO and pro-rata allocator of a futures matching
 chip, one slice per product group. It holds the resting orders of one group
@@ -37,11 +45,104 @@ straps over the seven-lane block's north macro row. ECO 2
 ([doc/eco_2.rst](doc/eco_2.rst)) takes 47 and 46 of those spares, its
 `HALT` flop among them, and changes the wiring of 95 and 92 nets.
 
-![portolan_pra_l8 at 876.56 MHz, routed: the ten macros, signal wire on M1 to M7, and the notch in the north-east](doc/portolan_pra_l8_876.png)
+![portolan_pra_l8 at 876.56 MHz, release 2.6, routed: the ten macros, signal wire on M1 to M7, and the notch in the north-east](doc/portolan_pra_l8_876.png)
 
 ## Targets and results
 
-### portolan_pra_l8 at 876.56 MHz (release 2.5)
+### portolan_pra at 876.56 MHz (release 2.6)
+
+The figures come from run 43 (`make g876rs_layout`, `make g876rs_signoff_run`,
+`make g876rs_peak_signoff`, `make reset_tb_runs`, `make g876rs_compare`),
+unless another run is named; run 45, `make release` in a fresh clone of
+commit 6eb2970 with an empty build folder and an empty `HOME`, rebuilt the
+same DEF and signed it off with `--release` with the same figures.
+
+| target | limit | measured (run 43) | from |
+|---|---|---|---|
+| release 2.3's function, registers and ports | as specified | met in every run, the halt run with its sweep after an APB reset among them | sign-off `bench` |
+| no transfer into logic in reset | none, at any edge of a reset | none: offers swept over the cycle of the fall at both periods, and the listed resets, crossing and random runs watched; the unmended RTL fails | `make reset_tb_runs`, `make reset_tb_fails`, own check |
+| the block against release 2.3 at the ports | the same outputs | every output equal in every cycle of all 13 runs | `make g876rs_compare`, own check |
+| netlist equal to the RTL | equal | equal | sign-off `equiv`, `rtl` |
+| setup at SS 0.63 V 100 C, aged, 37 ps uncertainty | slack ≥ 0 at 1140.8 ps | +27.0 ps | sign-off `slack` |
+| hold at FF, 8 ps uncertainty | slack ≥ 0 | +6.9 ps | sign-off `slack` |
+| data transition | ≤ 80 ps | 77.9 ps worst | sign-off `electrical` |
+| clock transition at every tree pin | ≤ 50 ps | 43.5 ps (SS), 35.1 ps (FF) | own check |
+| clock trunk on M6 and M7 | ≥ 95% | 98.40% | own check |
+| SLVT cells | ≤ 35% | 9.9% | own check |
+| every synchronizer stage on SLVT | 10 of 10 | 10 of 10 | `make g876rs_sync_stages`, own check |
+| port budgets, derates, uncertainty | as specified, in ns | met | sign-off `sdc`, `clocks` |
+| clock mean arrival at SS | ≤ 0.210 ns | 0.194 ns (release 2.3: 0.190) | sign-off `goals` |
+| static IR drop per rail, sustained workload | ≤ 2% | VDD 1.28%, VSS 1.03% (estimate) | sign-off `ir` |
+| static IR drop per rail, busiest stretch | ≤ 2% | VDD 1.84%, VSS 1.52% (estimate) | sign-off `ir`, `portolan_pra_876_rs_peak` |
+| first fill after acceptance | ≤ 24 cycles | 22 where the first walked row gets an allocation; up to 40 + *N* otherwise (missed) | sign-off `goals`, `bench` |
+| order slots per lane and cycle | ≥ 1.0 | 1.0 | sign-off `goals`, `bench` |
+| die area, release 2.3's outline | ≤ 25,000 um² | 24,984.7 um² (193.59 × 129.06 um box) | sign-off `goals`, `placement` |
+| ports, pins, pin order and outline of release 2.3 | kept | kept | sign-off `frozen` |
+| size | about 50,000 instances | 52,528 cells at synthesis, 60,977 placed | sign-off `size`, `placement` |
+| spares: every standard cell within 20 um of a full cluster | all | 42 full clusters, worst cell 19.14 um | own check |
+| routing rules, router's check over the whole die | clean | 0 violations | sign-off `routing` |
+| DRC, kit's deck, every window that holds shapes | no judged marker | 0 judged markers in 127 of the 224 squares that hold shapes, 4 draws; 97 squares not drawn (missed) | sign-off `drc`, run 44 |
+| mutants, all and control logic | ≥ 85%, ≥ 70% | 96.7%, 80.0% | sign-off `mutants` |
+| coverage, lines and branches | ≥ 90% | 99.8%, 99.5% | sign-off `coverage` |
+| faults: the two row-sum mutants of release 1.0 planted in the block's RTL | caught | caught | sign-off `faults` |
+| synchronizer MTBF, chip of 12, 0 C to 100 C | ≥ 1,000 × ten years | 1.9e25 × at 100 C, 3.4e34 × at 0 C (run 45) | `make mtbf_releases`, own check |
+| scan shift through every chain | all | 8 chains | own check |
+| four-state: no control output unknown, after reset and with traffic | none | none | own checks |
+| upset run at the grade's period | passes | passes | own check |
+
+Reported without a bound, against release 2.4: power 50.60 mW on the
+sustained workload (50.29 mW) and 69.73 mW at the busiest stretch
+(69.33 mW); leakage 1.30 mW at sign-off's corner (1.31 mW); clock latency
+194.2 ps and skew 24.7 ps (194.4 ps and 23.6 ps); hold +6.9 ps (+6.8 ps; +4.7
+ps after release 2.5's swap).
+
+### portolan_pra_l8 at 876.56 MHz (release 2.6)
+
+The figures come from run 43 (`make l8g_layout`, `make l8g_signoff_run`,
+`make l8g_peak_signoff`, `make reset_tb_runs`, `make l8g_compare`), unless
+another run is named; run 45 rebuilt the same DEF in the same fresh clone
+and signed it off with `--release` with the same figures.
+
+| target | limit | measured (run 43) | from |
+|---|---|---|---|
+| release 2.3's eight-lane function, registers and ports | as specified | met in every run, the halt run with its sweep after an APB reset among them | sign-off `bench` |
+| no transfer into logic in reset | none, at any edge of a reset | none: offers swept over the cycle of the fall at both periods, and the listed resets, crossing and random runs watched; the unmended RTL fails | `make reset_tb_runs`, `make reset_tb_fails`, own check |
+| the block against release 2.3's eight-lane RTL at the ports | the same outputs | every output equal in every cycle of all 13 runs | `make l8g_compare`, own check |
+| netlist equal to the RTL | equal | equal | sign-off `equiv`, `rtl` |
+| setup at SS 0.63 V 100 C, aged, 37 ps uncertainty | slack ≥ 0 at 1140.8 ps | +21.1 ps | sign-off `slack` |
+| hold at FF, 8 ps uncertainty | slack ≥ 0 | +7.1 ps | sign-off `slack` |
+| data transition | ≤ 80 ps | 72.3 ps worst | sign-off `electrical` |
+| clock transition at every tree pin | ≤ 50 ps | 45.7 ps (SS), 39.6 ps (FF) | own check |
+| clock trunk on M6 and M7 | ≥ 95% | 98.99% | own check |
+| SLVT cells | ≤ 35% | 11.2% | own check |
+| every synchronizer stage on SLVT | 10 of 10 | 10 of 10 | `make l8g_sync_stages`, own check |
+| port budgets, derates, uncertainty | as specified, in ns | met | sign-off `sdc`, `clocks` |
+| static IR drop per rail, sustained workload | ≤ 2% | VDD 1.03%, VSS 0.74% (estimate) | sign-off `ir` |
+| static IR drop per rail, busiest stretch | ≤ 2% | VDD 1.54%, VSS 0.88% (estimate; run 45) | sign-off `ir`, `portolan_pra_l8_876_peak` |
+| first fill after acceptance | ≤ 24 cycles | 22 where the first walked row gets an allocation; up to 40 + *N* otherwise (missed) | sign-off `goals`, `bench` |
+| order slots per lane and cycle | ≥ 1.0 | 1.0 | sign-off `goals`, `bench` |
+| die area, release 2.3's eight-lane outline | ≤ 28,500 um² | 27,776.6 um² (204.12 × 136.08 um box) | sign-off `goals`, `placement` |
+| power on the sustained workload | ≤ 47.60 mW | 47.511 mW (estimate) | sign-off `power`, `goals` |
+| clock mean arrival at SS, near release 2.3's 0.202 ns | ≤ 0.222 ns (goal) | 0.204 ns | sign-off `goals` |
+| ports, pins, pin order and outline of release 2.3 | kept | kept | sign-off `frozen` |
+| cells | ≤ 115,000 | 57,983 at synthesis, 68,464 placed | sign-off `size`, `placement` |
+| synchronizer MTBF, chip of 12, 0 C to 100 C | ≥ 1,000 × ten years | 3.6e20 × at 100 C, 1.3e30 × at 0 C (run 45) | `make mtbf_releases`, own check |
+| spares: every standard cell within 20 um of a full cluster | all | 48 full clusters, worst cell 19.44 um | own check |
+| routing rules, router's check over the whole die | clean | 0 violations | sign-off `routing` |
+| DRC, kit's deck, every window that holds shapes | no judged marker | 0 judged markers in sign-off's own draw of 59 of 294 windows (runs 43 and 45); no further draw ended (missed) | sign-off `drc`, run 44 |
+| mutants, all and control logic | ≥ 85%, ≥ 70% | 96.7%, 80.0% | sign-off `mutants` |
+| coverage, lines and branches | ≥ 90% | 99.5%, 99.0% | sign-off `coverage` |
+| scan shift through every chain | all | 8 chains | own check |
+| four-state: no control output unknown, after reset and with traffic | none | none | own checks |
+
+Reported without a bound, against release 2.5's eight-lane layout: power
+74.13 mW at the busiest stretch (run 45) (73.69 mW); leakage 1.49 mW at
+sign-off's corner (1.470 mW); 57,983 cells at synthesis (58,467) and 68,464
+placed (68,947); clock latency 203.6 ps and skew 37.6 ps (205.3 ps and 44.0
+ps); hold +7.1 ps (+6.7 ps).
+
+
+### portolan_pra_l8 at 876.56 MHz (release 2.5, built at commit 8a660c2)
 
 The figures come from run 39 (`make l8g_layout`, `make l8g_signoff_run`,
 `make l8g_peak_signoff`, `make mtbf_releases`), unless another run is named;
@@ -85,7 +186,7 @@ Reported without a bound, against release 2.3's eight-lane block: power
 68,947 placed (67,496); clock latency 205.3 ps and skew 44.0 ps (201.7 ps and
 33.1 ps); hold +6.7 ps (+7.5 ps); first fill 22 cycles (22).
 
-### portolan_pra at 876.56 MHz with SLVT synchronizer stages (release 2.5)
+### portolan_pra at 876.56 MHz with SLVT synchronizer stages (release 2.5, built at commit 8a660c2)
 
 Run 40 (`make g876vt_layout`, `make g876vt_signoff_run`), and run 42 with
 `--release` from a fresh clone, sign off release 2.4's layout with the ten stage flops swapped to SLVT in place: SIGNOFF PASS
@@ -284,6 +385,19 @@ release 2.2's views.
 
 ## Closed and open
 
+Closed in release 2.6: no port takes a transfer while the logic behind it is
+in reset. An aggressor or an update granted at the second `clk` edge after
+`rst_n` falls is taken at the third by logic that is not yet in reset and is
+cleared with the pipelines at the fourth, on both blocks; the bench's offer
+run sweeps the fall over the cycle at both periods, its watch runs over the
+listed resets, crossing and random runs, and the unmended RTL fails both
+(`make reset_tb_runs`, `make reset_tb_fails`). The interface's `rst_n` row
+gives the windows in the words of section "Trading halt", and ten other
+statements of the interface and this README were made true and complete.
+Both blocks sign off with every locked limit and goal on new layouts, with
+their outputs equal to release 2.3's in every cycle of every comparison run
+(review rows L1 to L15).
+
 Closed in release 2.5: the eight-lane derivative signs off at the grade with
 every locked limit and goal, on release 2.3's outline, pins and supply feed,
 with the recovery's power kept under 47.60 mW, its ports equal to release
@@ -316,21 +430,39 @@ change touches was drawn with no judged marker; and the layouts of releases
 1.0 to 2.2 are rebuilt byte for byte.
 
 Open, with each reason and record in the release notes of
-[2.5](doc/release_2.5.rst), [2.4](doc/release_2.4.rst), [2.3](doc/release_2.3.rst),
+[2.6](doc/release_2.6.rst), [2.5](doc/release_2.5.rst), [2.4](doc/release_2.4.rst), [2.3](doc/release_2.3.rst),
 [2.2](doc/release_2.2.rst), [2.1](doc/release_2.1.rst),
 [2.0](doc/release_2.0.rst), [1.1](doc/release_1.1.rst) and
 [1.0](doc/release_1.0.rst):
 
-- Sign-off's DRC draws reached 243 of the eight-lane grade's 246 squares that
-  hold shapes in 24 runs, with no judged marker; squares 8:1, 10:0 and 20:0,
-  on the die's edges, were not drawn when the session's time for DRC ended
-  (run 41). The swap's four changed squares were drawn with no judged marker.
-- The swap leaves the seven-lane slice's worst hold at +4.7 ps, on a scan hop
-  into the APB reset synchronizer's second stage, which a swap in place
-  cannot pad; flat timing of a chip with it was not run (run 40).
-- The derivative's power keeps 0.115 mW of its 47.60 mW goal, on estimated
-  macro power, and its global route met the flow's bar only at a placement
-  density of 0.60 (run 39).
+- DRC of release 2.6's layouts is incomplete: sign-off's further draws
+  reached 127 of the seven-lane layout's 224 squares that hold shapes in 4
+  runs, and none ended on the eight-lane layout beyond sign-off's own draw,
+  each with no judged marker; the draws were stopped for the release build
+  (run 44). Release 2.5's eight-lane tables (run 41) describe its older
+  routing.
+- Releases 1.0 to 2.5 keep the lost transfer: an operation taken at the
+  third edge after `rst_n` falls is cleared by the reset with nothing at the
+  ports to say so (interface, section "Resets").
+- The bug report asked for a test in which no handshake completes at the
+  third edge after the fall. A grant made at the second edge cannot be
+  withheld without reading the synchronizer's first stage, so the mended
+  blocks take such a transfer at the third edge into logic that is not yet
+  in reset, and the bench checks instead that no transfer is taken, and no
+  ready is high, at an edge at which the unit behind the port is in reset.
+- The watched resets run reaches the mid-traffic case (a grant at the second
+  edge after a fall) on the seven-lane block only at 1,140.8 ps; the offer
+  run covers the case on both blocks at both periods (run 43).
+- At the third edge after the fall the fill buffer may still hand a beat to
+  the fill port register, which is in reset then and drops it; the pipe is
+  cleared at the next edge, so nothing of it reaches the port (review row
+  L7).
+- The eight-lane grade's power keeps 0.089 mW of its 47.60 mW goal, on
+  estimated macro power, and its global route met the flow's bar only at a
+  placement density of 0.60 (runs 39 and 43).
+- Release 2.5's swap left the seven-lane slice's worst hold at +4.7 ps on a
+  scan hop into the APB reset synchronizer's second stage (run 40); release
+  2.6's layout has +6.9 ps. Flat timing of a chip with either was not run.
 - The grade meets the halt's bound after an APB reset exactly in the worst
   phase of the synchronizer; a `clk` faster than 1.111 ns breaks it (review
   row J9). The bench runs the grade at 1.141 ns, since it rounds its half
@@ -342,7 +474,7 @@ Open, with each reason and record in the release notes of
   of twelve of their slices misses release 2.5's MTBF target of 1,000 times
   the ten-year duty at 60 C and below, and release 2.4's at 100 C too (337
   times), down to 8.4e-5 times at 0 C (integration notes, section "Release
-  2.5"). Release 2.5's slices hold it at every temperature.
+  2.5"). Release 2.5's and 2.6's slices hold it at every temperature.
 - The plan's RTL reserve was not needed, so its fixes are written down and
   not tested.
 - Release 2.3's bench (`eco/eco2_tb.patch`, locked) keeps checking the halt
@@ -406,18 +538,21 @@ a scratch folder.
 
 | command | what it does |
 |---|---|
-| `make l8g_layout`, `make l8g_signoff_run`, `make l8g_checks`, `make l8g_peak_signoff`, `make l8g_handoff`, `make l8g_picture` | the eight-lane derivative at the grade from release 2.3's eight-lane sources to its GDS with the spares, its sign-off with the own checks, the busiest stretch, its views loaded beside the swapped seven-lane slice, and its picture |
+| `make g876rs_layout`, `make g876rs_signoff_run`, `make g876rs_checks`, `make g876rs_peak_signoff`, `make g876rs_handoff`, `make g876rs_picture`, `make g876rs_power_report` | release 2.6's seven-lane block at the grade from release 2.4's sources with the reset stage to its GDS with the spares, its sign-off with the own checks, the busiest stretch, its views, its picture and its power breakdown |
+| `make g876rs_compare`, `make g876rs_peak_window`, `make g876rs_sync_stages`, `make g876rs_ci_flow`, `make g876rs_early` | the seven-lane block against release 2.3 at the ports, its busiest stretch, the SLVT stage check, and its flow through global placement with the early sign-off |
+| `make reset_tb_runs`, `make reset_tb_fails` | transfers offered across a core reset and the listed runs watched for a transfer into logic in reset, on both release 2.6 blocks at both periods, and the same runs on copies with the reset stage reversed, which must fail |
+| `make l8g_layout`, `make l8g_signoff_run`, `make l8g_checks`, `make l8g_peak_signoff`, `make l8g_handoff`, `make l8g_picture`, `make l8g_ci_flow`, `make l8g_early` | the eight-lane derivative at the grade from release 2.3's eight-lane sources with the reset stage to its GDS with the spares, its sign-off with the own checks, the busiest stretch, its views loaded beside release 2.6's seven-lane slice, its picture, and its flow through global placement with the early sign-off |
 | `make l8g_base_place`, `make l8g_base_global_route`, `make l8g_base_slack`, `make l8g_base_power`, `make l8g_peak_window` | the derivative grade's baseline (run 38), its slack by unit and the flow's power estimate, and its busiest stretch |
 | `make l8g_compare`, `make l8g_compare_fails`, `make l8g_halt_runs`, `make l8g_halt_fails`, `make l8g_upset`, `make l8g_sync_stages`, `make l8g_sync_stages_fails`, `make sync_stage_vt_fails` | the derivative grade against release 2.3's eight-lane RTL at the ports, the halt patch's runs, the upset run, and the SLVT stage check, each with its bad case |
-| `make g876vt_layout`, `make g876vt_signoff_run`, `make g876vt_checks`, `make g876vt_mask_list`, `make g876vt_mask_list_fails`, `make vt_swap_fails`, `make g876vt_stage_hold`, `make g876vt_handoff` | the SLVT swap on release 2.4's layout, its sign-off with the own checks and the mask list, their bad cases, the stages' hold before and after, and its views |
-| `make mtbf_releases`, `make mtbf_trial`, `make drc_windows_portolan_pra_l8_876` | the synchronizers' MTBF over temperature on every layout of releases 2.3 to 2.5, and sign-off's DRC over the derivative grade's draws |
+| `make g876vt_layout`, `make g876vt_signoff_run`, `make g876vt_checks`, `make g876vt_mask_list`, `make g876vt_mask_list_fails`, `make vt_swap_fails`, `make g876vt_stage_hold`, `make g876vt_handoff` | release 2.5's SLVT swap on release 2.4's layout, its sign-off with the own checks and the mask list, their bad cases, the stages' hold before and after, and its views; outside `make release`, `make signoff` and CI since release 2.6, and built at commit 8a660c2 |
+| `make mtbf_releases`, `make mtbf_trial`, `make drc_windows_portolan_pra_l8_876`, `make drc_windows_portolan_pra_876_rs` | the synchronizers' MTBF over temperature on every layout of releases 2.3, 2.4 and 2.6, and sign-off's DRC over the draws of release 2.6's two layouts |
 | `make g876_layout`, `make g876_signoff_run`, `make g876_checks`, `make g876_peak_signoff`, `make g876_handoff`, `make g876_power_report` | the 876.56 MHz grade from release 2.3's sources to its GDS with the spares, its sign-off with the own checks, the busiest stretch, its views, and its power breakdown with hot leakage |
 | `make g876_base_place`, `make g876_base_derate_place`, `make g876_peak_window` | the grade's baselines (run 33), and its busiest stretch at the new period |
 | `make g876_compare`, `make g876_compare_fails`, `make halt_tb_runs`, `make halt_tb_fails`, `make g876_xcheck_traffic`, `make eco2_xcheck_traffic_fails` | the grade against release 2.3 at the ports, the halt bench patch's runs at both periods, and the four-state run with traffic, each with its bad case |
 | `make mtbf`, `make mtbf_fails`, `make drc_windows_portolan_pra_876` | the synchronizers' MTBF from the stage cells' characterization, and sign-off's DRC over the grade's draws |
-| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage groups, the lock, design and bench groups of ECO 1, of the derivative and of the recovered derivative, the lock and design groups of both spare layouts and of their busiest-stretch configurations, the lock, design and bench groups of both ECO 2 layouts (the halt run among them), the upset run of ECO 1 and of the recovered derivative, the latter's kill of the row-sum mutant that sign-off's bench leaves alive, the flow through global placement with its stage checks, equivalence of that netlist with the RTL, the early sign-off run, the floorplan check on a good and a bad design, the grade's lock, design and bench groups, its flow through global placement with the floorplan check and its early sign-off, the grade's port comparison and the halt patch's bad cases, the recovered derivative's port comparison and register equality with their bad cases, the spare stage on the placed 1.0 layout with the spare check and its bad cases, the ECO 2 mapping's and the mask list's bad cases, the busiest-stretch search with its bad cases, the eight-lane grade's lock, design and bench groups and its busiest-stretch configuration's lock and design groups, the swap's lock and design groups, the eight-lane grade's port comparison and halt bad cases, and the stage rewrite's bad case. What needs a layout (the layouts, their sign-off and own checks, the mask lists and the MTBF) runs in `make signoff` and `make release` |
+| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage groups, the lock, design and bench groups of ECO 1, of the derivative and of the recovered derivative, the lock and design groups of both spare layouts and of their busiest-stretch configurations, the lock, design and bench groups of both ECO 2 layouts (the halt run among them), the upset run of ECO 1 and of the recovered derivative, the latter's kill of the row-sum mutant that sign-off's bench leaves alive, the flow through global placement with its stage checks, equivalence of that netlist with the RTL, the early sign-off run, the floorplan check on a good and a bad design, the grade's lock, design and bench groups, its flow through global placement with the floorplan check and its early sign-off, the grade's port comparison and the halt patch's bad cases, the recovered derivative's port comparison and register equality with their bad cases, the spare stage on the placed 1.0 layout with the spare check and its bad cases, the ECO 2 mapping's and the mask list's bad cases, the busiest-stretch search with its bad cases, the eight-lane grade's lock, design and bench groups and its busiest-stretch configuration's lock and design groups, the eight-lane grade's port comparison and halt bad cases, the stage rewrite's bad case, release 2.6's seven-lane lock, design and bench groups and its busiest-stretch configuration's lock and design groups, the offer runs across a core reset with their bad cases, the seven-lane block's port comparison, and both release 2.6 blocks' flow through global placement with the floorplan check and the early sign-off. What needs a layout (the layouts, their sign-off and own checks, the mask lists and the MTBF) runs in `make signoff` and `make release` |
 | `make synth` ... `make final` | the flow stage by stage (synthesis, floorplan, grid, stitch, placement, clock tree, routing, repair, fill, GDS) |
-| `make release` | the release command of 2.5: rebuilds every layout of releases 1.0 to 2.5 from the RTL (the 1.0 layout, ECO 1, release 2.0's derivative, the recovered derivative, both spare layouts, both ECO 2 layouts, the seven-lane grade, the eight-lane grade and the swap), signs off release 2.5's two layouts with `--release` and runs the project's own checks and the mask list on them, judges the eight-lane grade's busiest stretch, runs the MTBF over temperature on every layout of releases 2.3 to 2.5, and compares every kept DEF with `runs/released_defs.md5`; the layouts of releases 1.0 to 2.4 are signed off by their own release runs (37 and earlier) on the same DEFs |
+| `make release` | the release command of 2.6: rebuilds every layout of releases 1.0 to 2.4 and both of 2.6 from the RTL (the 1.0 layout, ECO 1, release 2.0's derivative, the recovered derivative, both spare layouts, both ECO 2 layouts, release 2.4's grade and release 2.6's seven- and eight-lane blocks), signs off release 2.6's two layouts with `--release` and runs the project's own checks on them, judges both busiest stretches, runs the offer runs with their bad cases and both port comparisons, runs the MTBF over temperature on every layout of releases 2.3, 2.4 and 2.6, and compares every kept DEF with `runs/released_defs.md5`; the layouts of releases 1.0 to 2.4 are signed off by their own release runs (37 and earlier) on the same DEFs |
 | `make eco2_layout`, `make l8eco2_layout`, `make eco2_signoff_run`, `make l8eco2_signoff_run` | the ECO 2 layouts from release 2.2's (mapping, route, splice, finish), and their sign-off with the own checks and the mask list |
 | `make eco2_checks`, `make eco2_mask_list`, `make eco2_map_fails`, `make eco2_xcheck_netlist_fails` (and `l8eco2_checks`, `l8eco2_mask_list` for the derivative) | the own checks on an ECO 2 layout, its mask list against release 2.2's GDS, and the bad cases of the mapping and of the netlist's four-state check |
 | `make eco2_handoff`, `make l8eco2_handoff`, `make eco2_pictures` | the views of both ECO 2 layouts with their spare and mask lists, loaded side by side into a small chip; the pictures of both layouts |
@@ -426,7 +561,7 @@ a scratch folder.
 | `make sp_checks`, `make sp_check_spares`, `make sp_check_spares_fails`, `make sp_scan_spare_fails` (and `l8sp_` for the derivative) | the own checks on a spare layout, the spare check, and their bad cases |
 | `make peak_window`, `make peak_window_fails` | the busiest stretch of order-bank reads over the bench's runs, and its bad cases |
 | `make sp_handoff`, `make l8sp_handoff` | the views of both spare layouts with their spare lists, read back and loaded side by side into a small chip |
-| `make signoff` | every layout from the RTL: the 1.0 layout, ECO 1, both derivatives, both spare layouts, both ECO 2 layouts, the grade, the eight-lane grade and the swap signed off, with the own checks, the busiest-stretch runs, the halt patch's runs and the MTBF over temperature |
+| `make signoff` | every layout from the RTL: the 1.0 layout, ECO 1, both derivatives, both spare layouts, both ECO 2 layouts, the grade and release 2.6's two blocks signed off, with the own checks, the busiest-stretch runs, the halt patch's runs, the offer runs and the MTBF over temperature |
 | `make l8pr_layout`, `make l8pr_signoff`, `make l8pr_checks`, `make l8pr_upset`, `make l8pr_macros_kept` | the recovered derivative from its patched RTL to its GDS, its sign-off with its own checks, and those checks alone |
 | `make l8pr_compare`, `make l8pr_regs_equal` | every output port of the recovered derivative against release 2.0's in every cycle, and its rewritten registers against release 2.0's; each with a `_fails` bad case |
 | `make l8pr_power POWER_STAGE=4_cts`, `make power_report` | the flow's own power estimate of a stage with the workload's activity, and the breakdown and hot leakage of a sign-off run |
@@ -443,7 +578,8 @@ a scratch folder.
   plan: where the cycle goes, the fixes in the order tried, tree, hold, grid,
   the halt's bounds at the new clock, the synchronizers over temperature and
   the eight-lane derivative at the grade.
-- [doc/release_2.5.rst](doc/release_2.5.rst),
+- [doc/release_2.6.rst](doc/release_2.6.rst),
+  [doc/release_2.5.rst](doc/release_2.5.rst),
   [doc/release_2.4.rst](doc/release_2.4.rst),
   [doc/release_2.3.rst](doc/release_2.3.rst),
   [doc/release_2.2.rst](doc/release_2.2.rst),
