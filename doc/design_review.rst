@@ -615,7 +615,7 @@ The reset stage of release 2.6 (its RTL patches on both blocks, the offer
 bench patch and its make rules, the interface's, specification's and
 integration notes' text on resets, and the build, sign-off and CI
 configuration of both layouts) was reviewed by a reviewer who had no part in
-it and who read the requirements, the bug report, the change and the locked
+it and who read the requirements, the reported failing case, the change and the locked
 bench. The reviewer ran the bench on fresh copies of both blocks, with and
 without the mend, and with the patch's checks switched on in the listed
 runs. Findings L1 to L15 follow; the prefix L is new to this review.

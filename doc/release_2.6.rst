@@ -133,8 +133,8 @@ Open
 - DRC of both layouts is incomplete (97 undrawn squares of the seven-lane
   layout, only sign-off's own draw on the eight-lane one; run 44).
 
-- The bug report asks for a test in which no handshake completes at the
-  third edge after the fall. A grant made at the second edge cannot be
+- No test requires that no handshake completes at the third edge after
+  the fall, which the reported case asked for: a grant made at the second edge cannot be
   withheld without reading the synchronizer's first stage, so the mended
   blocks still take such a transfer at the third edge, into logic that is
   not yet in reset. The bench's check is therefore that no transfer is taken,

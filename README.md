@@ -444,8 +444,8 @@ Open, with each reason and record in the release notes of
 - Releases 1.0 to 2.5 keep the lost transfer: an operation taken at the
   third edge after `rst_n` falls is cleared by the reset with nothing at the
   ports to say so (interface, section "Resets").
-- The bug report asked for a test in which no handshake completes at the
-  third edge after the fall. A grant made at the second edge cannot be
+- No test requires that no handshake completes at the third edge after
+  the fall, which the reported case asked for: a grant made at the second edge cannot be
   withheld without reading the synchronizer's first stage, so the mended
   blocks take such a transfer at the third edge into logic that is not yet
   in reset, and the bench checks instead that no transfer is taken, and no
